@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, in passes that each worked
+concrete cases through one kind of failure: ordinary operation, limits and mode changes, and budgets.
+A second reading of the plan added six cases (S1 to S6). Every case below held for the plan as first
+written, and the plan was fixed for each. The last column names the bench run, model or layout run
+that covers it and its result at the commit given in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Unit 0 at page position 2 and unit 1 at position 1 of one page merged into one operation, so the
+       two 4 KiB blocks came back swapped; with a unit interleaved on another die, one unit landed
+       twice and one never.
+     - serious
+     - A unit joins only as the next unit of the command and the next position in the page.
+     - bench run ``merge``
+   * - R2
+     - The kit's SRAM models OR each write into the old word, so every reused slot, queue entry and
+       tag returned mixed data after 16 units.
+     - serious
+     - Own overwrite models of both macros, named as the macro models in sign-off.
+     - bench runs ``workload`` and ``merge`` (every slot, entry and tag reused)
+   * - R3
+     - A registered ``strm_tready`` lost a beat or waited a cycle, giving 256 cycles a unit.
+     - serious
+     - Incoming readies drive the output register's load enable; valid and data leave from flops.
+     - ``FIGURE stream_cycles_per_unit`` in ``workload``; ready toggling every cycle in
+       ``backpressure``
+   * - R4
+     - A long command over all channels filled the 15 ordinary slots with units waiting for unit 0;
+       the reserved slot was pre-granted to a channel that could not use it, and nothing ever freed.
+     - serious
+     - Slot 15 is never pre-granted; it is granted for a unit that the table shows is next in its
+       command.
+     - bench run ``deadlock``; ordering model
+   * - R5
+     - One head operation per die could not drive a cache read or a plane pair.
+     - serious
+     - Trackers keep page and cache records apart from the head; a same-page unit on another plane
+       opens the partner half; the entry holds the partner's plane, first unit and mask.
+     - bench run ``merge`` (cache reads and pairs)
+   * - R6
+     - After a core reset alone, a toggle handshake replayed the last register write.
+     - serious
+     - Four-phase level handshake, resets synchronized into the other domain, the core waits to see
+       the request low, and the ring node answers with an error during a core reset.
+     - bench runs ``core_reset`` and ``ring_reset``
+   * - R7
+     - A channel region gated during a core reset kept its slot and later wrote into a slot given to
+       another channel.
+     - serious
+     - The core reset is ORed into every gate enable and held for at least 40 cycles.
+     - bench run ``gated_reset``
+   * - R8
+     - With ``DIES`` below 8, descriptors for the dies without a tracker were dropped or sent to the
+       wrong chip enable.
+     - serious
+     - Trackers bind to dies that have work; queues exist for all eight dies.
+     - extra bench at ``DIES`` = 4
+   * - R9
+     - A die that never reports ready filled its queue, stalled the descriptor port and held every
+       slot.
+     - minor
+     - Programmable ready timeout; the die's units retire in order as error units and a register names
+       the die.
+     - bench run ``errors``
+   * - R10
+     - The B0 rules (10 ps hold, 90 ps transition) needed more edits than the 3% an ECO may make.
+     - serious
+     - A0 repair aims at a 90 ps transition and a hold margin that covers 10 ps.
+     - B0 timing of the A0 database before the ECO (not run yet)
+   * - R11
+     - A tree built to 90 ps at SS reads about 66 ps at TT, above the 60 ps clock-pin limit, and the tree
+       is frozen for B0.
+     - serious
+     - Build to 55 ps at TT and 90 ps at SS, checked after the tree.
+     - clock-pin slew after the tree (not run yet)
+   * - R12
+     - Rails in the pin channels had no supply path with straps on M8 and M9 only.
+     - serious
+     - A VDD and a VSS strap over every pin channel and row segment, at most 40 um apart; turned SRAMs
+       joined from M8.
+     - grid check and static IR (not run yet)
+   * - R13
+     - Write multiplexers in the pin channels needed 2,560 wires against about 2,300 tracks.
+     - serious
+     - Write multiplexers under their banks in the south band; channels at least 20 um wide.
+     - global route overflow map (not run yet)
+   * - R14
+     - About 2,500 SRAM inputs with five hold buffers each exceeded 10% of cell area.
+     - serious
+     - At most one logic stage between a register and an SRAM pin; SRAM clock pins on the register
+       tree.
+     - hold-buffer area at placement and after routing
+   * - S1
+     - A ready/busy vector still showed a die ready after its array read was accepted but before the
+       die started, so the tracker read old page data with good status.
+     - serious
+     - The completion link carries one done bit per completed read command, never levels; a tracker
+       leaves its busy state only on its own completion.
+     - bench run ``gated_reset`` (stale-ready case); sequencer model checks every command
+   * - S2
+     - The last page of a cache read sequence stayed in the page register, and a data-out returned the
+       previous page labelled as the new one.
+     - serious
+     - Cache end command (3Fh) when the cached operation is sent, another page is in the page
+       register and no further operation is queued.
+     - bench run ``merge`` (two operations on one die, nothing after)
+   * - S3
+     - With fewer than eight trackers, dies holding trackers filled every slot with later units while
+       unit 0 had no tracker, and the channel hung.
+     - serious
+     - ``DIES`` is 8, so every die has a tracker. Below 8 the case stands (see below).
+     - open for ``DIES`` below 8
+   * - S4
+     - After a core reset alone, the remaining beats of an old data-out were taken as the first new
+       unit.
+     - serious
+     - A core reset also resets the sequencers and decoders (an integration rule), and the block takes
+       beats only while a data-out is outstanding.
+     - bench run ``core_reset``
+   * - S5
+     - A core reset of four cycles fell between two ring edges; the ring node kept its request high and
+       the core ignored it until it saw it low.
+     - serious
+     - The core reset is stretched to at least 40 cycles, four ring periods.
+     - bench run ``core_reset`` (short reset pulse during a ring access)
+   * - S6
+     - The 2,048-bit broadcast of gathered words needed more tracks across the south band than it has.
+     - serious
+     - Each port sends 64-bit beats to its word's bank gather register, 512 wires in all.
+     - global route overflow map (not run yet)
+
+Open cases
+----------
+
+S3 stands for ``DIES`` below 8: a tracker is bound to a die for as long as the die has queued work, so
+the dies that hold the trackers can fill the channel's slots with units that wait for a unit on an
+unbound die. The design is built with ``DIES`` = 8, where it cannot happen.

@@ -1,0 +1,53 @@
+Integration notes
+=================
+
+Cowbell-FRS is delivered as one flat hard block, ``cowbell``, with its GDS, LEF, Liberty views for the
+slow, typical and fast corners, the routed netlist, SPEF and the SDC of each mode. The interface
+specification gives the port behaviour; this note lists what the chip around the block must provide.
+
+Placement and pins
+------------------
+
+- The eight channel sequencers abut the south edge, channel 0 at the west. Their links are timed with
+  445 ps outside the block and 4 fF of load, so the sequencer's registers must sit at the pins.
+- Descriptor, stream and completion ports are on the north edge with 555 ps outside and 8 fF.
+- The register ring enters and leaves on the west edge with ``ring_clk`` and ``ring_rst_n``.
+- ``core_clk``, ``core_rst_n``, ``scan_*`` and ``test_mode`` are on the east edge.
+- Signals use M1 to M7. The block's supply straps are on M8 and M9; the chip grid joins them from
+  above.
+
+Clocks and resets
+-----------------
+
+- ``core_clk`` is 900 MHz. The block's clock tree is built inside, so the chip delivers the clock to
+  the pin only. ``ring_clk`` is 100 MHz and asynchronous to ``core_clk``.
+- ``core_rst_n`` must also reset the eight channel sequencers and their decoders. They drop every
+  pending command and beat, and hold ``ch<c>_cmd_ready`` low until their dies are idle. A reset pulse
+  lasts at least two cycles of its clock.
+- Resetting the ring alone leaves the core running. Resetting the core alone keeps the ring node
+  answering, with error responses until the core is out of reset.
+
+Sequencer obligations
+---------------------
+
+- Execute the commands of a die in the order sent, and return the data-outs of a channel in the order
+  sent, 512 beats each.
+- Send one completion message for each array read, cache read and cache end, when the die's cache
+  register can be read. Before a cache read or cache end, wait for the die's array to be ready.
+- Keep the completion link free of level reports: a ``done`` bit means one command finished.
+
+Test
+----
+
+- Sixteen scan chains: ``scan_in[14:0]`` to ``scan_out[14:0]`` on ``core_clk`` and chain 15 on
+  ``ring_clk``. Shift at 100 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the
+  reset synchronizers and opens every clock gate.
+- Hold ``scan_en`` and ``test_mode`` low in functional operation.
+
+Power
+-----
+
+- One supply pair, VDD and VSS, at 0.63 V at the slow corner. The block's static drop figure in the
+  README is its own share; the chip's grid adds its own.
+- The block stops whole clock subtrees when idle (``CTRL.gate_en``), so its idle power is a small
+  fraction of full load with the clock running.

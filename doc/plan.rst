@@ -1,0 +1,395 @@
+Cowbell-FRS plan
+================
+
+Cowbell-FRS is the read scheduler and page reassembly block of a PCIe Gen5 SSD controller. It queues 4 KiB
+read descriptors as page operations for 64 dies (eight ONFI channels of eight dies at 2400 MT/s), issues
+array reads, cache reads, cache ends and data-outs to the eight channel sequencers, lands the decoded
+units in a striped landing buffer and streams every command's units in order. It is one flat block in
+ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), about 50,000 cells and 13 SRAM macros. What the
+ports and registers show is in the interface specification; this note covers the inside.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Job
+     - Memory
+     - Clock region
+   * - ``splitter``
+     - 1
+     - Descriptor input, window of four open page operations, merge and pair, queue writes, table writes
+     -
+     - front
+   * - ``die_queue``
+     - 4
+     - 16 rings of 16 entries for the dies of a channel pair, head refill of the trackers
+     - ``sram_256x64``
+     - front
+   * - ``chan_arb``
+     - 8
+     - ``DIES`` trackers, one-cycle pick, cache read sequencing, slots, ready timeout, command and
+       completion links
+     -
+     - channel c
+   * - ``landing_port``
+     - 8
+     - Landing link input, beat buffer, slot order of the channel's data-outs
+     -
+     - channel c
+   * - ``landing``
+     - 1
+     - Slot allocation, bank gather registers, bank writes and stream reads
+     - eight ``sram_256x256``
+     - land
+   * - ``delivery``
+     - 1
+     - Completion table, deliverable units, in-order streaming, completions
+     - ``sram_256x64``
+     - deliver
+   * - ``ring_node``
+     - 1
+     - Ring packets on ``ring_clk``, four-phase handshake into the core
+     -
+     - ring
+   * - ``regs``
+     - 1
+     - Configuration and status registers, handshake receiver
+     -
+     - always on
+   * - ``clk_ctrl``
+     - 1
+     - Core reset synchronizer and stretch, coarse clock gates and their enables
+     -
+     - always on
+
+Wrappers keep the kit out of the logic: ``sram_256x64`` (fakeram_256x64), ``sram_256x256``
+(fakeram7_256x256), ``clock_gate`` (an ASAP7 ICG cell), ``sync_2ff`` and ``reset_sync``. The package
+``cowbell_pkg`` holds the field layouts. The top is ``cowbell``, with parameters ``DIES`` (trackers per
+channel, 4 to 8, default 8) and ``RING_NODE`` (default 1).
+
+Data flow
+---------
+
+A descriptor is registered at the north edge and compared with the four open page operations of the
+splitter. The merge rules are in the interface specification. A closed operation is written as one
+64-bit entry to the die queue of its channel pair. Entries of a die leave in arrival order.
+
+Each ``chan_arb`` holds ``DIES`` trackers. With ``DIES`` = 8 tracker d serves die d. With fewer, a
+free tracker binds to the lowest die that has queued operations and no tracker, and it frees when its
+die is idle, its records and head are empty and the die's queue is empty. A tracker keeps the die's
+state, a head register with the die's next operation, a page record (the operation in the page
+register) and a cache record (the operation in the cache register, with the units still to send).
+
+The pick chooses one command per cycle for the channel, from at most one candidate per tracker, by
+age: the tracker granted least recently wins. Eligibility, age, grant, command register load and
+tracker update happen in one cycle. The command register loads when it is empty or when
+``ch<c>_cmd_ready`` takes its command, so the incoming ready drives the load enable directly.
+
+Tracker states and candidates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Candidate
+     - Next state
+   * - ``IDLE``
+     - Nothing in the die
+     - Array read of the head
+     - ``ARRAY_BUSY``
+   * - ``ARRAY_BUSY``
+     - Array read outstanding
+     - none
+     - ``PAGE_READY`` on its completion
+   * - ``PAGE_READY``
+     - The page record's data is in the cache register; it becomes the cache record
+     - Cache read of the head when ``cache_en`` and the head is valid; else a data-out of the cache
+       record; ``IDLE`` once all are sent
+     - ``CACHE_BUSY`` after a cache read
+   * - ``CACHE_BUSY``
+     - Cache read or cache end outstanding
+     - none
+     - ``CACHE_READY`` on its completion
+   * - ``CACHE_READY``
+     - Cache record readable, page record in the page register (absent after a cache end)
+     - Data-outs of the cache record; when none are left, a cache read of the head if it is valid,
+       else a cache end once the die's queue is empty and no refill is outstanding, else wait; with
+       no page record, ``IDLE`` once all are sent
+     - ``CACHE_BUSY``
+   * - ``FAILED``
+     - ``DIE_FAILED`` bit set
+     - Retire the next unit as an error unit
+     - ``IDLE`` when the bit is cleared
+
+A cache read moves the page record into the cache record and the head into the page record. A cache
+end moves the page record into the cache record and leaves the page record empty. The head is refilled
+when its array or cache read is picked. Data-outs of an operation go in unit order, the first plane's
+units before the partner plane's. A data-out needs a landing slot: the channel's pre-granted slot, or
+the reserved slot granted for exactly that unit. Error units take slots by the same rules and send
+nothing on the command link.
+
+The ready timeout counts ticks of 256 cycles while a tracker is in ``ARRAY_BUSY`` or ``CACHE_BUSY``.
+When it reaches ``READY_TIMEOUT`` the die enters ``FAILED``. Its cache record, page record, head and
+queued operations are then retired in that order, unit by unit, as error units. Records are kept of
+every data-out the die still owes, so order and completions hold.
+
+A landing port registers each beat at the south edge, keeps a small beat buffer and sends each group of
+four beats (one 256-bit word) to the gather register of the word's bank. Word w of a unit in slot s
+lands in bank w mod 8 at row 16s + w/8, so successive words go to successive banks. A bank takes one
+port's word at a time and writes it to the SRAM once the fourth beat is in; only 64 bits and an address
+rise from each port to the banks. Stream reads have priority over bank writes.
+
+The delivery unit keeps per slot the tag, unit index, whether the unit is next in its command
+(``is_next``) and whether it has landed. ``is_next`` is looked up in the table when the slot is
+allocated, and is set for a waiting slot when the unit before it finishes streaming. A slot that is
+landed and next is deliverable. Delivery streams one unit as 128 reads, one bank a cycle, chooses the
+next deliverable unit while the current one streams, frees the slot after its last read and posts a
+completion after a command's last unit.
+
+Landing slots
+-------------
+
+The buffer holds 16 unit slots. Slots 0 to 14 are pre-granted, at most one held unused by each
+channel, so the pick never waits on a shared allocator. Slot 15 is never pre-granted. A channel with no
+pre-granted slot asks for it with the tag and unit of a data-out candidate; ``landing`` asks the
+table for the tag's next unit and grants the slot only when the two agree. Queues keep arrival order,
+so the oldest unstreamed unit is next in its command and at the head of its die, and with a tracker
+for every die it can always take slot 15. Landing therefore cannot deadlock.
+
+Internal links
+--------------
+
+Every link between units of different clock regions is a valid/ready pair. A unit ANDs its own
+``clk_run`` into every ready it gives, so nothing is taken while its clock is stopped, and it holds a
+valid until it is taken. Fields use the layouts of ``cowbell_pkg``.
+
+Queue entry (64 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - ``tag``
+   * - 15:8
+     - ``first`` (unit index of the first unit)
+   * - 19:16
+     - ``mask`` (``upos`` values present; units are consecutive in both)
+   * - 21:20
+     - ``plane``
+   * - 33:22
+     - ``block``
+   * - 42:34
+     - ``page``
+   * - 43
+     - ``pair``
+   * - 45:44
+     - ``plane2``
+   * - 53:46
+     - ``first2``
+   * - 57:54
+     - ``mask2``
+   * - 63:58
+     - reserved
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Meaning
+   * - ``splitter``, ``die_queue`` q
+     - ``wr_valid``, ``wr_ready``, ``wr_die[3:0]``, ``wr_entry[63:0]``; ``full[15:0]`` back
+     - Write a closed operation for local die {channel bit 0, die}; ``full`` counts writes in flight
+   * - ``splitter``, ``delivery``
+     - ``tbl_valid``, ``tbl_ready``, ``tbl_tag``, ``tbl_count_m1``
+     - New command on its unit 0
+   * - ``die_queue``, ``chan_arb``
+     - ``nonempty[7:0]``; ``ref_req[7:0]`` back; ``ref_valid``, ``ref_ready``, ``ref_die[2:0]``,
+       ``ref_entry[63:0]``
+     - ``ref_req[d]`` is high while the tracker of die d wants its next operation; it drops in the
+       cycle after the entry is taken
+   * - ``chan_arb``, ``landing``
+     - ``pg_valid``, ``pg_slot[3:0]`` (landing to channel)
+     - The channel's pre-granted slot, held until used
+   * - ``chan_arb``, ``landing``
+     - ``rs_req``, ``rs_tag``, ``rs_unit``; ``rs_done``, ``rs_grant`` back
+     - Request for slot 15 and its answer
+   * - ``chan_arb``, ``landing``
+     - ``do_valid``, ``do_slot``, ``do_tag``, ``do_unit``, ``do_error``
+     - A data-out or error unit was picked for the slot; the pre-grant is used up
+   * - ``chan_arb``, ``landing_port``
+     - ``lp_push``, ``lp_slot``
+     - Slot of a data-out sent on the command link, in order
+   * - ``landing_port``, ``landing``
+     - ``bt_valid``, ``bt_ready``, ``bt_data[63:0]``, ``bt_slot``, ``bt_beat[8:0]``, ``bt_end``,
+       ``bt_error``, ``bt_zero``
+     - One beat; ``bt_end`` on the unit's last beat, with its error kinds
+   * - ``landing``, ``delivery``
+     - ``al_valid``, ``al_slot``, ``al_tag``, ``al_unit``
+     - Slot allocated to a unit
+   * - ``landing``, ``delivery``
+     - ``ld_valid``, ``ld_slot``, ``ld_error``, ``ld_zero``
+     - Slot landed (at its last beat into a gather register, or at once for an error unit)
+   * - ``landing``, ``delivery``
+     - ``nx_req``, ``nx_tag``; ``nx_done``, ``nx_unit`` back
+     - Next unit of a tag, for the slot 15 check
+   * - ``delivery``, ``landing``
+     - ``rd_valid``, ``rd_bank``, ``rd_row``; ``rd_data[255:0]`` two cycles later
+     - Stream read
+   * - ``delivery``, ``landing``
+     - ``fr_valid``, ``fr_slot``
+     - Slot free after its last read
+   * - units, ``regs``
+     - event pulses, configuration levels
+     - ``regs`` is always on, so any running unit may pulse it
+
+Delivery hazards
+~~~~~~~~~~~~~~~~
+
+- A table lookup for a newly allocated slot can return before an update for the same tag is written.
+  ``is_next`` is therefore only ever set (by the lookup or by the completion search), and cleared when
+  the slot is freed, and the table's write of a new next unit is ordered before any later lookup.
+- A landed slot whose unit is not next waits. Its predecessor has a slot or will get one, because the
+  predecessor is older and queues keep arrival order.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns
+
+Modes are ``func`` and ``shift`` (scan shift at 100 MHz, ``scan_en`` = 1, ``test_mode`` = 1).
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``ring_rst_n`` are synchronized in their own domains by ``reset_sync``. All logic
+uses synchronous reset, because ASAP7 scan flip-flops have no asynchronous reset. ``clk_ctrl``
+stretches the core reset to at least 40 cycles after the pin rises. The ring's synchronizer
+then sees every core reset (40 ns is four ring periods), ends the access in flight with an error and
+lowers its request. The synchronized core reset is ORed into every gate enable, so stopped subtrees
+are reset too. In ``test_mode`` the synchronizers are bypassed so that the resets are controllable
+from the pins.
+
+Crossing
+~~~~~~~~
+
+Register accesses cross by a four-phase level handshake. The ring node raises ``req`` with ``write``,
+``addr`` and ``wdata`` stable; ``regs`` sees it through ``sync_2ff``, performs the access once, and
+raises ``ack`` with ``rdata`` and ``error`` stable; the node takes the response after its own
+``sync_2ff`` and lowers ``req``; ``regs`` lowers ``ack`` when it sees ``req`` low. Each domain's reset is
+also synchronized into the other. After a reset ``regs`` takes no request until it has seen ``req`` low,
+so an access is never performed twice. Nothing else crosses.
+
+Clock gating
+~~~~~~~~~~~~
+
+Synthesis infers register-level clock gates. On top of them ``clk_ctrl`` stops whole subtrees near the
+root with eleven gates: one for each channel region (``chan_arb`` and ``landing_port``), one for the
+front (``splitter`` and die queues), one for ``landing`` and one for ``delivery``. Each region reports
+``busy``. The enable of a region is registered one cycle ahead as the OR of the core reset, ``gate_en``
+low, the region's ``busy`` and every valid into the region (ports included). Its registered value is
+the region's ``clk_run``, which is high exactly when the next edge reaches the region. ``test_mode``
+opens every gate through its test enable.
+
+Scan
+~~~~
+
+Full scan in 16 chains: 15 on ``core_clk`` and one on ``ring_clk``, stitched by placement. No chain ends on
+the first stage of a synchronizer.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Size (um)
+     - Address
+   * - Die queues
+     - fakeram_256x64
+     - 4
+     - 16.72 x 42.00
+     - {local die, ring entry}
+   * - Completion table
+     - fakeram_256x64
+     - 1
+     - 16.72 x 42.00
+     - tag
+   * - Landing banks
+     - fakeram7_256x256
+     - 8
+     - 33.25 x 84.00
+     - 16 x slot + word / 8
+
+The macros read in one cycle: read data is valid after the edge that samples the address. Each
+wrapper registers its inputs, so every SRAM input comes from a register next to its pins, and read data
+is available two cycles after the request. The kit's simulation models OR each write into the old
+word, so the wrappers come with the project's own model with plain overwrite. The macros' views are
+typical only, so timing through them carries a 10% derate and figures that rest on them are estimates.
+
+Sizes
+-----
+
+- Queue depth: 16 operations per die times 16 dies per channel pair is 256 entries, one 256x64 SRAM for
+  each pair.
+- Table: 256 tags times one 64-bit entry is one 256x64 SRAM.
+- Slots: a unit is 4 KiB, 128 words of 32 bytes. Sixteen slots are 2,048 words, 256 rows in each of
+  eight 256x256 banks. With one pre-granted slot per channel (8), the reserved slot and seven slots
+  for landed units waiting to stream, 16 is the smallest power of two.
+- Stream rate: 128 words a unit at one word a cycle is 128 cycles a unit, 7.2 GB/s of stream
+  against eight channels of 2.4 GB/s.
+- Landing rate: each port can move one 64-bit beat a cycle, four cycles a word; eight banks take eight
+  words in four cycles less one stream read in eight.
+
+Floorplan
+---------
+
+Utilization is standard-cell area (with scan flip-flops and clock gates, before the tree and repair)
+plus macro area, over core area. The macros are 5 x 702.2 + 8 x 2,793 = 25,855 um2. With about 8,000
+um2 of cells, 48% gives a core of about 70,500 um2, near 290 x 243 um at 1.2:1. The outline is fixed
+from the measured area at RTL freeze.
+
+- South band (about 45 um): the channel regions in channel order above their pins, the four die-queue
+  SRAMs each centred on its channel pair and turned so their pins face the arbiters.
+- Middle: the eight banks in two rows of four, mirrored in pairs so that two pin edges face one
+  vertical channel (four channels, each at least 20 um wide). The gather registers and hold buffers of
+  a bank sit in its channel.
+- North band (about 25 um): delivery, the read multiplexer, stream and completion registers, splitter
+  and descriptor registers, and the table SRAM at the east end.
+- West: ``ring_node``, ``regs`` and the ring pins. East: clock, reset and scan pins; the clock root and
+  ``clk_ctrl`` sit at the die centre.
+- Layers: signals on M1 to M7. Power on M1 rails and straps on M8 and M9, at most 40 um apart for each
+  net, with a VDD and a VSS strap over every pin channel and row segment between macros.
+
+Timing budgets
+--------------
+
+The period is 1,111 ps. With 30 ps of setup uncertainty and 5% OCV, about 1,025 ps remain for a
+register-to-register path. Channel links have 445 ps outside the block, descriptor, stream and
+completion ports 555 ps, so 640 ps and 530 ps remain inside. The incoming readies are the tightest
+inputs: ``ch<c>_cmd_ready`` enables the command register and the tracker update, and ``strm_tready``
+enables the stream register and the read pipeline's skid buffer.
