@@ -1,0 +1,21 @@
+BUILD := build/cowbell
+THREADS := 8
+RTL := rtl/cowbell_pkg.sv $(filter-out rtl/cowbell_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: all
+all: place
+
+# A stage's key is a hash of the names and content of its inputs. It is rewritten only when that hash
+# changes, and the stage's database depends on the key alone, so a stage reruns on a change of content,
+# never on a date. Keys are made under make -n too, which stays cheap.
+define content_key
++@mkdir -p $(dir $(1))
++@{ echo $(2); cat $(2); } | sha256sum > $(1).new
++@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/flow.mk
+include scripts/checks.mk
