@@ -1,0 +1,36 @@
+{
+  "top": "cowbell",
+  "files": [
+    "rtl/cowbell_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x256.sv",
+    "rtl/clk_ctrl.sv",
+    "rtl/regs.sv",
+    "rtl/ring_node.sv",
+    "rtl/splitter.sv",
+    "rtl/die_queue.sv",
+    "rtl/chan_arb.sv",
+    "rtl/landing_port.sv",
+    "rtl/landing.sv",
+    "rtl/delivery.sv",
+    "rtl/cowbell.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fakeram_256x64", "fakeram7_256x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,37 @@
+include = "signoff/cowbell.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/cowbell/synth/cowbell.v"
+def = "build/cowbell/final/cowbell.def"
+gds = "build/cowbell/final/cowbell.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+# TEST
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by placement"
+
+[[extra_bench]]
+top = "cowbell_tb"
+files = []
+plusargs = []
