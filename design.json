@@ -20,17 +20,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cowbell_tb",
+    "files": [
+      "tb/cowbell_tb_pkg.sv",
+      "tb/handshake_checker.sv",
+      "tb/channel_sequencer.sv",
+      "tb/channel_decoder.sv",
+      "tb/ftl_driver.sv",
+      "tb/stream_monitor.sv",
+      "tb/ring_master.sv",
+      "tb/cowbell_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=merge",
+      "+test=deadlock",
+      "+test=gated_reset",
+      "+test=mix +seed=1",
+      "+test=mix +seed=2 +ctrl=4 +merge_idle=1"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["fakeram_256x64", "fakeram7_256x256"],
+  "model": "tb/reference_model.svh",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

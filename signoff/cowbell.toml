@@ -33,5 +33,8 @@ reason = "scan flops are swapped in and stitched into chains by placement"
 
 [[extra_bench]]
 top = "cowbell_tb"
-files = []
-plusargs = []
+files = ["tb/cowbell_tb_pkg.sv", "tb/handshake_checker.sv", "tb/channel_sequencer.sv", "tb/channel_decoder.sv", "tb/ftl_driver.sv", "tb/stream_monitor.sv", "tb/ring_master.sv", "tb/cowbell_tb.sv"]
+inc = ["tb"]
+defines = ["COWBELL_DIES=4"]
+timescale = "1ns/1ps"
+plusargs = ["+test=deadlock", "+test=merge", "+test=mix +seed=3"]

@@ -1,0 +1,236 @@
+Cowbell-FRS verification
+========================
+
+The top-level testbench checks Cowbell-FRS at its ports and registers, against the interface
+specification and nothing else. It surrounds the block with models of the FTL, the eight channel
+sequencers and decoders, the host side of the stream and completion ports and the register ring, and
+it compares every transfer with a reference model built from the descriptors that were sent. The
+design is instantiated once as ``dut`` of ``cowbell_tb``, with its default parameters, and nothing
+inside it is read.
+
+Every run ends with ``BENCH PASS`` when all of its checks passed, or with ``BENCH FAIL`` and the first
+failing check. A watchdog stops a run after 20,000 core cycles without a transfer on a core port, and
+prints the open commands and the state of every sequencer and decoder.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``cowbell_tb.sv``
+     - Clocks, resets, the design, reset windows, the watchdog and the runs
+   * - ``cowbell_tb_pkg.sv``
+     - Unit address, data pattern, descriptor packing, error reporting and random numbers
+   * - ``bench_config.svh``
+     - Settings of the models and counts of the commands they saw
+   * - ``command_record.svh``, ``reference_model.svh``
+     - Expected state of each command, stream and completion checks, figures
+   * - ``ftl_driver.sv``
+     - Descriptor port: random commands with flash locality, and directed descriptors
+   * - ``channel_sequencer.sv``
+     - Command and completion links of one channel, eight dies
+   * - ``channel_decoder.sv``
+     - Landing link of one channel
+   * - ``stream_monitor.sv``
+     - Readies of the stream and completion ports, and their transfers into the model
+   * - ``ring_master.sv``
+     - Register accesses, foreign packets and the check of every ring output word
+   * - ``handshake_checker.sv``
+     - Valid/ready rules of one core port
+
+Both clocks run at their specified periods: ``core_clk`` at ``+period_ns`` (1.111 ns unless given)
+and ``ring_clk`` at 10 ns, with a phase drawn from the seed. ``+seed=N`` seeds every process (1
+unless given).
+
+Outside world
+-------------
+
+The sequencer keeps a page register and a cache register for each plane of its eight dies and
+executes the command table of the interface specification literally. An array read fills the page
+and cache registers of its planes after the read time. A cache read waits for the array, moves every
+page register to its cache register and starts the named page. A cache end waits for the array and
+moves the page registers. A data-out returns whatever the named cache register holds, never the page
+that the block meant, so a missing cache end or a stale read shows up as wrong data. Read times are
+drawn per command (tens to a few hundred cycles), cache busy times are short, and a die can be held
+busy or given a one-off read time. Completion messages carry every finished die, or a random subset,
+and may be held back. After a core reset the sequencer drops its work and keeps ``ch<c>_cmd_ready``
+low until its dies are idle.
+
+The decoder returns each data-out as 512 beats in the order the data-outs were taken, with random
+gaps. Beat ``j`` of a unit is a 64-bit hash of its channel, die, plane, block, page, ``upos`` and
+``j``, so every beat names its origin. A unit can be sent with ``dat_err`` (its data inverted, so that
+a good copy is told apart) or ended early by ``dat_last`` (a wrong length).
+
+The FTL driver sends commands in unit order and interleaves them, and reuses a tag only after its
+completion has been taken. Random commands follow a unit with the next position in its page, the
+partner plane, the next page of the die, the same page on the next channel, or a random address, so
+that merges, pairs, cache reads and striping all occur. Directed runs place descriptors one by one.
+
+Reference model
+---------------
+
+For every command the model expects its units in unit order, each as 128 beats with ``strm_tid``
+equal to the tag and ``strm_tlast`` on beat 127. Beat ``k`` of a unit is landing beats ``4k+3`` to
+``4k`` of its address. A unit that failed to decode is expected as it landed, and a unit with a wrong
+length or retired by a ready timeout as zeros. Units of different commands may interleave only at
+unit boundaries, in any order. After the last beat of a command's last unit the model expects one
+completion, in the order the last units finished, with the tag, ``count_m1`` and ``err`` set when any
+unit was an error unit. A core reset drops all expected work. At the end of every run all commands
+must have completed, no output valid may rise for 200 cycles, and ``UNITS``, ``COMMANDS``,
+``ERROR_UNITS``, ``EVENTS`` and ``DIE_FAILED_*`` must agree with the model.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+   * - Data, ``strm_tid``, ``strm_tlast`` and unit order of every beat; no unit before its descriptor
+     - Reference model
+   * - One completion per command, in order, with ``err`` and ``count_m1``; none extra
+     - Reference model
+   * - Valid held with stable data until taken; valid, ready and data never unknown outside reset
+     - Every core port
+   * - Valids and readies of the block low once three edges have seen ``core_rst_n`` low, until 40
+       edges after it rises; ``desc_ready`` high within 48 edges of the rise
+     - Every core port
+   * - No command to a die between a read, cache read or cache end and its completion; data-out only
+       of a cache register that holds a page; no reserved bits, no op above 3, two planes differ
+     - Sequencer
+   * - ``ch<c>_dat_ready`` high only while a data-out taken on the command link has beats to come
+     - Decoder
+   * - Own responses carry type, node, address and data; writes return the written data;
+       unmapped addresses, requests during a core reset and nothing else get error responses, which
+       carry 0 for a read
+     - Ring master
+   * - Passing words leave unchanged, in order, two cycles after they arrive unless an own
+       response or an earlier word takes the slot; no response starts while a passing word waits; a
+       second request before the response is dropped
+     - Ring master
+   * - Ring output quiet during a ring reset; a ring reset drops the access in flight
+     - Ring master
+   * - Counters and event bits after the work, register reset values, read-only and
+       write-one-to-clear fields
+     - Runs
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``test=workload``
+     - Sequential reads striped over all channels, stream and completions always ready; measures
+       the stream while units wait; its window is the activity for power
+     - R3, stream rate
+   * - ``test=idle``
+     - Reset values, unmapped addresses, read-only and write-one-to-clear fields, a dropped second
+       request and foreign packets, then 4,000 cycles without requests and further reads
+     - Idle power window, registers, ring
+   * - ``test=latency``
+     - 24 single-unit commands one at a time; from unit 16 ``MERGE_IDLE`` is 100; no array read may
+       come before ``MERGE_IDLE`` cycles
+     - Landing-to-stream latency, merge window
+   * - ``test=core_reset``
+     - Core reset while units land and stream, ring accesses during it (error responses), a
+       descriptor offered in the first cycle after it, reset values, then more traffic
+     - R6, core reset alone
+   * - ``test=ring_reset``
+     - Three ring resets, each on a write in flight, with traffic running; a read in the first ring
+       cycle in which the node takes packets again
+     - R6, ring reset alone
+   * - ``test=backpressure``
+     - Random readies and valid gaps on every port, then ``strm_tready`` toggling every cycle
+     - R3, valid/ready rules
+   * - ``test=errors``
+     - A unit with ``dat_err``, a short unit, a stray done bit, a die held busy past a
+       ``READY_TIMEOUT`` of 4 ticks (timing, ``DIE_FAILED``, ``LAST_FAIL``, later units, clearing the
+       bit), ``EVENTS``, and a held die with the timeout off
+     - R9
+   * - ``test=merge``
+     - Positions out of order in one page with a unit of another die between; both planes of a
+       page; four queued pages of one die; two operations of one die and nothing after; two commands
+       on one page; cache and pairs switched off; 100 commands on three tags and four dies
+     - R1, R2, R5, cache end
+   * - ``test=deadlock``
+     - Two rounds of a 24-unit command over all channels whose unit 0 waits 4,000 cycles on one die,
+       with a 16-unit command behind it; then striped random commands
+     - R4
+   * - ``test=gated_reset``
+     - Core reset of two cycles with every region idle; core reset during a long read on one
+       channel; a die that completes while another die's slow data-out holds the bus
+     - R7, stale ready
+   * - ``test=mix,seed=1``
+     - Everything at random: readies, gaps, errors, repeated pages, foreign ring packets and
+       ``UNITS`` read while running
+     - All
+   * - ``test=mix,seed=2,ctrl=4,merge_idle=1``
+     - The same with cache reads and pairs off and the shortest merge window
+     - Modes
+
+The extra bench ``bench-dies4`` builds the same testbench with ``COWBELL_DIES=4`` and runs
+``test=mix,seed=3``, ``test=deadlock`` and ``test=merge``, which send work to all eight dies of the
+channels (R8).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+     - Limit
+   * - ``stream_cycles_per_unit``
+     - workload
+     - Mean start-to-start cycles of consecutive units while a landed unit, next in its command,
+       had waited 16 cycles or more; at least 50 such pairs are needed
+     - 128
+   * - ``land_to_stream_cycles``
+     - latency
+     - Worst cycles from the transfer of a unit's last landing beat to its first stream beat valid
+     - 10
+   * - ``load_from_ns``, ``load_to_ns``
+     - workload
+     - Window of the traffic
+     -
+   * - ``idle_from_ns``, ``idle_to_ns``
+     - idle
+     - Window without requests
+     -
+
+Running
+-------
+
+- ``make -f tb/bench.mk bench`` builds the testbench in Verilator under ``build/bench/main`` and runs
+  every entry of ``BENCH_RUNS``, with logs under ``build/bench/main/runs``.
+- ``make -f tb/bench.mk bench-dies4`` does the same with ``COWBELL_DIES=4``.
+- ``make -f tools/sim.mk bench-sim`` runs the same entries in the four-state simulator.
+- One run by hand: ``build/bench/main/cowbell_tb +test=merge +seed=7 +period_ns=1.111``.
+
+The bench takes the design's file list from ``design.json``, the macro models from ``sim/`` and the
+model of the clock-gate cell from the kit's cell library in place.
+
+Known gaps
+----------
+
+- A register write and a hardware event on one bit in the same cycle are not provoked, so the rule
+  that the hardware wins is unchecked.
+- Units that are too long (512 beats without ``dat_last``) are not sent, because the specification
+  leaves their end open. Only short units are.
+- When an own ring response goes out is not checked beyond order, packet shape and a response within
+  400 ring cycles.
+- Clock gating is checked only through function: nothing shows whether idle subtrees really stop.
+- Scan is held off, and ``scan_out`` is not checked.
+- The merge rules are checked through data, and through the use of two-plane reads, cache reads and
+  cache ends in directed cases. Which flash commands an arbitrary stream should produce is not
+  predicted, so a missed merge shows only as lower throughput.

@@ -1,0 +1,95 @@
+# TESTBENCH IN VERILATOR
+
+BENCH_DIR     ?= build/bench
+BENCH_JOBS    ?= 4
+BENCH_PIN     ?=
+VERILATOR     ?= verilator
+
+FLOW_HOME     ?= /opt/orfs/flow
+
+# The design's own file list, so that the bench builds what sign-off builds
+BENCH_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_MODELS  ?= $(sort $(wildcard sim/*.v sim/*.sv))
+BENCH_CELLS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_TB      := tb/cowbell_tb_pkg.sv \
+                 tb/handshake_checker.sv \
+                 tb/channel_sequencer.sv \
+                 tb/channel_decoder.sv \
+                 tb/ftl_driver.sv \
+                 tb/stream_monitor.sv \
+                 tb/ring_master.sv \
+                 tb/cowbell_tb.sv
+BENCH_HEADERS := $(wildcard tb/*.svh)
+
+# One entry a run: plusargs without the plus signs, separated by commas.
+BENCH_RUNS ?= test=workload \
+              test=idle \
+              test=latency \
+              test=core_reset \
+              test=ring_reset \
+              test=backpressure \
+              test=errors \
+              test=merge \
+              test=deadlock \
+              test=gated_reset \
+              test=mix,seed=1 \
+              test=mix,seed=2,ctrl=4,merge_idle=1
+BENCH_DIES4_RUNS ?= test=mix,seed=3 \
+                    test=deadlock \
+                    test=merge
+
+BENCH_PERIOD_NS ?= 1.111
+
+BENCH_VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+                --top-module cowbell_tb -Itb -j $(BENCH_JOBS)
+
+comma := ,
+
+define newline
+
+
+endef
+
+bench_plusargs = +$(subst $(comma), +,$(1)) +period_ns=$(BENCH_PERIOD_NS)
+
+.PHONY: bench bench-dies4 bench-build bench-dies4-build
+
+# BUILDS
+$(BENCH_DIR)/main/cowbell_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_HEADERS)
+	@mkdir -p $(BENCH_DIR)/main
+	$(BENCH_PIN) $(VERILATOR) $(BENCH_VFLAGS) -Mdir $(BENCH_DIR)/main -o cowbell_tb \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB)
+
+$(BENCH_DIR)/dies4/cowbell_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_HEADERS)
+	@mkdir -p $(BENCH_DIR)/dies4
+	$(BENCH_PIN) $(VERILATOR) $(BENCH_VFLAGS) -DCOWBELL_DIES=4 -Mdir $(BENCH_DIR)/dies4 \
+	  -o cowbell_tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB)
+
+bench-build: $(BENCH_DIR)/main/cowbell_tb
+bench-dies4-build: $(BENCH_DIR)/dies4/cowbell_tb
+
+# RUNS
+# A run passes when its last line of its own is BENCH PASS and nothing failed on the way.
+define bench_run
+	@mkdir -p $(dir $(2))
+	@$(BENCH_PIN) $(1) $(call bench_plusargs,$(3)) > $(2) 2>&1; \
+	  last=$$(grep -v '^- ' $(2) | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(2); then \
+	    echo "pass  $(3)"; \
+	  else \
+	    echo "FAIL  $(3): $$(grep -m 1 -e 'BENCH FAIL' -e '%Error' $(2) || echo "$$last")"; \
+	    touch $(2).failed; \
+	  fi
+endef
+
+bench: $(BENCH_DIR)/main/cowbell_tb
+	@rm -f $(BENCH_DIR)/main/runs/*.failed
+	$(foreach run,$(BENCH_RUNS),$(call bench_run,$<,$(BENCH_DIR)/main/runs/$(run).log,$(run))$(newline))
+	@if ls $(BENCH_DIR)/main/runs/*.failed > /dev/null 2>&1; then echo "bench: failed"; exit 1; fi
+	@echo "bench: all runs passed"
+
+bench-dies4: $(BENCH_DIR)/dies4/cowbell_tb
+	@rm -f $(BENCH_DIR)/dies4/runs/*.failed
+	$(foreach run,$(BENCH_DIES4_RUNS),$(call bench_run,$<,$(BENCH_DIR)/dies4/runs/$(run).log,$(run))$(newline))
+	@if ls $(BENCH_DIR)/dies4/runs/*.failed > /dev/null 2>&1; then echo "bench-dies4: failed"; exit 1; fi
+	@echo "bench-dies4: all runs passed"
