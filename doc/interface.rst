@@ -12,6 +12,10 @@ unchanged until the transfer. Valid and data leave the block from flip-flops. An
 registered inside the block, so a link can move one transfer every cycle. Bits marked reserved are
 sent as 0 and ignored on receipt.
 
+The block stops the clock of an idle region, and an input's ready is low while its region is stopped.
+An incoming valid starts the region again, and ready can rise two cycles after valid, so a sender must
+never wait for ready before raising valid.
+
 Ports
 -----
 
@@ -354,8 +358,8 @@ high for both. Word 0 is the header, word 1 the data.
 A request for another node, and every response, passes through unchanged, two ``ring_clk`` cycles
 later. A request for this node is taken off the ring, performed on the core registers, and answered
 by a response to the same node and address that carries the read data, or the written data for a
-write. The response goes out in the first two consecutive cycles that no passing packet needs, and a
-passing packet that arrives while the response is being sent waits in a two-word buffer. The ring
+write (an error response to a read carries 0). The response starts only in a cycle in which no passing
+word is waiting, and a passing packet that arrives while the response is being sent is delayed behind it. The ring
 master keeps at most one request to this node outstanding; a second request that arrives before the
 response has been sent is dropped. An error response is sent for an unmapped address and for every
 request while the core is in reset.
@@ -447,13 +451,13 @@ pulse must last at least two cycles of its clock.
      - Effect
    * - ``core_rst_n`` low
      - Every queued, open, issued and landed unit is dropped, and so are the completion table and all
-       registers. Every core port drops valid and ready within three cycles and keeps them low until
+       registers. Every core port drops valid and ready within five cycles and keeps them low until
        the reset ends. The ring keeps running and answers every request for this node with an error
        response.
    * - ``core_rst_n`` rises
      - The core reset is held inside for 40 more cycles, so the ring domain always sees it. After that
-       the registers hold their reset values, every die is taken as idle, and ``desc_ready`` rises
-       within 8 cycles.
+       the registers hold their reset values and every die is taken as idle. A descriptor offered from
+       the first cycle after ``core_rst_n`` rises is taken at most 48 cycles after the rise.
    * - ``ring_rst_n`` low
      - The ring node stops sending and drops the words that arrive. A register access that had
        reached the core completes there, and its response is lost. The core keeps running.

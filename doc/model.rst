@@ -283,7 +283,7 @@ Each counterexample becomes a directed case of the testbench. Sizes are the desi
 Decisions for the plan
 ----------------------
 
-The plan does not state these rules. Both models depend on them, and we propose them for the plan.
+The plan does not state these rules. Both models depend on them, and the plan adopts them.
 
 Trackers and the command link:
 

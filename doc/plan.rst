@@ -209,12 +209,14 @@ Queue entry (64 bits):
      - Write a closed operation for local die {channel bit 0, die}; ``full`` counts writes in flight
    * - ``splitter``, ``delivery``
      - ``tbl_valid``, ``tbl_ready``, ``tbl_tag``, ``tbl_count_m1``
-     - New command on its unit 0
+     - New command on its unit 0; the splitter offers no queue write while a table write waits, so
+       delivery knows every tag before any of its units can land
    * - ``die_queue``, ``chan_arb``
      - ``nonempty[7:0]``; ``ref_req[7:0]`` back; ``ref_valid``, ``ref_ready``, ``ref_die[2:0]``,
        ``ref_entry[63:0]``
      - ``ref_req[d]`` is high while the tracker of die d wants its next operation; it drops in the
-       cycle after the entry is taken
+       cycle after the entry is taken. ``nonempty[d]`` falls when the read of the die's last entry is
+       issued, so a tracker keeps its own record of a refill in flight
    * - ``chan_arb``, ``landing``
      - ``pg_valid``, ``pg_slot[3:0]`` (landing to channel)
      - The channel's pre-granted slot, held until used
@@ -258,6 +260,30 @@ Delivery hazards
   the slot is freed, and the table's write of a new next unit is ordered before any later lookup.
 - A landed slot whose unit is not next waits. Its predecessor has a slot or will get one, because the
   predecessor is older and queues keep arrival order.
+
+Rules from the model check
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol models (see the model check notes) forced these rules, which the plan adopts:
+
+- In ``PAGE_READY`` a cache read keeps the cache record and the units already sent from it, and loads
+  the head into the page record. Only in ``CACHE_READY`` does a cache read move the page record into
+  the cache record.
+- After a timeout the cache record is retired from its next unsent unit. A completion that arrives
+  later for the failed die is dropped and counted as ``rb_unexpected``.
+- A request for slot 15 names one data-out or error-unit candidate. After a refusal the channel names
+  the next tracker's candidate, in round-robin order from the refused one. A unit named in an
+  outstanding request takes no pre-grant until the answer arrives, and a granted slot 15 is used for
+  exactly that unit, also after a cache read or a timeout.
+- Landing refuses a request while slot 15 holds a unit, and has one check in flight at a time.
+- The table's next-unit field is the next unit to be released. The completion search and the
+  next-unit write happen at a unit's first read, so a waiting successor starts without a gap. The
+  completion is still posted after the last read of the command's last unit.
+- A lookup answer only sets ``is_next``, and every lookup is ordered after any next-unit write that
+  was issued before it.
+- With ``DIES`` below 8 a free tracker must bind to the untracked die whose oldest operation arrived
+  first, and take no head younger than that operation. This needs an arrival stamp for each queue
+  entry, which the design does not have, so ``DIES`` stays at 8 (see the design review, case S3).
 
 Clocks, resets and modes
 ------------------------

@@ -59,7 +59,7 @@ module die_queue
   endfunction
 
   // RING STATE
-  logic                     live;       // low in reset
+  logic                     live;       // low in reset, for wr_ready
   logic [DIES-1:0][3:0]     head;
   logic [DIES-1:0][4:0]     count;
   logic [DIES-1:0]          stored;
@@ -134,8 +134,8 @@ module die_queue
   assign write_room = !count[wr_die][4];
   assign write_turn = !read_any | !prefer_read;
   assign wr_ready = clk_run & live & write_room & write_turn;
-  assign grant_write = live & wr_valid & write_room & write_turn;
-  assign grant_read = live & read_any & (!wr_valid | prefer_read);
+  assign grant_write = wr_valid & write_room & write_turn;
+  assign grant_read = read_any & (!wr_valid | prefer_read);
   assign write_slot = head[wr_die] + count[wr_die][3:0];
 
   assign sram_ce = grant_write | grant_read;
@@ -151,9 +151,9 @@ module die_queue
       stored <= '0;
     end else begin
       live <= 1'b1;
-      // Each ring checks its own room, which keeps the lookup of the addressed die off this path
+      // Each ring checks its own room, which keeps the room lookup of wr_die off this path
       for (int l = 0; l < DIES; l++) begin
-        if (live & wr_valid & write_turn & (wr_die == 4'(l)) & !count[l][4]) begin
+        if (wr_valid & write_turn & (wr_die == 4'(l)) & !count[l][4]) begin
           count[l] <= count[l] + 5'd1;
           stored[l] <= 1'b1;
         end else if (grant_read & ({read_channel, read_die} == 4'(l))) begin

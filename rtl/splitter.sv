@@ -131,8 +131,8 @@ module splitter
   logic [WINDOW-1:0]        previous_target;
 
   // HEAD AGAINST WINDOW
-  // Each open operation keeps the unit index and upos of its newest unit, so the head is
-  // compared with one less than its own values.
+  // An operation keeps the unit index and upos of its newest unit, so the head compares
+  // one less than its own.
   logic [7:0]               head_unit_before;
   logic [1:0]               head_upos_before;
   logic                     head_upos_later;
@@ -170,7 +170,7 @@ module splitter
     end
   end
 
-  // Forwarding: the operation of the current unit's die, once the current unit is placed
+  // Head against the operation of the current unit's die as it stands once that unit is placed
   always_comb begin
     logic tag_equal;
     logic page_equal;
@@ -299,7 +299,7 @@ module splitter
   // queue waits for a unit held in the window would never drain.
   assign descriptor_wants = needs_close & !(hit ? current_blocked : |(oldest & entry_blocked));
 
-  // Idle closes take the oldest expired operation whose die has room
+  // Idle close, oldest expired first
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
       idle_candidate[i] = open_valid[i] & expired[i] & !entry_blocked[i] & !match[i];
@@ -470,15 +470,18 @@ module splitter
     end
   end
 
+  // wr_die is reset because the die queue looks up its room before any write is offered
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_valid <= '0;
+      wr_die <= '0;
       loaded <= '0;
     end else begin
       loaded <= queue_load;
       for (int q = 0; q < 4; q++) begin
         if (queue_load[q]) begin
           wr_valid[q] <= 1'b1;
+          wr_die[q] <= {closing.channel[0], closing.die};
         end else if (wr_ready[q]) begin
           wr_valid[q] <= 1'b0;
         end
@@ -489,7 +492,6 @@ module splitter
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
       if (queue_load[q]) begin
-        wr_die[q] <= {closing.channel[0], closing.die};
         write_data[q] <= {closing.mask2, closing.first2, closing.plane2, closing.pair,
                           closing.page, closing.block, closing.plane, closing.mask,
                           closing.first, closing.tag};
