@@ -19,3 +19,23 @@ FORCE:
 
 include tools/flow.mk
 include scripts/checks.mk
+include tb/bench.mk
+include tools/sim.mk
+include model/model.mk
+
+# LAYOUT PICTURE
+.PHONY: picture
+picture: $(BUILD)/place/cowbell.odb
+	DEF=$(BUILD)/place/cowbell.def IMAGE=doc/images/layout_place.png klayout -zz -r scripts/layout_picture.py
+
+# CONTINUOUS INTEGRATION
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci ci-signoff ci-early
+ci-signoff:
+	signoff run signoff/cowbell.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci -j $(THREADS)
+
+ci-early: $(BUILD)/place/cowbell.odb
+	signoff run signoff/cowbell.toml --early $(BUILD)/place/cowbell.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
+
+ci: ci-signoff place-report check-place check-bad-inputs check-bad-flow eqcheck ci-early

@@ -55,3 +55,17 @@ functional mode in the sign-off configuration; the constraints themselves are un
      - PASS
      - PASS
      - FAIL (32 scan ports without an entry)
+
+Third run
+---------
+
+The sign-off configuration now gives the scan ports a budget in the functional mode (555 ps, the
+budget of the north ports, as the constraints already had). The constraints are unchanged.
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   SIGNOFF PARTIAL cowbell (not signed off): 5 passed

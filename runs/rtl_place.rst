@@ -140,3 +140,48 @@ it are in the record on channel regions.
 Not checked here: clock tree, routing, parasitics, the fast corner and the shift mode's timing. The hold
 estimate runs hold repair on ideal clocks at the fast corner with 10 ps of uncertainty and leaves the
 skew of the tree out, so it is a lower bound.
+
+Run 8
+-----
+
+The landing port now registers ``dat_*`` with nothing in front of the input register but the AND of
+valid and ready, and counts beats behind it. Because the beat taken in a cycle is not yet decoded,
+``dat_ready`` stays high only while a data-out would still be owed beats after that beat, so a port
+with a single data-out open takes a beat every other cycle. The bench's latency (9 cycles) and stream
+rate (128 cycles a unit) did not move.
+
+.. code-block:: text
+
+    slack  startpoint                                endpoint
+     67.0  u_splitter/now[0]$_DFF_P_/QN              u_splitter/deadline[30]$_DFFE_PP_/D
+     76.9  u_regs/cache_en$_DFFE_PP_/QN              u_chan_arb[7]/command_plane[0]$_DFFE_PP_/D
+     78.9  desc_data[46]                             u_splitter/head[46]$_DFFE_PP_/D
+     90.7  u_landing_port[3]/buffer_read[1]$_DFFE_PP_/QN  u_landing/gather_count[1]$_DFFE_PP_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells after synthesis
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS, ideal clocks (ps)
+     - SLVT share
+     - Hold buffers, estimate
+   * - 7
+     - 86,504
+     - -158.0
+     - -211.2
+     - 4.4
+     - 6.7%
+     - 1.5%
+   * - 8
+     - 85,815
+     - 67.0
+     - 0.0
+     - 9.2
+     - 6.6%
+     - 1.5%
+
+No channel input is among the worst paths any more. Placed timing at the slow corner is met with 67 ps
+to spare, which is inside the 5% of the period that the trial netlist aims at.

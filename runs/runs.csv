@@ -13,3 +13,5 @@ rtl_place_7,cowbell (86504 cells),detailed placement,-158.0,-211.2,4.4,not route
 link_regions,cowbell (86504 cells),detailed placement,-126.9,-1823.4,11.5,not routed,not routed,,channel_regions.rst
 early_constraints_1,cowbell placed DEF,early sign-off,,,,,,,early_constraints.rst
 early_constraints_2,cowbell placed DEF,early sign-off,,,,,,,early_constraints.rst
+early_constraints_3,cowbell placed DEF,early sign-off (PARTIAL, all judged checks pass),,,,,,,early_constraints.rst
+rtl_place_8,cowbell (85815 cells),detailed placement,67.0,0.0,9.2,not routed,not routed,16145,rtl_place.rst

@@ -15,6 +15,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# SCAN PORTS IN THE FUNCTIONAL MODE
+# The limits budget the scan ports in the shift mode only. In the functional mode scan_en is held at 0,
+# and the ports keep the north and east ports' budget so that nothing is left unconstrained.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
