@@ -55,14 +55,17 @@ page register to its cache register and starts the named page. A cache end waits
 moves the page registers. A data-out returns whatever the named cache register holds, never the page
 that the block meant, so a missing cache end or a stale read shows up as wrong data. Read times are
 drawn per command (tens to a few hundred cycles), cache busy times are short, and a die can be held
-busy or given a one-off read time. Completion messages carry every finished die, or a random subset,
-and may be held back. After a core reset the sequencer drops its work and keeps ``ch<c>_cmd_ready``
-low until its dies are idle.
+busy, from its next read or from a later one, or given a one-off read time. Completion messages
+carry every finished die, or a random subset, and may be held back. After a core reset the sequencer
+drops its work and keeps ``ch<c>_cmd_ready`` low until its dies are idle.
 
 The decoder returns each data-out as 512 beats in the order the data-outs were taken, with random
 gaps. Beat ``j`` of a unit is a 64-bit hash of its channel, die, plane, block, page, ``upos`` and
 ``j``, so every beat names its origin. A unit can be sent with ``dat_err`` (its data inverted, so that
 a good copy is told apart) or ended early by ``dat_last`` (a wrong length).
+
+The host side drives ``strm_tready`` and ``cpl_ready`` high, at random, toggling every cycle, or
+(``cpl_ready`` only) in long low stretches with short high ones between.
 
 The FTL driver sends commands in unit order and interleaves them, and reuses a tag only after its
 completion has been taken. Random commands follow a unit with the next position in its page, the
@@ -74,13 +77,17 @@ Reference model
 
 For every command the model expects its units in unit order, each as 128 beats with ``strm_tid``
 equal to the tag and ``strm_tlast`` on beat 127. Beat ``k`` of a unit is landing beats ``4k+3`` to
-``4k`` of its address. A unit that failed to decode is expected as it landed, and a unit with a wrong
-length or retired by a ready timeout as zeros. Units of different commands may interleave only at
-unit boundaries, in any order. After the last beat of a command's last unit the model expects one
-completion, in the order the last units finished, with the tag, ``count_m1`` and ``err`` set when any
-unit was an error unit. A core reset drops all expected work. At the end of every run all commands
-must have completed, no output valid may rise for 200 cycles, and ``UNITS``, ``COMMANDS``,
-``ERROR_UNITS``, ``EVENTS`` and ``DIE_FAILED_*`` must agree with the model.
+``4k`` of its address. A unit that failed to decode is expected as it landed, and a unit with a
+wrong length or retired by a ready timeout as zeros. A unit of a die that times out while the unit
+is queued or in flight is expected as landed if its data-out was sent before the timeout, because
+the die's records retire from their next unsent unit, and as zeros otherwise. A data-out that lands
+after the unit has started on the stream finds no unit and fails the run. Units of different
+commands may interleave only at unit boundaries, in any order. After the last beat of a command's
+last unit the model expects one completion, in the order the last units finished, with the tag,
+``count_m1`` and ``err`` set when any unit was an error unit. A core reset drops all expected work.
+At the end of every run all commands must have completed, no output valid may rise for 200 cycles,
+and ``UNITS``, ``COMMANDS``, ``ERROR_UNITS``, ``EVENTS`` and ``DIE_FAILED_*`` must agree with the
+model.
 
 Checks
 ------
@@ -117,6 +124,9 @@ Checks
    * - Counters and event bits after the work, register reset values, read-only and
        write-one-to-clear fields
      - Runs
+   * - ``DIE_FAILED`` set between ``READY_TIMEOUT`` minus one and plus one ticks after the held
+       read, for the held dies and no others; ``LAST_FAIL`` names one of them
+     - Runs
 
 Runs
 ----
@@ -148,12 +158,14 @@ Runs
        cycle in which the node takes packets again
      - R6, ring reset alone
    * - ``test=backpressure``
-     - Random readies and valid gaps on every port, then ``strm_tready`` toggling every cycle
-     - R3, valid/ready rules
+     - Random readies and valid gaps on every port, then ``strm_tready`` toggling every cycle, then
+       short commands with ``cpl_ready`` low for 1,000 to 2,500 cycles at a time, so that four or
+       more completions wait inside the block
+     - R3, valid/ready rules, completion order
    * - ``test=errors``
      - A unit with ``dat_err``, a short unit, a stray done bit, a die held busy past a
        ``READY_TIMEOUT`` of 4 ticks (timing, ``DIE_FAILED``, ``LAST_FAIL``, later units, clearing the
-       bit), ``EVENTS``, and a held die with the timeout off
+       bit), ``EVENTS``, the sweeps below, and a held die with the timeout off
      - R9
    * - ``test=merge``
      - Positions out of order in one page with a unit of another die between; both planes of a
@@ -175,6 +187,25 @@ Runs
    * - ``test=mix,seed=2,ctrl=4,merge_idle=1``
      - The same with cache reads and pairs off and the shortest merge window
      - Modes
+
+The errors run then sweeps every channel and die:
+
+- Timeouts. In eight rounds, dies 2k and 2k+1 of every channel are held at once with a
+  ``READY_TIMEOUT`` of 3 ticks, each once on its array read (it then holds a page record, a head and
+  a queued operation) and once on its first cache read (a cache record, a page record, a head and a
+  queued operation). The units of each held die form one command, so their retire order is checked.
+  The pair of each channel and which of its two dies is held on which read follow the seed. After
+  the first round of each die a unit sent to it while it is failed retires at once, each as a
+  command of its own. After its second round the die reads one unit normally once its bit is
+  cleared.
+- Reads shorter than the timeout. With ``READY_TIMEOUT`` at 8 ticks and every read taking 1,692
+  cycles, each die reads two pages (array read, cache read, cache end), so no read comes near the
+  timeout while the reads together pass it. No die may fail.
+- Idle dies. Every die reads a unit with a timeout of 3 ticks, then all stay idle for 5 ticks. No
+  die may fail.
+- Landing slots. Commands in which nearly half the units fail to decode and a quarter are short go
+  to all channels, which land faster than the stream drains, until every landing slot has taken at
+  least two of each (taken from the traced ``slot`` field of the data-outs, which is never checked).
 
 The extra bench ``bench-dies4`` builds the same testbench with ``COWBELL_DIES=4`` and runs
 ``test=mix,seed=3``, ``test=deadlock`` and ``test=merge``, which send work to all eight dies of the
@@ -230,6 +261,12 @@ Known gaps
 - When an own ring response goes out is not checked beyond order, packet shape and a response within
   400 ring cycles.
 - Clock gating is checked only through function: nothing shows whether idle subtrees really stop.
+  The same holds for a memory enable that repeats a harmless access.
+- The specification does not say how many completions the block holds while ``cpl_ready`` is low
+  before the stream waits, so the stream's rate is checked only in the workload run, where
+  ``cpl_ready`` stays high. The backpressure run sees up to five completions held back.
+- The order in which landing ports take a bank is free, so bank arbitration is checked only
+  through the data that lands.
 - Scan is held off, and ``scan_out`` is not checked.
 - The merge rules are checked through data, and through the use of two-plane reads, cache reads and
   cache ends in directed cases. Which flash commands an arbitrary stream should produce is not

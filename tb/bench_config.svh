@@ -10,6 +10,7 @@ class bench_config;
 
   // DIES HELD BUSY
   bit     hang[8][8];          // no completion while set
+  int     hang_after[8][8];    // reads that still complete before the die is held
   bit     drop_held[8][8];     // forget the held operation, as after a die reset
   longint hang_start[8][8];
 
@@ -36,6 +37,12 @@ class bench_config;
   int          strm_ready_percent = 100;
   int          cpl_ready_percent = 100;
 
+  // Stretches of cpl_ready low and high, in cycles, used while cpl_low_max is set
+  int cpl_low_min = 0;
+  int cpl_low_max = 0;
+  int cpl_high_min = 20;
+  int cpl_high_max = 200;
+
   // RANDOM TRAFFIC
   bit traffic_on = 0;
   int commands_left = 0;
@@ -61,6 +68,7 @@ class bench_config;
   // ERROR EXPECTATIONS
   unit_kind_t injected[unit_address_t];
   bit         zero_window[8][8];   // units sent to this die now retire as error units
+  bit         retire_window[8][8]; // the same, unless their data-out is sent before the timeout
   bit [2:0]   expected_events = '0;
 
   // REGISTER RING
@@ -74,6 +82,9 @@ class bench_config;
   int     dataout_outstanding[8];
   int     landed_count[8];
   longint last_array_read_cycle[8];
+  int     decode_error_slots[16];  // data-outs of injected units by the traced slot
+  int     short_slots[16];
+  int     short_end_banks[8];      // short units by the bank of their last beat
 
   int watchdog_cycles = 20000;
   bit dump_state;              // models print their state before a watchdog stop

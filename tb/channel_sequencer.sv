@@ -89,6 +89,20 @@ module channel_sequencer
     recovering = 1;
   endfunction
 
+  // The slot field is for tracing only, so it steers stimulus and is never checked.
+  function automatic void count_injected(unit_address_t address, int slot);
+    int length;
+    if (!cfg.injected.exists(address))
+      return;
+    if (cfg.injected[address] == UNIT_DECODE_ERROR)
+      cfg.decode_error_slots[slot]++;
+    if (cfg.injected[address] == UNIT_SHORT) begin
+      cfg.short_slots[slot]++;
+      length = short_length(address);
+      cfg.short_end_banks[((length - 1) / 4) % 8]++;
+    end
+  endfunction
+
   task automatic accept(logic [63:0] command, longint now);
     int        op;
     int        die;
@@ -124,6 +138,8 @@ module channel_sequencer
       dataout_push <= 1;
       dataout_address <= '{channel: 3'(CHANNEL), die: 3'(die), plane: 2'(plane),
                            block: cached.block, page: cached.page, upos: command[33:32]};
+      count_injected('{channel: 3'(CHANNEL), die: 3'(die), plane: 2'(plane), block: cached.block,
+                       page: cached.page, upos: command[33:32]}, int'(command[37:34]));
       if (cfg.bus_hold_channel[CHANNEL] >= 0)
         bus_free_at = now + 1 + cfg.bus_hold_channel[CHANNEL];
       else
@@ -140,7 +156,9 @@ module channel_sequencer
     end
     outstanding[die] = 1;
     finished[die] = 0;
-    held[die] = cfg.hang[CHANNEL][die];
+    held[die] = cfg.hang[CHANNEL][die] && cfg.hang_after[CHANNEL][die] == 0;
+    if (cfg.hang[CHANNEL][die] && cfg.hang_after[CHANNEL][die] > 0)
+      cfg.hang_after[CHANNEL][die]--;
     if (held[die])
       cfg.hang_start[CHANNEL][die] = now;
     effect[die] = op == 0 ? EFFECT_ARRAY : op == 1 ? EFFECT_CACHE : EFFECT_END;

@@ -751,10 +751,305 @@ module cowbell_tb;
     wait_units(90);
     $display("cowbell_tb: strm_tready now toggles every cycle");
     cfg.strm_ready_mode = READY_TOGGLE;
+    wait_done();
+
+    // COMPLETIONS HELD BACK
+    // cpl_ready stays low for long stretches while short commands keep streaming, so that
+    // several completions wait inside the block.
+    $display("cowbell_tb: cpl_ready now low for long stretches");
+    cfg.strm_ready_mode = READY_ALWAYS;
+    cfg.cmd_ready_percent = 100;
+    cfg.dat_gap_percent = 2;
+    cfg.desc_gap_percent = 0;
+    cfg.percent_single = 70;
+    cfg.max_units = 2;
+    cfg.max_outstanding = 40;
+    cfg.interleave = 4;
+    cfg.cpl_low_min = 1000;
+    cfg.cpl_low_max = 2500;
+    cfg.cpl_high_min = 1;
+    cfg.cpl_high_max = 30;
+    model.completions_held_worst = 0;
+    random_traffic(30);
+    wait_done();
+    $display("cowbell_tb: at most %0d completions were held back at once",
+             model.completions_held_worst);
+    if (model.completions_held_worst < 4)
+      bench_error($sformatf("only %0d completions were ever held back at once",
+                            model.completions_held_worst));
+    cfg.cpl_low_max = 0;
     end_checks();
   endtask
 
   // ERRORS
+  localparam int SWEEP_TIMEOUT = 3;
+  localparam int RESTART_TIMEOUT = 8;
+
+  function automatic int failed_bit(int channel, int die);
+    return 8 * (channel % 4) + die;
+  endfunction
+
+  // Work of a die that is held on its array read (on_cache clear) or on its first cache read, so
+  // that when it times out it holds a page record and a head, after a cache read a cache record
+  // too, and has more queued. Two units of a page are two positions or, now and then, both planes.
+  function automatic void held_die_units(int channel, int die, int block, bit on_cache,
+                                         ref unit_address_t units[$]);
+    int pages[$];
+    int plane;
+    pages = on_cache ? '{2, 1, 1, 1} : '{1, 2, 1};
+    units.delete();
+    foreach (pages[page]) begin
+      plane = random_range(0, 3);
+      if (pages[page] == 1)
+        units.push_back(address(channel, die, plane, block, page, random_range(0, 3)));
+      else if (chance(30))
+        units = {units, address(channel, die, plane, block, page, 0),
+                 address(channel, die, plane ^ 1, block, page, 0)};
+      else
+        units = {units, address(channel, die, plane, block, page, 0),
+                 address(channel, die, plane, block, page, 1)};
+    end
+  endfunction
+
+  // One round of the timeout sweep. Every listed die is held on one read until it times out, and
+  // its records, head and queue retire in order. In the first half of the sweep a unit is then
+  // sent to each failed die and retires at once. In the second half, the last for each die, every
+  // die reads one unit normally once its DIE_FAILED bit is cleared.
+  task automatic timeout_round(int round, int held[$], bit on_cache[$]);
+    unit_address_t units[$];
+    unit_address_t good_units[$];
+    logic [31:0]   expected[2];
+    logic [31:0]   value;
+    logic [63:0]   seen;
+    logic [63:0]   late;
+    longint        armed;
+    longint        sent;
+    longint        started;
+    int            channel;
+    int            die;
+    bit            last_fail_ok;
+
+    // ARM AND SEND
+    expected = '{32'h0, 32'h0};
+    armed = core_cycle;
+    foreach (held[i]) begin
+      channel = held[i] / 8;
+      die = held[i] % 8;
+      cfg.hang[channel][die] = 1;
+      cfg.hang_after[channel][die] = on_cache[i];
+      cfg.hang_start[channel][die] = -1;
+      cfg.retire_window[channel][die] = 1;
+      expected[channel / 4][failed_bit(channel, die)] = 1'b1;
+    end
+    foreach (held[i]) begin
+      held_die_units(held[i] / 8, held[i] % 8, 12'h400 + round * 64 + held[i], on_cache[i], units);
+      send_command(100 + i, units);
+    end
+
+    // EVERY DIE HELD
+    started = 0;
+    foreach (held[i])
+      while (cfg.hang_start[held[i] / 8][held[i] % 8] < armed) begin
+        @(posedge core_clk);
+        if (core_cycle > armed + 20000) begin
+          bench_error($sformatf("ch%0d die %0d never got the read it is held on", held[i] / 8,
+                                held[i] % 8));
+          return;
+        end
+      end
+    foreach (held[i])
+      if (cfg.hang_start[held[i] / 8][held[i] % 8] > started)
+        started = cfg.hang_start[held[i] / 8][held[i] % 8];
+
+    // TIMEOUT OF EACH DIE
+    seen = '0;
+    late = '0;
+    while ({expected[1], expected[0]} & ~seen &&
+           core_cycle < started + (SWEEP_TIMEOUT + 3) * 256) begin
+      for (int half = 0; half < 2; half++) begin
+        sent = core_cycle;
+        reg_read(half ? REG_DIE_FAILED_HI : REG_DIE_FAILED_LO, value);
+        if (value & ~expected[half])
+          bench_error($sformatf("DIE_FAILED_%s reads 0x%08h, but only 0x%08h were held",
+                                half ? "HI" : "LO", value, expected[half]));
+        foreach (held[i]) begin
+          channel = held[i] / 8;
+          die = held[i] % 8;
+          if (channel / 4 != half || seen[held[i]])
+            continue;
+          if (value[failed_bit(channel, die)]) begin
+            seen[held[i]] = 1'b1;
+            cfg.retire_window[channel][die] = 0;
+            cfg.zero_window[channel][die] = 1;
+            if (core_cycle < cfg.hang_start[channel][die] + (SWEEP_TIMEOUT - 1) * 256)
+              bench_error($sformatf("ch%0d die %0d failed within %0d cycles of a timeout of %0d ticks",
+                                    channel, die, core_cycle - cfg.hang_start[channel][die],
+                                    SWEEP_TIMEOUT));
+          end else if (sent > cfg.hang_start[channel][die] + (SWEEP_TIMEOUT + 1) * 256 &&
+                       !late[held[i]]) begin
+            late[held[i]] = 1'b1;
+            bench_error($sformatf("ch%0d die %0d not failed %0d cycles into a timeout of %0d ticks",
+                                  channel, die, sent - cfg.hang_start[channel][die],
+                                  SWEEP_TIMEOUT));
+          end
+        end
+      end
+      core_cycles(random_range(10, 40));
+    end
+    if ({expected[1], expected[0]} & ~seen)
+      bench_error($sformatf("held dies 0x%016h never timed out",
+                            {expected[1], expected[0]} & ~seen));
+    wait_done();
+    reg_expect(REG_DIE_FAILED_LO, expected[0]);
+    reg_expect(REG_DIE_FAILED_HI, expected[1]);
+    reg_read(REG_LAST_FAIL, value);
+    last_fail_ok = 0;
+    foreach (held[i])
+      if (value == (32'h80000000 | 32'(held[i])))
+        last_fail_ok = 1;
+    if (!last_fail_ok)
+      bench_error($sformatf("LAST_FAIL reads 0x%08h, which names no die that timed out", value));
+
+    // UNITS WHILE FAILED
+    // Each is a command of its own, so that its completion's err bit stands for that unit alone.
+    if (round < 4) begin
+      foreach (held[i])
+        send_command(80 + i, '{address(held[i] / 8, held[i] % 8, random_range(0, 3),
+                                        12'h600 + round * 64 + held[i], 20, random_range(0, 3))});
+      wait_done();
+    end
+
+    // RECOVERY
+    foreach (held[i]) begin
+      cfg.drop_held[held[i] / 8][held[i] % 8] = 1;
+      cfg.hang[held[i] / 8][held[i] % 8] = 0;
+    end
+    core_cycles(4);
+    foreach (held[i])
+      cfg.zero_window[held[i] / 8][held[i] % 8] = 0;
+    reg_write(REG_DIE_FAILED_LO, expected[0]);
+    reg_write(REG_DIE_FAILED_HI, expected[1]);
+    reg_expect(REG_DIE_FAILED_LO, 32'h0);
+    reg_expect(REG_DIE_FAILED_HI, 32'h0);
+    if (round >= 4) begin
+      foreach (held[i])
+        good_units.push_back(address(held[i] / 8, held[i] % 8, random_range(0, 3),
+                                     12'h700 + round * 64 + held[i], 21, random_range(0, 3)));
+      send_command(98, good_units);
+    end
+  endtask
+
+  // Every die of every channel times out twice, held once on its array read and once on a cache
+  // read. Dies 2k and 2k+1 of a channel fail together while its other six dies stay healthy, so
+  // that the retire of a failed die is never confused with the state of a healthy one.
+  task automatic timeout_sweep();
+    int offset[8];
+    bit flip[8];
+    int held[$];
+    bit on_cache[$];
+    reg_write(REG_READY_TIMEOUT, SWEEP_TIMEOUT);
+    foreach (offset[c]) begin
+      offset[c] = random_range(0, 3);
+      flip[c] = chance(50);
+    end
+    for (int round = 0; round < 8; round++) begin
+      int order[16];
+      held.delete();
+      on_cache.delete();
+      foreach (order[i])
+        order[i] = i;
+      order.shuffle();
+      foreach (order[i]) begin
+        int c = order[i] / 2;
+        int die = 2 * ((round + offset[c]) % 4) + order[i] % 2;
+        held.push_back(c * 8 + die);
+        on_cache.push_back(((round / 4) ^ flip[c] ^ (order[i] % 2)) != 0);
+      end
+      timeout_round(round, held, on_cache);
+    end
+    wait_done();
+  endtask
+
+  // Reads that each take a little less than the timeout, one after another on a die, never time
+  // out, because the count starts again with every read command.
+  task automatic restart_sweep();
+    unit_address_t units[$];
+    int            offset[8];
+    reg_write(REG_READY_TIMEOUT, RESTART_TIMEOUT);
+    cfg.read_min = (RESTART_TIMEOUT - 1) * 256 - 100;
+    cfg.read_max = cfg.read_min;
+    foreach (offset[c])
+      offset[c] = random_range(0, 3);
+    for (int round = 0; round < 4; round++) begin
+      for (int c = 0; c < 8; c++)
+        for (int k = 0; k < 2; k++) begin
+          int die = 2 * ((round + offset[c]) % 4) + k;
+          units.delete();
+          for (int page = 0; page < 2; page++)
+            units.push_back(address(c, die, random_range(0, 3), 12'h500 + c * 8 + die, 40 + page,
+                                    random_range(0, 3)));
+          send_command(120 + c * 2 + k, units);
+        end
+      wait_done();
+    end
+    reg_expect(REG_DIE_FAILED_LO, 32'h0);
+    reg_expect(REG_DIE_FAILED_HI, 32'h0);
+  endtask
+
+  // Every die reads with a short timeout, then all stay idle for longer than the timeout.
+  task automatic idle_sweep();
+    unit_address_t units[$];
+    reg_write(REG_READY_TIMEOUT, SWEEP_TIMEOUT);
+    cfg.read_min = 40;
+    cfg.read_max = 120;
+    for (int c = 0; c < 8; c++) begin
+      units.delete();
+      for (int die = 0; die < 8; die++)
+        units.push_back(address(c, die, random_range(0, 3), 12'h580 + c * 8 + die, 50,
+                                random_range(0, 3)));
+      send_command(140 + c, units);
+    end
+    wait_done();
+    core_cycles((SWEEP_TIMEOUT + 2) * 256);
+    reg_expect(REG_DIE_FAILED_LO, 32'h0);
+    reg_expect(REG_DIE_FAILED_HI, 32'h0);
+  endtask
+
+  // Decode errors and short units until every landing slot has taken several of each. Eight
+  // channels land faster than the stream drains, so slots stay occupied and the high slots and
+  // the reserved slot are used too.
+  task automatic landing_error_sweep();
+    longint started;
+    bit     covered;
+    cfg.read_min = 20;
+    cfg.read_max = 80;
+    cfg.percent_decode_error = 45;
+    cfg.percent_short = 45;
+    cfg.percent_single = 70;
+    cfg.max_units = 3;
+    cfg.max_outstanding = 48;
+    cfg.interleave = 6;
+    cfg.dat_gap_percent = 2;
+    started = core_cycle;
+    random_traffic(1000);
+    do begin
+      core_cycles(500);
+      covered = 1;
+      foreach (cfg.decode_error_slots[s])
+        if (cfg.decode_error_slots[s] < 2 || cfg.short_slots[s] < 2)
+          covered = 0;
+    end while (!covered && core_cycle < started + 80000);
+    cfg.commands_left = 0;
+    wait_done();
+    $display("cowbell_tb: decode errors by slot %p", cfg.decode_error_slots);
+    $display("cowbell_tb: short units by slot %p", cfg.short_slots);
+    $display("cowbell_tb: short units by the bank of their last beat %p", cfg.short_end_banks);
+    if (!covered)
+      bench_error("some landing slot took fewer than two decode errors or two short units");
+    cfg.percent_decode_error = 0;
+    cfg.percent_short = 0;
+  endtask
+
   task automatic run_errors();
     unit_address_t units[$];
     unit_address_t decode_unit;
@@ -838,6 +1133,16 @@ module cowbell_tb;
     reg_write(REG_EVENTS, 32'h7);
     cfg.expected_events = '0;
     reg_expect(REG_EVENTS, 32'h0, 32'h7);
+
+    // EVERY DIE
+    $display("cowbell_tb: cycle %0d, timeout on every die", core_cycle);
+    timeout_sweep();
+    $display("cowbell_tb: cycle %0d, reads a little shorter than the timeout", core_cycle);
+    restart_sweep();
+    $display("cowbell_tb: cycle %0d, every die idle past the timeout", core_cycle);
+    idle_sweep();
+    $display("cowbell_tb: cycle %0d, decode errors and short units in every slot", core_cycle);
+    landing_error_sweep();
 
     // TIMEOUT OFF
     reg_write(REG_READY_TIMEOUT, 32'h0);

@@ -15,7 +15,8 @@ package cowbell_tb_pkg;
     UNIT_GOOD,
     UNIT_DECODE_ERROR,
     UNIT_SHORT,
-    UNIT_TIMEOUT
+    UNIT_TIMEOUT,
+    UNIT_RETIRED_UNLESS_SENT
   } unit_kind_t;
 
   typedef enum int {

@@ -36,6 +36,7 @@ class reference_model;
   int     backlog_pairs;
   longint backlog_worst;
   int     mismatch_reports;
+  int     completions_held_worst;
 
   function new();
     foreach (commands[t])
@@ -82,6 +83,8 @@ class reference_model;
   function unit_kind_t expected_kind(unit_address_t address);
     if (cfg.zero_window[address.channel][address.die])
       return UNIT_TIMEOUT;
+    if (cfg.retire_window[address.channel][address.die])
+      return UNIT_RETIRED_UNLESS_SENT;
     if (cfg.injected.exists(address))
       return cfg.injected[address];
     return UNIT_GOOD;
@@ -189,6 +192,11 @@ class reference_model;
     end
     if (landed < 0)
       forget_landing(record.address[unit_index], unit_tag * 256 + unit_index);
+
+    // A unit of a die that timed out streams as landed when its data-out went out before the
+    // timeout, and as zeros otherwise. A data-out that lands after that start finds no unit.
+    if (record.kind[unit_index] == UNIT_RETIRED_UNLESS_SENT)
+      record.kind[unit_index] = landed >= 0 ? UNIT_GOOD : UNIT_TIMEOUT;
     if (backlogged) begin
       backlog_cycles += cycle - previous_start;
       backlog_pairs++;
@@ -215,6 +223,8 @@ class reference_model;
       expected[8] = record.has_error();
       expected[23:16] = 8'(record.count - 1);
       completions_due.push_back(expected);
+      if (completions_due.size() > completions_held_worst)
+        completions_held_worst = completions_due.size();
     end
 
     backlogged = 0;

@@ -15,6 +15,7 @@ module stream_monitor
 );
 
   longint first_valid = -1;
+  int     cpl_stretch = 0;        // cycles left in the current stretch of cpl_ready
 
   task automatic step();
     longint now;
@@ -42,8 +43,22 @@ module stream_monitor
       READY_RANDOM: strm_tready <= chance(cfg.strm_ready_percent);
       default:      strm_tready <= !strm_tready;
     endcase
-    cpl_ready <= chance(cfg.cpl_ready_percent);
+    if (cfg.cpl_low_max > 0)
+      cpl_ready <= stretch(cpl_ready, cpl_stretch);
+    else
+      cpl_ready <= chance(cfg.cpl_ready_percent);
   endtask
+
+  // Next value of a ready that alternates between low and high stretches of random length
+  function automatic bit stretch(bit ready, ref int left);
+    if (left > 0) begin
+      left--;
+      return ready;
+    end
+    left = ready ? random_range(cfg.cpl_low_min, cfg.cpl_low_max) :
+                   random_range(cfg.cpl_high_min, cfg.cpl_high_max);
+    return !ready;
+  endfunction
 
   initial begin
     strm_tready = 0;
