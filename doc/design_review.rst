@@ -22,57 +22,57 @@ that covers it and its result at the commit given in the README.
        twice and one never.
      - serious
      - A unit joins only as the next unit of the command and the next position in the page.
-     - bench run ``merge``
+     - bench run ``merge``: pass
    * - R2
      - The kit's SRAM models OR each write into the old word, so every reused slot, queue entry and
        tag returned mixed data after 16 units.
      - serious
      - Own overwrite models of both macros, named as the macro models in sign-off.
-     - bench runs ``workload`` and ``merge`` (every slot, entry and tag reused)
+     - bench runs ``workload`` and ``merge`` (every slot, entry and tag reused): pass
    * - R3
      - A registered ``strm_tready`` lost a beat or waited a cycle, giving 256 cycles a unit.
      - serious
      - Incoming readies drive the output register's load enable; valid and data leave from flops.
-     - ``FIGURE stream_cycles_per_unit`` in ``workload``; ready toggling every cycle in
-       ``backpressure``
+     - ``FIGURE stream_cycles_per_unit`` in ``workload``: 128; ready toggling every cycle in
+       ``backpressure``: pass
    * - R4
      - A long command over all channels filled the 15 ordinary slots with units waiting for unit 0;
        the reserved slot was pre-granted to a channel that could not use it, and nothing ever freed.
      - serious
      - Slot 15 is never pre-granted; it is granted for a unit that the table shows is next in its
        command.
-     - bench run ``deadlock``; ordering model
+     - bench run ``deadlock``: pass; ordering model: its broken variant deadlocks, the plan passes
    * - R5
      - One head operation per die could not drive a cache read or a plane pair.
      - serious
      - Trackers keep page and cache records apart from the head; a same-page unit on another plane
        opens the partner half; the entry holds the partner's plane, first unit and mask.
-     - bench run ``merge`` (cache reads and pairs)
+     - bench run ``merge`` (cache reads and pairs): pass
    * - R6
      - After a core reset alone, a toggle handshake replayed the last register write.
      - serious
      - Four-phase level handshake, resets synchronized into the other domain, the core waits to see
        the request low, and the ring node answers with an error during a core reset.
-     - bench runs ``core_reset`` and ``ring_reset``
+     - bench runs ``core_reset`` and ``ring_reset``: pass
    * - R7
      - A channel region gated during a core reset kept its slot and later wrote into a slot given to
        another channel.
      - serious
      - The core reset is ORed into every gate enable and held for at least 40 cycles.
-     - bench run ``gated_reset``
+     - bench run ``gated_reset``: pass
    * - R8
      - With ``DIES`` below 8, descriptors for the dies without a tracker were dropped or sent to the
        wrong chip enable.
      - serious
      - Trackers bind to dies that have work; queues exist for all eight dies.
-     - extra bench at ``DIES`` = 4
+     - extra bench at ``DIES`` = 4: ``deadlock`` and ``merge`` pass; the random mix deadlocks in our simulator runs (case S3)
    * - R9
      - A die that never reports ready filled its queue, stalled the descriptor port and held every
        slot.
      - minor
      - Programmable ready timeout; the die's units retire in order as error units and a register names
        the die.
-     - bench run ``errors``
+     - bench run ``errors`` (every channel and die): pass
    * - R10
      - The B0 rules (10 ps hold, 90 ps transition) needed more edits than the 3% an ECO may make.
      - serious
@@ -100,21 +100,21 @@ that covers it and its result at the commit given in the README.
      - serious
      - At most one logic stage between a register and an SRAM pin; SRAM clock pins on the register
        tree.
-     - hold-buffer area at placement and after routing
+     - hold-buffer estimate at placement: 1.5% of cell area; after routing not run yet
    * - S1
      - A ready/busy vector still showed a die ready after its array read was accepted but before the
        die started, so the tracker read old page data with good status.
      - serious
      - The completion link carries one done bit per completed read command, never levels; a tracker
        leaves its busy state only on its own completion.
-     - bench run ``gated_reset`` (stale-ready case); sequencer model checks every command
+     - bench run ``gated_reset`` (stale-ready case): pass; the sequencer model checks every command
    * - S2
      - The last page of a cache read sequence stayed in the page register, and a data-out returned the
        previous page labelled as the new one.
      - serious
      - Cache end command (3Fh) when the cached operation is sent, another page is in the page
        register and no further operation is queued.
-     - bench run ``merge`` (two operations on one die, nothing after)
+     - bench run ``merge`` (two operations on one die, nothing after): pass; the ordering model's variant without cache end fails
    * - S3
      - With fewer than eight trackers, dies holding trackers filled every slot with later units while
        unit 0 had no tracker, and the channel hung.
@@ -127,13 +127,13 @@ that covers it and its result at the commit given in the README.
      - serious
      - A core reset also resets the sequencers and decoders (an integration rule), and the block takes
        beats only while a data-out is outstanding.
-     - bench run ``core_reset``
+     - bench run ``core_reset``: pass
    * - S5
      - A core reset of four cycles fell between two ring edges; the ring node kept its request high and
        the core ignored it until it saw it low.
      - serious
      - The core reset is stretched to at least 40 cycles, four ring periods.
-     - bench run ``core_reset`` (short reset pulse during a ring access)
+     - bench run ``core_reset`` (two-cycle reset during a ring access): pass
    * - S6
      - The 2,048-bit broadcast of gathered words needed more tracks across the south band than it has.
      - serious

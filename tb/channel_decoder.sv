@@ -23,7 +23,11 @@ module channel_decoder
   unit_kind_t    kind;
   int            length;
   int            beat;
+  int            since_reset = 1000;
   bit            dumped = 0;
+
+  // The block drops its readies within five edges of a core reset, which a short pulse outlasts.
+  localparam int DROP_EDGES = 5;
 
   function automatic int gap_percent();
     if (cfg.dat_gap_channel[CHANNEL] >= 0)
@@ -42,7 +46,10 @@ module channel_decoder
       dumped = 1;
     end
 
+    if (since_reset < 1000)
+      since_reset++;
     if (!rst_n) begin
+      since_reset = 0;
       queue_address.delete();
       queue_start.delete();
       active = 0;
@@ -61,7 +68,7 @@ module channel_decoder
     waiting = queue_address.size() + (active ? 1 : 0);
     cfg.dataout_outstanding[CHANNEL] = waiting;
 
-    if (dat_ready === 1'b1 && waiting == 0)
+    if (dat_ready === 1'b1 && waiting == 0 && since_reset >= DROP_EDGES)
       bench_error($sformatf("ch%0d_dat_ready is high with no data-out outstanding", CHANNEL));
 
     // BEAT TAKEN

@@ -618,6 +618,7 @@ module cowbell_tb;
 
   // CORE RESET
   task automatic run_core_reset();
+    bit short_done;
     logic [1:0]    kind;
     logic [31:0]   value;
     unit_address_t units[$];
@@ -676,6 +677,34 @@ module cowbell_tb;
     reg_expect(REG_DIE_FAILED_HI, 32'h0);
     reg_expect(REG_LAST_FAIL, 32'h0);
     reg_expect(REG_EVENTS, 32'h0);
+
+    // SHORT CORE RESET DURING A RING ACCESS
+    // A two-cycle core reset while the ring node waits for the core must still end the access,
+    // with either answer, and the next access must be answered too.
+    short_done = 0;
+    fork
+      begin
+        logic [1:0]  short_kind;
+        logic [31:0] short_value;
+        bit          lost;
+        u_ring.access(0, REG_ID, 32'h0, short_kind, short_value, lost);
+        if (lost)
+          bench_error("a ring access during a short core reset was lost");
+        else if (short_kind == RING_RESPONSE && short_value !== ID_VALUE)
+          bench_error($sformatf("ID reads 0x%08h across a short core reset", short_value));
+        short_done = 1;
+      end
+    join_none
+    while (!u_ring.own_sent)
+      @(posedge ring_clk);
+    u_ring.wait_cycles(random_range(0, 2));
+    core_reset_pulse(2);
+    for (int wait_count = 0; wait_count < 4000 && !short_done; wait_count++)
+      @(posedge core_clk);
+    if (!short_done)
+      bench_error("no answer to a ring access during a short core reset");
+    wait_core_ready();
+    reg_expect(REG_ID, ID_VALUE);
 
     random_traffic(30);
     end_checks();
