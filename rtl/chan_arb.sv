@@ -232,11 +232,22 @@ module chan_arb
   logic [DIES-1:0] candidate_unit;
   logic [DIES-1:0] candidate_read;
 
+  // CTRL.cache_en comes from the register block at the west edge, too far for the pick's cycle, so
+  // each channel takes its own copy a cycle later.
+  logic cache_enabled;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      cache_enabled <= 1'b1;
+    else
+      cache_enabled <= cache_en;
+  end
+
   // A tracker whose unit holds or awaits slot 15 sends that unit before any cache read
   always_comb begin
     for (int t = 0; t < DIES; t++) begin
       rs_lock[t] = (rs_req | rs_granted) & rs_owner[t];
-      cache_first[t] = cache_en & head_valid[t] & !rs_lock[t];
+      cache_first[t] = cache_enabled & head_valid[t] & !rs_lock[t];
       candidate_array[t] = state[t][IDLE] & head_valid[t];
       candidate_cache[t] = (state[t][PAGE_READY] & cache_first[t])
                            | (state[t][CACHE_READY] & !cache_valid[t] & page_valid[t] & head_valid[t]);
