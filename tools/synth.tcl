@@ -55,7 +55,13 @@ set_dont_touch $coarse_gates
 read_sdc -read_dir /opt/signoff $constraints
 
 # SYNTHESIS
-synthesize -effort medium
+# The equivalence check runs this script again with SYNTH_HINTS set. The stages and hints that it
+# writes there leave the netlist as it is, byte for byte.
+set hint_options {}
+if {[info exists ::env(SYNTH_HINTS)]} {
+  set hint_options [list -stages $::env(SYNTH_HINTS)]
+}
+synthesize -effort medium {*}$hint_options
 
 # REPORTS
 report_results > $report_dir/results.txt
@@ -65,4 +71,7 @@ report_estimate -path_count 4 > $report_dir/estimate.txt
 report_checks -path_count 20 > $report_dir/paths.txt
 report_memories > $report_dir/memories.txt
 write_register_record $report_dir/registers.tsv
+if {[info exists ::env(SYNTH_HINTS)]} {
+  write_hints $::env(SYNTH_HINTS)
+}
 write_netlist $netlist
