@@ -115,6 +115,8 @@ module splitter
   logic [15:0]              now;        // free-running cycle count
   logic                     low_wraps;  // low byte of now wraps at the next edge
   logic [WINDOW-1:0][15:0]  deadline;   // cycle at which an operation has been idle for merge_idle
+  logic [15:0]              idle_limit;     // local copy of merge_idle
+  logic [15:0]              idle_deadline;  // now + idle_limit, formed a cycle ahead
   logic [WINDOW-1:0]        expired;
   logic [5:0]               order;      // one bit for each pair i < j, set when i is older
   logic [WINDOW-1:0][WINDOW-1:0] older;
@@ -417,12 +419,20 @@ module splitter
     end
   end
 
+  // MERGE_IDLE comes from the register block at the west edge, so it is copied here and the
+  // deadline is summed a cycle ahead. The count advances by one every cycle, so the sum formed
+  // from the last cycle's count plus one is this cycle's count plus the limit.
+  always_ff @(posedge clk) begin
+    idle_limit <= merge_idle;
+    idle_deadline <= now + idle_limit + 16'd1;
+  end
+
   // The deadline is met once, merge_idle cycles after the last unit, so expired stays set
   // until the operation takes another unit or reopens.
   always_ff @(posedge clk) begin
     for (int i = 0; i < WINDOW; i++) begin
       if (go & target[i]) begin
-        deadline[i] <= now + merge_idle;
+        deadline[i] <= idle_deadline;
       end
     end
   end
