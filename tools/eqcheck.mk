@@ -54,13 +54,13 @@ sed -e 's|@NETLIST@|$(1)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBERTY@|$(EQCHE
   tools/eqcheck.yaml > $(EQCHECK_WORK)/$(1).yaml
 endef
 
-.PHONY: eqcheck eqcheck-bad
-eqcheck: $(EQCHECK_COMMON) $(EQCHECK_INPUTS)/placed.v
+.PHONY: equivalence equivalence-bad
+equivalence: $(EQCHECK_COMMON) $(EQCHECK_INPUTS)/placed.v
 	$(call eqcheck_job,placed)
 	cd "$$(readlink -f $(EQCHECK_WORK))" && { $(EQCHECK) --config placed.yaml > placed.out 2>&1; \
 	  status=$$?; grep -E 'Found difference|Verdict' placed.out; exit $$status; }
 
-eqcheck-bad: $(EQCHECK_COMMON) $(EQCHECK_INPUTS)/flipped.v
+equivalence-bad: $(EQCHECK_COMMON) $(EQCHECK_INPUTS)/flipped.v
 	$(call eqcheck_job,flipped)
 	cd "$$(readlink -f $(EQCHECK_WORK))" && { $(EQCHECK) --config flipped.yaml > flipped.out 2>&1; \
 	  status=$$?; grep -E 'Found difference|Verdict' flipped.out; \

@@ -1,0 +1,189 @@
+ROUTE := $(BUILD)/route
+ROUTE_THREADS := 6
+
+# The stages after placement run in a stock flow of their own, from a copy of the placed database,
+# so that the placement flow and CI keep their files. Each stage saves its database and reruns when
+# the content of its inputs changes. This file is left out of the keys: a change to a recipe here
+# reruns nothing by itself.
+ROUTE_WORK := $(ROUTE)/orfs
+ROUTE_RESULTS := $(ROUTE_WORK)/results/asap7/cowbell/base
+ROUTE_REPORTS := $(ROUTE_WORK)/reports/asap7/cowbell/base
+ROUTE_ORFS := make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/route_config.mk \
+  WORK_HOME=$(CURDIR)/$(ROUTE_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ROUTE_THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/cowbell.v
+ROUTE_RUN = $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1)
+
+# A stage's report: timing at both corners, slew, area and hold buffers of the database named.
+STAGE_REPORT = DB=$(CURDIR)/$(1) PARASITICS=$(2) REPORT=$(CURDIR)/$(dir $(1))timing.rpt \
+  $(call ROUTE_RUN,flow/stage_report.tcl) > $(dir $(1))report.log 2>&1 \
+  || { tail -20 $(dir $(1))report.log; exit 1; }; sed -n '/^SUMMARY/,/^$$/p' $(dir $(1))timing.rpt
+
+STAGE_EXPORT = DB=$(CURDIR)/$(1) DEF=$(CURDIR)/$(1:.odb=.def) \
+  $(call ROUTE_RUN,flow/export.tcl) > $(dir $(1))export.log 2>&1
+
+# CLOCK TREE
+CTS_INPUTS := $(BUILD)/place/cowbell.odb constraints/func.sdc flow/config.mk flow/route_config.mk \
+  flow/parasitics.tcl flow/route_parasitics.tcl flow/clock_prepare.tcl flow/clock_finish.tcl
+
+$(ROUTE)/cts/inputs.key: FORCE | $(BUILD)/place/cowbell.odb
+	$(call content_key,$@,$(CTS_INPUTS))
+
+$(ROUTE)/cts/cowbell.odb: $(ROUTE)/cts/inputs.key
+	mkdir -p $(ROUTE_RESULTS)
+	cp $(BUILD)/place/cowbell.odb $(ROUTE_RESULTS)/3_place.odb
+	cp constraints/func.sdc $(ROUTE_RESULTS)/3_place.sdc
+	$(ROUTE_ORFS) do-4_1_cts > $(ROUTE)/cts/flow.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(ROUTE)/cts/flow.log | tail -20; exit 1; }
+	@grep -E '^Clock:' $(ROUTE)/cts/flow.log
+	cp $(ROUTE_RESULTS)/4_cts.sdc $(ROUTE_RESULTS)/4_1_cts.sdc
+	cp $(ROUTE_RESULTS)/4_1_cts.odb $@
+	$(call STAGE_EXPORT,$@)
+	$(call STAGE_REPORT,$@,placement)
+
+.PHONY: cts
+cts: $(ROUTE)/cts/cowbell.odb
+
+# The tree is held to 55 ps at the clock pins at the typical corner and to the skew it was built to,
+# after the tree and again after repair, which may change it.
+TREE_CHECK = DESIGN=$(CURDIR)/$(1) CONSTRAINTS=$(CURDIR)/$(2) $(call ROUTE_RUN,scripts/clock_tree_check.tcl)
+
+.PHONY: check-tree
+check-tree: $(ROUTE)/repair/cowbell.odb
+	$(call TREE_CHECK,$(ROUTE)/cts/cowbell.odb,constraints/func.sdc) > $(ROUTE)/cts/tree_check.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|Error' $(ROUTE)/cts/tree_check.log; exit 1; }
+	@sed -n '/^Clock/,$$p' $(ROUTE)/cts/tree_check.log | grep -v '^\['
+
+	$(call TREE_CHECK,$(ROUTE)/repair/cowbell.odb,constraints/func.sdc) > $(ROUTE)/repair/tree_check.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|Error' $(ROUTE)/repair/tree_check.log; exit 1; }
+	@grep -E '^(PASS|FAIL)|registers:' $(ROUTE)/repair/tree_check.log
+
+# TIMING REPAIR
+REPAIR_INPUTS := $(ROUTE)/cts/inputs.key flow/repair.tcl
+
+$(ROUTE)/repair/inputs.key: FORCE | $(ROUTE)/cts/cowbell.odb
+	$(call content_key,$@,$(REPAIR_INPUTS))
+
+$(ROUTE)/repair/cowbell.odb: $(ROUTE)/repair/inputs.key
+	$(call ROUTE_RUN,flow/repair.tcl) > $(ROUTE)/repair/flow.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(ROUTE)/repair/flow.log | tail -20; exit 1; }
+	cp $(ROUTE_RESULTS)/4_cts.odb $@
+	$(call STAGE_EXPORT,$@)
+	$(call STAGE_REPORT,$@,placement)
+
+.PHONY: repair
+repair: $(ROUTE)/repair/cowbell.odb
+
+# GLOBAL ROUTE
+GRT_INPUTS := $(ROUTE)/repair/inputs.key flow/route_layers.tcl
+
+$(ROUTE)/grt/inputs.key: FORCE | $(ROUTE)/repair/cowbell.odb
+	$(call content_key,$@,$(GRT_INPUTS))
+
+$(ROUTE)/grt/cowbell.odb: $(ROUTE)/grt/inputs.key
+	$(ROUTE_ORFS) do-5_1_grt > $(ROUTE)/grt/flow.log 2>&1 \
+	  || { grep -E 'ERROR|Error|GRT-' $(ROUTE)/grt/flow.log | tail -20; exit 1; }
+	cp $(ROUTE_RESULTS)/5_1_grt.odb $@
+	cp $(ROUTE_REPORTS)/congestion.rpt $(ROUTE)/grt/congestion.rpt
+	cp $(ROUTE_REPORTS)/congestion_post_recover_power.rpt $(ROUTE)/grt/congestion_final.rpt
+	@sed -n '/Final congestion report/,/^Total/p' $(ROUTE)/grt/flow.log | tail -12
+	@grep -E 'GRT-9010' $(ROUTE)/grt/flow.log | tail -1
+	$(call STAGE_EXPORT,$@)
+	$(call STAGE_REPORT,$@,global_routing)
+
+.PHONY: grt
+grt: $(ROUTE)/grt/cowbell.odb
+
+.PHONY: congestion-picture
+congestion-picture: $(ROUTE)/grt/cowbell.odb
+	DEF=$(ROUTE)/grt/cowbell.def CONGESTION=$(ROUTE)/grt/congestion.rpt IMAGE=$(ROUTE)/grt/congestion.png \
+	  klayout -zz -r scripts/congestion_picture.py
+
+# The tree check must fail on its bad case, a clock that reaches its registers with no tree, and the
+# route check on two SRAMs that abut.
+.PHONY: check-bad-route
+check-bad-route:
+	@mkdir -p $(BUILD)/bad_inputs
+	@if $(call TREE_CHECK,tests/cases/clock_slow_edges.def,tests/cases/clock_slow_edges.sdc) \
+	    > $(BUILD)/bad_inputs/clock_tree_check.log 2>&1; then \
+	  echo "clock_tree_check passed tests/cases/clock_slow_edges.def, which it must fail"; exit 1; \
+	elif grep -q '^FAIL' $(BUILD)/bad_inputs/clock_tree_check.log; then \
+	  grep '^FAIL' $(BUILD)/bad_inputs/clock_tree_check.log; \
+	else \
+	  echo "clock_tree_check stopped without a verdict"; tail -5 $(BUILD)/bad_inputs/clock_tree_check.log; exit 1; \
+	fi
+	@if $(call ROUTE_CHECK,tests/cases/macros_abut.def,$(BUILD)/bad_inputs/route_check.rpt) \
+	    > $(BUILD)/bad_inputs/route_check.log 2>&1; then \
+	  echo "route_check passed tests/cases/macros_abut.def, which it must fail"; exit 1; \
+	elif grep -q '^FAIL' $(BUILD)/bad_inputs/route_check.log; then \
+	  grep '^FAIL' $(BUILD)/bad_inputs/route_check.log; \
+	else \
+	  echo "route_check stopped without a verdict"; tail -5 $(BUILD)/bad_inputs/route_check.log; exit 1; \
+	fi
+
+# DETAILED ROUTE
+# Detailed routing starts only where the global route left no gcell edge short of tracks; edges over
+# the capacity that the adjustments leave, with tracks still free, are accepted.
+DROUTE_INPUTS := $(ROUTE)/grt/inputs.key flow/route_repair.tcl
+
+$(ROUTE)/droute/inputs.key: FORCE | $(ROUTE)/grt/cowbell.odb
+	$(call content_key,$@,$(DROUTE_INPUTS))
+
+$(ROUTE)/droute/cowbell.odb: $(ROUTE)/droute/inputs.key
+	@if grep -q 'GRT-9010' $(ROUTE)/grt/flow.log && \
+	    ! grep 'GRT-9010' $(ROUTE)/grt/flow.log | tail -1 | grep -q 'all have free tracks'; then \
+	  echo "The global route leaves gcell edges short of tracks"; exit 1; \
+	fi
+	$(ROUTE_ORFS) POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_repair.tcl ROUTED_HOLD_MARGIN=8 ROUTED_SLEW_MARGIN=25 \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(ROUTE)/droute/flow.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(ROUTE)/droute/flow.log | tail -20; exit 1; }
+	cp $(ROUTE_RESULTS)/5_route.odb $@
+	cp $(ROUTE_REPORTS)/5_route_drc.rpt $(ROUTE)/droute/drc.rpt
+	cp $(ROUTE_REPORTS)/drt_antennas.log $(ROUTE)/droute/antennas.log
+	@echo "router violations: $$(grep -c '^violation' $(ROUTE)/droute/drc.rpt)"
+	$(call STAGE_EXPORT,$@)
+
+.PHONY: droute
+droute: $(ROUTE)/droute/cowbell.odb
+
+# FILL, EXTRACTION AND GDS
+$(ROUTE)/final/cowbell.gds: $(ROUTE)/droute/cowbell.odb
+	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(ROUTE)/final/flow.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(ROUTE)/final/flow.log | tail -20; exit 1; }
+	cp $(ROUTE_RESULTS)/6_final.odb $(ROUTE)/final/cowbell.odb
+	cp $(ROUTE_RESULTS)/6_final.def $(ROUTE)/final/cowbell.def
+	cp $(ROUTE_RESULTS)/6_final.v $(ROUTE)/final/cowbell.v
+	cp $(ROUTE_RESULTS)/6_final.spef $(ROUTE)/final/cowbell.spef
+	cp $(ROUTE_RESULTS)/6_final.gds $@
+	SPEF=$(CURDIR)/$(ROUTE)/final/cowbell.spef $(call STAGE_REPORT,$(ROUTE)/final/cowbell.odb,extraction)
+
+.PHONY: final
+final: $(ROUTE)/final/cowbell.gds
+
+# The router's check on the final layout, macros and their neighbours included.
+ROUTE_CHECK = DESIGN=$(CURDIR)/$(1) REPORT=$(CURDIR)/$(2) $(call ROUTE_RUN,scripts/route_check.tcl)
+
+.PHONY: check-route
+check-route: $(ROUTE)/final/cowbell.gds
+	$(call ROUTE_CHECK,$(ROUTE)/final/cowbell.odb,$(ROUTE)/final/drc.rpt) > $(ROUTE)/final/route_check.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|Error' $(ROUTE)/final/route_check.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(ROUTE)/final/route_check.log
+
+# HAND-OFF
+# Each timing view is written in a session of its own corner, from the constraints without their
+# driving cells, which a view would count into every arc.
+HANDOFF := $(BUILD)/handoff
+VIEW = DB=$(CURDIR)/$(ROUTE)/final/cowbell.odb SPEF=$(CURDIR)/$(ROUTE)/final/cowbell.spef \
+  VIEW_CONSTRAINTS=$(CURDIR)/$(HANDOFF)/view_constraints.sdc VIEW_CORNER=$(1) VIEW=$(CURDIR)/$(HANDOFF)/cowbell_$(1).lib \
+  $(call ROUTE_RUN,flow/views.tcl) > $(HANDOFF)/view_$(1).log 2>&1 || { tail -20 $(HANDOFF)/view_$(1).log; exit 1; }
+
+.PHONY: handoff
+handoff: $(ROUTE)/final/cowbell.gds
+	mkdir -p $(HANDOFF)
+	sed '/set_driving_cell/d' constraints/func.sdc > $(HANDOFF)/view_constraints.sdc
+	$(call VIEW,slow)
+	$(call VIEW,fast)
+	ABSTRACT=$(CURDIR)/$(HANDOFF)/cowbell.lef $(call VIEW,typical)
+	cp $(ROUTE)/final/cowbell.gds $(ROUTE)/final/cowbell.v $(ROUTE)/final/cowbell.spef $(HANDOFF)/
+	cp $(ROUTE_RESULTS)/6_final.sdc $(HANDOFF)/cowbell.sdc
+	rm $(HANDOFF)/view_constraints.sdc
+	@ls $(HANDOFF)
