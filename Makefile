@@ -22,6 +22,8 @@ include scripts/checks.mk
 include tb/bench.mk
 include tools/sim.mk
 include model/model.mk
+include tools/route.mk
+include tools/eqcheck.mk
 
 # LAYOUT PICTURE
 .PHONY: picture
@@ -38,4 +40,4 @@ ci-signoff:
 ci-early: $(BUILD)/place/cowbell.odb
 	signoff run signoff/cowbell.toml --early $(BUILD)/place/cowbell.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
-ci: ci-signoff place-report check-place check-bad-inputs check-bad-flow eqcheck ci-early
+ci: ci-signoff place-report check-place check-bad-inputs check-bad-flow equivalence equivalence-bad ci-early

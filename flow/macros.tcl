@@ -38,13 +38,17 @@ set small_height [expr {double([$small_master getHeight]) / $dbu}]
 # ports, die queues) and the north band (delivery, splitter, table). Two pairs of bank columns face
 # their pin edges across one vertical channel each; the gaps west of, between and east of the pairs
 # hold the ring, the clock control and the logic of the east pins.
-set bands [expr {$core_top - $core_bottom - 2 * $bank_height}]
+# The bank rows, and the die queues under them, are parted by a seam of ten M4 tracks, which keeps
+# the pins on tracks. Abutted, two SRAMs' M4 shapes touch, which the router's check counts as a
+# spacing fault at every seam.
+set seam 0.48
+set bands [expr {$core_top - $core_bottom - 2 * $bank_height - $seam}]
 set south_band [expr {$bands * 45 / 70}]
 set north_band [expr {$bands - $south_band}]
 set channel 24.0
 set pair [expr {2 * $bank_width + $channel}]
 set gap [expr {($core_width - 2 * $pair) / 3}]
-if {$gap < 14 || $north_band < $small_width + 4 || $south_band < $small_width + 14} {
+if {$gap < $small_width + 4 || $south_band < $small_height + 14} {
   error [format "Core %.1f x %.1f um leaves %.1f um beside the bank pairs, %.1f um of south and %.1f um of north band" \
     $core_width [expr {$core_top - $core_bottom}] $gap $south_band $north_band]
 }
@@ -52,7 +56,7 @@ if {$gap < 14 || $north_band < $small_width + 4 || $south_band < $small_width + 
 # LANDING BANKS
 # Banks 0 to 3 in the lower row and 4 to 7 in the upper row, west to east. The upper row is
 # flipped so that the address, control and clock pins of both rows meet in the middle of their channel.
-# Each upper bank stands on the placed edge of the bank below, since placement snaps pins to tracks.
+# Each upper bank stands a seam above the placed edge of the bank below.
 set lower_row [expr {$core_bottom + $south_band}]
 foreach bank [lrange $banks 0 3] upper [lrange $banks 4 7] column {0 1 2 3} orient {MY R0 MY R0} flipped {R180 MX R180 MX} {
   set pair_left [expr {$core_left + $gap + ($column / 2) * ($pair + $gap)}]
@@ -60,24 +64,26 @@ foreach bank [lrange $banks 0 3] upper [lrange $banks 4 7] column {0 1 2 3} orie
   place_macro -macro_name [$bank getName] -location [list $x $lower_row] -orientation $orient
   set box [$bank getBBox]
   set x [expr {double([$box xMin]) / $dbu}]
-  set y [expr {double([$box yMax]) / $dbu}]
+  set y [expr {double([$box yMax]) / $dbu + $seam}]
   place_macro -macro_name [$upper getName] -location [list $x $y] -orientation $flipped
 }
 
 # DIE QUEUES
-# Turned with their pins down towards the arbiters of their channel pair, under the lower bank row.
+# Upright a seam under the lower bank row, each centred on its channel pair, pins west. A turned
+# SRAM would have all its M4 pins on one M4 track along its lower edge, where the router finds no
+# access point.
 set slice [expr {$core_width / 8}]
 foreach queue $queues q {0 1 2 3} {
-  set x [expr {$core_left + (2 * $q + 1) * $slice - $small_height / 2}]
-  set y [expr {$lower_row - $small_width}]
-  place_macro -macro_name [$queue getName] -location [list $x $y] -orientation R90
+  set x [expr {$core_left + (2 * $q + 1) * $slice - $small_width / 2}]
+  set y [expr {$lower_row - $seam - $small_height}]
+  place_macro -macro_name [$queue getName] -location [list $x $y] -orientation R0
 }
 
 # COMPLETION TABLE
-# North-east corner, turned with its pins down towards the delivery logic.
-set x [expr {$core_right - $small_height}]
-set y [expr {$core_top - $small_width}]
-place_macro -macro_name [$table getName] -location [list $x $y] -orientation R90
+# Upright in the north-east corner, pins west towards the delivery logic.
+set x [expr {$core_right - $small_width}]
+set y [expr {$core_top - $small_height}]
+place_macro -macro_name [$table getName] -location [list $x $y] -orientation R0
 
 foreach inst [concat $banks $queues $table] {
   $inst setPlacementStatus FIRM

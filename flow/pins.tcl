@@ -25,10 +25,10 @@ for {set c 0} {$c < 8} {incr c} {
 
 # NORTH EDGE
 # Descriptors over the splitter, then the stream and the completions towards the table at the east end.
-# The table SRAM lies turned in the north-east corner, so its height runs along the north edge.
+# The table SRAM stands upright in the north-east corner.
 set table [[ord::get_db] findMaster fakeram_256x64]
-set table_width [expr {double([$table getHeight]) / $dbu}]
-set table_height [expr {double([$table getWidth]) / $dbu}]
+set table_width [expr {double([$table getWidth]) / $dbu}]
+set table_height [expr {double([$table getHeight]) / $dbu}]
 set north_end [expr {$core_right - $table_width}]
 set north_span [expr {$north_end - $core_left}]
 set descriptor_end [expr {$core_left + 0.3 * $north_span}]

@@ -15,3 +15,14 @@ early_constraints_1,cowbell placed DEF,early sign-off,,,,,,,early_constraints.rs
 early_constraints_2,cowbell placed DEF,early sign-off,,,,,,,early_constraints.rst
 early_constraints_3,cowbell placed DEF,early sign-off (PARTIAL, all judged checks pass),,,,,,,early_constraints.rst
 rtl_place_8,cowbell (85815 cells),detailed placement,67.0,0.0,9.2,not routed,not routed,16145,rtl_place.rst
+route_turned_srams,cowbell (85837 cells),global route (no pin access to the turned SRAMs),,,,not routed,not routed,17503,clock_tree_route.rst
+route_upright_srams,cowbell (85837 cells),global route,23.3,0.0,8.3,755 (1185 after repair),not routed,17914,clock_tree_route.rst
+route_gap_blockages,cowbell (85837 cells),global route (failed),,,,12834,not routed,18101,clock_tree_route.rst
+route_strap_clear,cowbell (85837 cells),global route,40.3,0.0,8.3,811,not routed,18171,clock_tree_route.rst
+route_m6_reserve,cowbell (85837 cells),detailed route,34.3,0.0,8.3,96 (none short of tracks),4,18130,clock_tree_route.rst
+route_bank_seam,cowbell (85837 cells),detailed route,35.3,0.0,8.4,68 (none short of tracks),4,17907,clock_tree_route.rst
+route_final_1,cowbell (85650 cells),GDS,58.9,0.0,2.8,130 (none short of tracks),0,18026,clock_tree_route.rst
+route_routed_hold,cowbell (85650 cells),GDS,59.0,0.0,11.3,130 (none short of tracks),0,18217,clock_tree_route.rst
+route_final_2,cowbell (85650 cells),GDS and hand-off views,50.1,0.0,9.9,159 (none short of tracks),0,18232,clock_tree_route.rst
+route_final_3,cowbell (85650 cells),GDS and hand-off views,35.7,0.0,9.6,151 (none short of tracks),0,18153,clock_tree_route.rst
+route_scan_enable,cowbell (85650 cells),GDS and hand-off views,53.4,0.0,9.7,148 (none short of tracks),0,18257,clock_tree_route.rst

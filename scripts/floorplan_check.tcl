@@ -79,7 +79,7 @@ foreach bank $banks {
 }
 check_result bank_channels [expr {[llength $faults] == 0}] "channel widths [lsort -unique $channels] um; faults: $faults"
 
-# Die queues lie under the banks, centred on their channel pair, pins down towards the arbiters.
+# Die queues stand upright under the banks, centred on their channel pair, pins to one side.
 set lowest_bank [tcl::mathfunc::min [$core yMax] {*}[lmap bank $banks { [$bank getBBox] yMin }]]
 set slice [expr {[um [$core dx]] / 8}]
 set faults {}
@@ -87,7 +87,7 @@ set q 0
 foreach queue $queues {
   set box [$queue getBBox]
   set centre [expr {[um [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]]}]
-  if {[pin_side $queue] ne "south" || abs($centre - (2 * $q + 1) * $slice) > 5.0 || [$box yMax] > $lowest_bank} {
+  if {[pin_side $queue] ni {east west} || [$box dy] < [$box dx] || abs($centre - (2 * $q + 1) * $slice) > 5.0 || [$box yMax] > $lowest_bank} {
     lappend faults [format "%s (pins %s, centre %.1f um, pair centre %.1f um)" [$queue getName] [pin_side $queue] $centre [expr {(2 * $q + 1) * $slice}]]
   }
   incr q
@@ -98,9 +98,9 @@ set placed 0
 foreach inst $table {
   set box [$inst getBBox]
   set corner [expr {[um [expr {[$core xMax] - [$box xMax]}]] < 1.0 && [um [expr {[$core yMax] - [$box yMax]}]] < 1.0}]
-  set placed [expr {$corner && [$box dx] > [$box dy]}]
+  set placed [expr {$corner && [$box dy] > [$box dx] && [pin_side $inst] eq "west"}]
 }
-check_result table_north_east $placed "table SRAM turned at the north-east corner"
+check_result table_north_east $placed "table SRAM upright at the north-east corner, pins west"
 
 # KEEP-OUTS
 # No cell lies within 2 um of a macro.

@@ -1,0 +1,123 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc location_of {iterm} {
+  lrange [$iterm getAvgXY] 1 2
+}
+
+# Nets of the tree below a gate's output that carry its clock upright: the output itself and every
+# net behind an even number of the tree's inverters.
+proc upright_tree_nets {net} {
+  set found [list $net]
+  set todo [list [list $net 0]]
+  while {[llength $todo]} {
+    set todo [lassign $todo item]
+    lassign $item net inverted
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      if {![regexp {^(BUF|INV|CKINV|HB)} $master]} continue
+      set output [$cell findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set flip [expr {$inverted ^ [string match *INV* $master]}]
+      if {!$flip} { lappend found [$output getNet] }
+      lappend todo [list [$output getNet] $flip]
+    }
+  }
+  return $found
+}
+
+# SRAM CLOCKS ON THE REGISTER TREE
+# Each SRAM is clocked beside the leaf net of its old subtree that clocks most of the registers
+# driving its inputs, directly or through register-level gates and their buffers. Ties go to the net
+# whose driver is nearest.
+foreach {name old_net} $::sram_clocks {
+  set sram [$block findInst $name]
+  set root [$block findNet $old_net]
+  if {$root eq "NULL"} {
+    error "Clock: the clock net $old_net of $name is gone after the tree"
+  }
+  set candidates [upright_tree_nets $root]
+
+  set votes {}
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    set cell [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $start]]]]
+    if {$cell eq "NULL" || [[$cell getMaster] isBlock]} continue
+    set clock_pin [$cell findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    while {$net ni $candidates} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} break
+      set input [[$driver getInst] findITerm CLK]
+      if {$input eq "NULL"} { set input [[$driver getInst] findITerm A] }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set net [$input getNet]
+    }
+    if {$net in $candidates} { dict incr votes [$net getName] }
+  }
+
+  lassign [location_of [$sram findITerm clk]] pin_x pin_y
+  set best ""
+  set best_key {}
+  foreach net $candidates {
+    set count [expr {[dict exists $votes [$net getName]] ? [dict get $votes [$net getName]] : 0}]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    lassign [location_of $driver] x y
+    set key [list $count [expr {-abs($x - $pin_x) - abs($y - $pin_y)}]]
+    if {$best eq "" || [lindex $key 0] > [lindex $best_key 0] ||
+        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
+      set best $net
+      set best_key $key
+    }
+  }
+  if {$best eq ""} {
+    error "Clock: no net of the tree under $old_net can take the clock of $name"
+  }
+
+  # The SRAM pin adds 25 fF, which would overload the leaf driver, so the SRAM gets a driver of its
+  # own at its pin, of the leaf driver's cell and fed from the leaf driver's input. Its edge then
+  # comes a little before that of its registers, which sit behind register-level gates, and hold at
+  # its pins needs few buffers. A BUFx4 there gave the table 103 ps at the slow corner once routed,
+  # so the buffer is a BUFx8 at least.
+  set leaf $best
+  set leaf_driver [[driver_of $leaf] getInst]
+  set leaf_input [$leaf_driver findITerm A]
+  if {![string match BUF* [[$leaf_driver getMaster] getName]] || $leaf_input eq "NULL" ||
+      [$leaf_input getNet] ni $candidates} {
+    error "Clock: the driver of [$leaf getName] for $name is no buffer of the tree"
+  }
+  set clock_pin [$sram findITerm clk]
+  $clock_pin connect [$leaf_input getNet]
+  lassign [location_of $clock_pin] x y
+  set cell [[$leaf_driver getMaster] getName]
+  if {[regexp {^BUFx([0-9]+)[a-z]*_(.*)$} $cell -> strength kit] && $strength < 8} {
+    set cell BUFx8_$kit
+  }
+  insert_buffer -buffer_cell $cell \
+    -load_pins [get_pins $name/clk] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock -net_name sram_clock
+  puts [format "Clock: %s on its own %s from %s, beside %s (%d of its launching registers' nets)" $name \
+    $cell [[$leaf_input getNet] getName] [$leaf getName] [lindex $best_key 0]]
+}
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the registers' mean clock arrival, which the constraints read only once
+# the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_CONSTRAINTS)
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
