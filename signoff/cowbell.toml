@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/cowbell/synth/cowbell.v"
-def = "build/cowbell/final/cowbell.def"
-gds = "build/cowbell/final/cowbell.gds"
+def = "build/cowbell/route/final/cowbell.def"
+gds = "build/cowbell/route/final/cowbell.gds"
 
 # MODES
 [[mode]]

@@ -9,32 +9,39 @@ SRAM macros and about 86,000 cells at `DIES` = 8.
 
 ![Placed layout](doc/images/layout_place.png)
 
-The picture is the placed design (run 8 of the placement record), drawn from the placed DEF by
-`make picture`: eight landing banks in two rows of four with 24 um pin channels between mirrored
-pairs, the four turned die-queue SRAMs in the south band, the table SRAM at the north-east corner.
+The picture is the placed design of the current RTL, drawn from the placed DEF by `make picture`:
+eight landing banks in two rows of four with 24 um pin channels between mirrored pairs, the four
+die-queue SRAMs upright under the lower row, the table SRAM at the north-east corner, M1 rails and
+M8/M9 straps.
 
 ## Status
 
-The block is **not signed off**. The specification, review table, protocol models, full RTL, testbench
-and the flow through placement are in place; clock tree, routing, GDS and the whole sign-off run are
-not done yet. Every open item stands in `signoff/pending` and in the table below.
+The block is **not signed off**. The specification, review table, protocol models, full RTL,
+testbench and the flow to GDS and hand-off views are in place. The whole sign-off run has not been
+made yet; on the routed layout the sign-off command was run for its slack, electrical and routing
+checks only. Open items stand in the list at the end.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +67.0 ps after placement, ideal clocks | placement run 8 |
-| Hold WNS at SS, 5 ps uncertainty | >= 0 | +9.2 ps after placement, ideal clocks | placement run 8 |
-| Max transition | 120 ps (A0), 90 ps (B0) | not measured (no tree, no routing) | |
-| SLVT share of cells | <= 35% | 6.6% | `make check-place`, run 8 |
-| Hold buffers, share of cell area | <= 10% | 1.5% (estimate, ideal clocks) | `make check-place`, run 8 |
-| Utilization at floorplan | 48% | 47.9%, core 318.6 x 265.7 um | `make check-floorplan`, run 8 |
+| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +62.4 ps, routed, sign-off's slack check (func) | routed run, netlist of 85,650 cells |
+| Hold WNS, SS / TT / FF, 5 ps uncertainty | >= 0 | +19.8 / +15.8 / +11.5 ps (func); shift mode -355 ps at SS on the clock crossings | same routed run |
+| Setup WNS after placement, ideal clocks | within 5% of the period | -4.1 ps | placement of the current RTL |
+| Max transition | 120 ps (A0), 90 ps (B0) | sign-off's electrical check passes (120 ps); 9 pins between 90 and 107 ps | routed run |
+| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 45.5 ps | `make check-tree`, routed run |
+| SLVT share of cells | <= 35% | 7.8% | `make check-place`, current RTL |
+| Hold buffers, share of cell area | <= 10% | 7.3% after routing | routed run |
+| Utilization at floorplan | 48% | 48.0%, core 318.7 x 265.7 um | `make check-floorplan`, current RTL |
 | Idle standard-cell power against full load | <= 15% | not measured | |
-| Static IR drop per rail | <= 3% | not measured | |
-| Scan chains | 16 | 16 stitched, 24,666 of 24,666 registers | `make check-floorplan`, run 8 |
+| Static IR drop per rail | <= 3% | not measured by sign-off; the flow's own estimate reads 4.1% (VDD) with default sources | routed run |
+| Scan chains | 16 | 16 stitched, 24,706 of 24,706 registers | `make check-floorplan`, current RTL |
 | Stream rate, backlogged | <= 128 cycles a unit | 128 | bench run `workload` |
 | Last landing beat to first stream beat | <= 10 cycles | 9 | bench run `latency` |
-| Cells after synthesis | 100,000 planned (1.5x allowed) | 85,815 | `make synth` |
+| Mutants caught, all / control | >= 85% / 70% | 26 of 30 / 20 of 20 | sign-off's mutant check |
+| Cells after synthesis | 100,000 planned (1.5x allowed) | 86,040 | `make synth`, current RTL |
 
-Figures come from the runs recorded in `runs/` on the RTL of the commit that added this table. The
+The routed figures come from the run recorded as "Clock tree, repair and first global route" in
+`runs/`, made on the RTL before the last two timing fixes (commits 9a2f482 and befa446, which add a
+register each on two configuration paths). The other figures come from the RTL of commit befa446. The
 SRAM views are typical only, so every timing figure through a macro is an estimate.
 
 ## Building and testing
@@ -45,7 +52,8 @@ The test command, which CI runs on a clean clone, is
 
 It runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks, synthesis and the flow
 through detailed placement, the floorplan and scan checks, the own checks on their bad inputs, the
-equivalence check of the placed netlist and the sign-off command's early run on the placed DEF. Other
+equivalence check of the placed netlist (and the same check failing on an altered copy) and the
+sign-off command's early run on the placed DEF. The stages after placement run outside CI. Other
 targets:
 
 | Target | What it does |
@@ -56,6 +64,10 @@ targets:
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make place-report` | the flow, stage by stage |
 | `make check-floorplan`, `make check-place` | utilization, floorplan, pin, macro and scan rules, Vt share, hold estimate |
+| `make cts`, `make repair`, `make grt`, `make droute`, `make final` | clock tree, repair at both corners, global and detailed route, fill and GDS |
+| `make check-tree`, `make check-route` | clock-pin slew and subtree skew after the tree; the router's check on the final layout |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in `build/cowbell/handoff` |
+| `make equivalence` | the equivalence check of the placed netlist against the RTL |
 | `make picture` | the layout picture above |
 
 Each stage reruns only when the content of its inputs changes. Results go to `build/`.
@@ -79,8 +91,12 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 
 ## Open items
 
-- Clock tree, routing, GDS, hand-off views and the whole sign-off run in both modes.
+- The whole sign-off run in both modes on a routed layout of the current RTL, with its verdict.
+- Hold in the shift mode on the crossings between the two clocks (constraints).
+- Static IR drop with the real supply sources; idle power against full load.
+- The own scripts of the sign-off stage: scan shift simulation through every chain, the four-state
+  simulation of the control outputs after reset, idle power, chain count on the final netlist.
+- Coverage joins CI at RTL freeze; RTL freeze and the final outline are not declared.
 - B0 ECO.
-- Idle power, IR drop, transition and clock skew: need the tree and routing.
-- Coverage joins CI at RTL freeze.
-- `DIES` below 8 can deadlock (review case S3); the design is built at 8.
+- `DIES` below 8 can deadlock (review case S3); the design is built at 8, and the random mix at
+  `DIES` = 4 is a known failure in our own simulator runs.
