@@ -140,6 +140,33 @@ that covers it and its result at the commit given in the README.
      - Each port sends 64-bit beats to its word's bank gather register, 512 wires in all.
      - global route overflow map (not run yet)
 
+Changes after the review
+------------------------
+
+Two changes to the plan came from later work and were worked through the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The die-queue and table SRAMs turned as the plan had them left 624 SRAM pins with no access
+       point, and the first global route stopped.
+     - serious
+     - The four die-queue SRAMs and the table stand upright with their pins west.
+     - routed run: no router violation, open or short
+   * - L2
+     - Configuration registers at the west edge (``CTRL.cache_en``, ``MERGE_IDLE``) reached the pick
+       and the splitter's idle deadline in the same cycle, and missed by up to 45 ps at placement.
+     - minor
+     - Each user keeps a local copy; the splitter forms its deadline a cycle ahead.
+     - placement of the current RTL: -4.1 ps before repair
+
 Open cases
 ----------
 

@@ -400,12 +400,13 @@ um2 of cells, 48% gives a core of about 70,500 um2, near 290 x 243 um at 1.2:1. 
 from the measured area at RTL freeze.
 
 - South band (about 45 um): the channel regions in channel order above their pins, the four die-queue
-  SRAMs each centred on its channel pair and turned so their pins face the arbiters.
+  SRAMs each centred on its channel pair, upright with their pins west. A turned SRAM has all its M4
+  pins on one track along its lower edge, where the router finds no access point.
 - Middle: the eight banks in two rows of four, mirrored in pairs so that two pin edges face one
   vertical channel (four channels, each at least 20 um wide). The gather registers and hold buffers of
   a bank sit in its channel.
 - North band (about 25 um): delivery, the read multiplexer, stream and completion registers, splitter
-  and descriptor registers, and the table SRAM at the east end.
+  and descriptor registers, and the table SRAM upright at the east end, pins west.
 - West: ``ring_node``, ``regs`` and the ring pins. East: clock, reset and scan pins; the clock root and
   ``clk_ctrl`` sit at the die centre.
 - Layers: signals on M1 to M7. Power on M1 rails and straps on M8 and M9, at most 40 um apart for each

@@ -185,3 +185,21 @@ rate (128 cycles a unit) did not move.
 
 No channel input is among the worst paths any more. Placed timing at the slow corner is met with 67 ps
 to spare, which is inside the 5% of the period that the trial netlist aims at.
+
+Run 9
+-----
+
+The die-queue and table SRAMs now stand upright (see the record of the clock tree and routing), which
+moved the splitter and the channels. Placement then read -34.2 ps on the sum of the splitter's cycle
+count and ``MERGE_IDLE`` from the register block, and -44.8 ps on ``CTRL.cache_en`` into channel 0's
+command register. Both configuration values are now copied locally, and the idle deadline is formed
+a cycle ahead.
+
+.. code-block:: text
+
+    slack  startpoint                                 endpoint
+     -4.1  u_delivery/access_second[0]$_DFF_P_/QN     u_delivery/u_table/wdata_q[62]$_DFFE_PP_/D
+     -3.8  u_delivery/access_second[0]$_DFF_P_/QN     u_delivery/u_table/wdata_q[63]$_DFFE_PP_/D
+
+The remaining 17 endpoints miss by at most 4.1 ps with ideal clocks, inside the 5% of the period that
+the trial netlist aims at; the repair after the tree closed larger misses on the earlier netlist.
