@@ -147,7 +147,8 @@ Sign-off
 
 A sign-off run of slack, electrical and routing on the first routed layout (a copy of the
 configuration in the build folder, naming its DEF and GDS) passed routing and failed the other two
-groups. Its clock checks were stopped unfinished after 26 minutes.
+groups. Its clock checks were stopped unfinished after 26 minutes, and run again on the last
+layout.
 
 .. code-block:: text
 
@@ -196,7 +197,9 @@ On the last layout, with the same configuration:
      - 11.5
 
 Routing passed on the layout before it (6 of 6 items, no router violation, open or short), which
-differs from the last only in the repair on extracted wires.
+differs from the last only in the repair on extracted wires. The clock checks passed on the last
+layout (16 of 16 items, in 36 minutes): clock-pin slew 40.6 ps at TT, skew 57.8 ps, port skew
+31.2 ps, and a mean register clock arrival of 528 ps at SS, 384 ps at TT and 300 ps at FF.
 
 The shift mode's hold misses are the crossings between ``ring_clk`` and ``core_clk``, whose trees
 are 120 and 410 ps long: the shift constraints give the two clocks one period and no exception, so
@@ -252,6 +255,57 @@ The last run, on the netlist of 85,650 cells, from the placed database to GDS:
      - 18,257
      - 18,185 (7.34%)
 
+The same flow on the RTL that followed (86,040 cells after synthesis), without a new sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS SS (ps)
+     - Setup TNS SS (ps)
+     - Hold WNS FF (ps)
+     - Hold WNS SS (ps)
+     - Pins over 120 / 90 ps
+     - Cell area (um2)
+     - Hold buffers
+   * - After the tree
+     - -66.9
+     - -3,227.9
+     - -54.1
+     - -91.3
+     - 107 / 1,069
+     - 16,564
+     - 0
+   * - After repair
+     - 21.5
+     - 0.0
+     - 7.9
+     - 10.2
+     - 0 / 9
+     - 17,548
+     - 8,457 (3.95%)
+   * - Global route
+     - 45.3
+     - 0.0
+     - 2.6
+     - 16.0
+     - 1 / 26
+     - 17,888
+     - 12,420 (5.56%)
+   * - Routed and extracted
+     - 75.8
+     - 0.0
+     - 7.5
+     - 23.5
+     - 0 / 30
+     - 18,146
+     - 16,942 (6.89%)
+
+Its global route ended with 46 edges one track over the adjusted capacity, all with free tracks,
+and its tree read 46.9 ps at the clock pins at TT, 29.2 ps of register skew and 7.7 ps between the
+gated subtrees' means. Detailed routing and the router's full check found no violation. The flow's
+IR estimate read 30 mV on VDD (4.8%).
+
 The tree at the typical corner, after the tree and again after repair:
 
 .. code-block:: text
@@ -289,9 +343,9 @@ in a session of its own corner and from the constraints without their driving ce
 Not run or not met
 ------------------
 
-Sign-off was run on slack, electrical and routing only; its clock checks, the rest of its groups,
-the equivalence check of the routed netlist, KLayout's DRC and LVS and the B0 timing of this database were not.
-The shift mode's hold misses stand. The flow's own IR analysis at the end reads 26 mV of worst drop
+Sign-off was run on slack, electrical, clocks and routing only; the rest of its groups, the
+equivalence check of the routed netlist, KLayout's DRC and LVS and the B0 timing of this database
+were not. The shift mode's hold misses stand. The flow's own IR analysis at the end reads 26 mV of worst drop
 on VDD and 24 mV on VSS (4.1% and 3.8% of 0.63 V, over the 3% limit) with its default sources and
 activity, and warns that part of each bank's supply pins joins no wire; sign-off's figure with the
 real sources and workload is still to come.

@@ -19,7 +19,7 @@ M8/M9 straps.
 The block is **not signed off**. The specification, review table, protocol models, full RTL,
 testbench and the flow to GDS and hand-off views are in place. The whole sign-off run has not been
 made yet; on the routed layout the sign-off command was run for its slack, electrical and routing
-checks only. Open items stand in the list at the end.
+checks only (with its clock checks too on the last layout). Open items stand in the list at the end.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -27,12 +27,12 @@ checks only. Open items stand in the list at the end.
 | Hold WNS, SS / TT / FF, 5 ps uncertainty | >= 0 | +19.8 / +15.8 / +11.5 ps (func); shift mode -355 ps at SS on the clock crossings | same routed run |
 | Setup WNS after placement, ideal clocks | within 5% of the period | -4.1 ps | placement of the current RTL |
 | Max transition | 120 ps (A0), 90 ps (B0) | sign-off's electrical check passes (120 ps); 9 pins between 90 and 107 ps | routed run |
-| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 45.5 ps | `make check-tree`, routed run |
+| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 40.6 ps, sign-off's clock checks pass (port skew 31.2 ps) | routed run |
 | SLVT share of cells | <= 35% | 7.8% | `make check-place`, current RTL |
 | Hold buffers, share of cell area | <= 10% | 7.3% after routing | routed run |
 | Utilization at floorplan | 48% | 48.0%, core 318.7 x 265.7 um | `make check-floorplan`, current RTL |
 | Idle standard-cell power against full load | <= 15% | not measured | |
-| Static IR drop per rail | <= 3% | not measured by sign-off; the flow's own estimate reads 4.1% (VDD) with default sources | routed run |
+| Static IR drop per rail | <= 3% | not measured by sign-off; the flow's own estimate reads 4.1 to 4.8% (VDD) with default sources | routed run |
 | Scan chains | 16 | 16 stitched, 24,706 of 24,706 registers | `make check-floorplan`, current RTL |
 | Stream rate, backlogged | <= 128 cycles a unit | 128 | bench run `workload` |
 | Last landing beat to first stream beat | <= 10 cycles | 9 | bench run `latency` |
@@ -93,6 +93,10 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 
 - The whole sign-off run in both modes on a routed layout of the current RTL, with its verdict.
 - Hold in the shift mode on the crossings between the two clocks (constraints).
+- M8 straps run over the macros only, so the 40 um strap pitch holds on M9 alone in the south and
+  north bands.
+- The datapath placement that the plan asks for (read multiplexer north, write paths south) is not
+  enforced; global route leaves a column of edges one track over the adjusted capacity along bank 5.
 - Static IR drop with the real supply sources; idle power against full load.
 - The own scripts of the sign-off stage: scan shift simulation through every chain, the four-state
   simulation of the control outputs after reset, idle power, chain count on the final netlist.
