@@ -53,3 +53,31 @@ set_input_delay {*}$outside -max 4500 $ring_inputs
 set_input_delay {*}$outside -min 0 $ring_inputs
 set_output_delay {*}$outside -max 4500 $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
+
+# CROSSINGS
+# The two clocks come from separate pins in shift too, so the handshake and reset crossings keep the
+# functional mode's bound of a transfer within one period and carry no hold relation. Chains never
+# cross between the clocks.
+set_max_delay $shift_period -ignore_clock_latency \
+  -from [get_cells {u_ring_node/req$* u_ring_node/write$* u_ring_node/addr* u_ring_node/wdata*}] -to [get_clocks core_clk]
+# The handshake signals have no hold relation to the unrelated core clock.
+set_false_path -hold \
+  -from [get_cells {u_ring_node/req$* u_ring_node/write$* u_ring_node/addr* u_ring_node/wdata*}] -to [get_clocks core_clk]
+# The response signals are held stable while ack is high, bounded like the request.
+set_max_delay $shift_period -ignore_clock_latency \
+  -from [get_cells {u_regs/ack$* u_regs/rdata* u_regs/error$*}] -to [get_clocks ring_clk]
+# The response signals have no hold relation to the unrelated ring clock.
+set_false_path -hold -from [get_cells {u_regs/ack$* u_regs/rdata* u_regs/error$*}] -to [get_clocks ring_clk]
+# The core reset enters a synchronizer in the ring node.
+set_max_delay $shift_period -ignore_clock_latency -from [get_cells {u_clk_ctrl/rst$*}] -to [get_clocks ring_clk]
+# The core reset has no hold relation to the unrelated ring clock.
+set_false_path -hold -from [get_cells {u_clk_ctrl/rst$*}] -to [get_clocks ring_clk]
+# The synchronized ring reset enters a synchronizer in the register block.
+set_max_delay $shift_period -ignore_clock_latency -from [get_cells {u_ring_reset_sync/second_stage$*}] -to [get_clocks core_clk]
+# The synchronized ring reset has no hold relation to the unrelated core clock.
+set_false_path -hold -from [get_cells {u_ring_reset_sync/second_stage$*}] -to [get_clocks core_clk]
+# test_mode bypasses the ring's own reset synchronizer, so the ring reset pin reaches the register
+# block's synchronizer on the core clock directly, an asynchronous entry bounded like the others.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]
+# The ring reset pin has no hold relation to the unrelated core clock.
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks core_clk]

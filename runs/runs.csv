@@ -28,3 +28,4 @@ route_final_3,cowbell (85650 cells),GDS and hand-off views,35.7,0.0,9.6,151 (non
 route_scan_enable,cowbell (85650 cells),GDS and hand-off views,53.4,0.0,9.7,148 (none short of tracks),0,18257,clock_tree_route.rst
 rtl_place_9,cowbell (86040 cells),detailed placement,-4.1,-57.2,-1.2,not routed,not routed,16212,rtl_place.rst
 route_latest_rtl,cowbell (86040 cells),GDS and hand-off views,75.8,0.0,7.5,121 (none short of tracks),0,18146,clock_tree_route.rst
+shift_crossings,cowbell (86040 cells) routed,sign-off slack,76.3,0.0,-6.9 (shift; func 8.1),not read,not read,,shift_crossings.rst

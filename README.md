@@ -18,31 +18,33 @@ M8/M9 straps.
 
 The block is **not signed off**. The specification, review table, protocol models, full RTL,
 testbench and the flow to GDS and hand-off views are in place. The whole sign-off run has not been
-made yet; on the routed layout the sign-off command was run for its slack, electrical and routing
-checks only (with its clock checks too on the last layout). Open items stand in the list at the end.
+made yet; on routed layouts the sign-off command was run for its slack, electrical, clock and
+routing checks only. Open items stand in the list at the end.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +62.4 ps, routed, sign-off's slack check (func) | routed run, netlist of 85,650 cells |
-| Hold WNS, SS / TT / FF, 5 ps uncertainty | >= 0 | +19.8 / +15.8 / +11.5 ps (func); shift mode -355 ps at SS on the clock crossings | same routed run |
+| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +76.3 ps, routed, sign-off's slack check (func) | routed layout of the current RTL |
+| Hold WNS, SS / TT / FF, 5 ps uncertainty | >= 0 | +23.4 / +15.5 / +8.1 ps (func); shift -2.3 / -3.0 / -6.9 ps on one endpoint (`ring_rst_n`) | routed layout of the current RTL |
 | Setup WNS after placement, ideal clocks | within 5% of the period | -4.1 ps | placement of the current RTL |
-| Max transition | 120 ps (A0), 90 ps (B0) | sign-off's electrical check passes (120 ps); 9 pins between 90 and 107 ps | routed run |
-| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 40.6 ps, sign-off's clock checks pass (port skew 31.2 ps) | routed run |
+| Max transition | 120 ps (A0), 90 ps (B0) | sign-off's electrical check passes (120 ps); 9 pins between 90 and 107 ps | routed run, netlist of 85,650 cells |
+| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 40.6 ps, sign-off's clock checks pass (port skew 31.2 ps) | routed run, netlist of 85,650 cells |
 | SLVT share of cells | <= 35% | 7.8% | `make check-place`, current RTL |
-| Hold buffers, share of cell area | <= 10% | 7.3% after routing | routed run |
+| Hold buffers, share of cell area | <= 10% | 6.9% after routing | routed layout of the current RTL (flow's count) |
 | Utilization at floorplan | 48% | 48.0%, core 318.7 x 265.7 um | `make check-floorplan`, current RTL |
 | Idle standard-cell power against full load | <= 15% | not measured | |
-| Static IR drop per rail | <= 3% | not measured by sign-off; the flow's own estimate reads 4.1 to 4.8% (VDD) with default sources | routed run |
+| Static IR drop per rail | <= 3% | not measured by sign-off; the flow's own estimate reads 4.1 to 4.8% (VDD) with default sources | routed runs |
 | Scan chains | 16 | 16 stitched, 24,706 of 24,706 registers | `make check-floorplan`, current RTL |
 | Stream rate, backlogged | <= 128 cycles a unit | 128 | bench run `workload` |
 | Last landing beat to first stream beat | <= 10 cycles | 9 | bench run `latency` |
 | Mutants caught, all / control | >= 85% / 70% | 26 of 30 / 20 of 20 | sign-off's mutant check |
 | Cells after synthesis | 100,000 planned (1.5x allowed) | 86,040 | `make synth`, current RTL |
 
-The routed figures come from the run recorded as "Clock tree, repair and first global route" in
-`runs/`, made on the RTL before the last two timing fixes (commits 9a2f482 and befa446, which add a
-register each on two configuration paths). The other figures come from the RTL of commit befa446. The
-SRAM views are typical only, so every timing figure through a macro is an estimate.
+The slack figures come from sign-off's slack check on the routed layout of the RTL of commit befa446
+(run record "Shift-mode hold on the clock crossings"). The transition and clock figures come from the
+run recorded as "Clock tree, repair and first global route", made on the RTL before the last two
+timing fixes (commits 9a2f482 and befa446, which add a register each on two configuration paths).
+The other figures come from the RTL of commit befa446. The SRAM views are typical only, so every
+timing figure through a macro is an estimate.
 
 ## Building and testing
 
@@ -92,7 +94,8 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 ## Open items
 
 - The whole sign-off run in both modes on a routed layout of the current RTL, with its verdict.
-- Hold in the shift mode on the crossings between the two clocks (constraints).
+- Hold in the shift mode on one endpoint, `ring_rst_n` into the ring reset synchronizer (-6.9 ps at FF):
+  repair runs in the functional mode only.
 - M8 straps run over the macros only, so the 40 um strap pitch holds on M9 alone in the south and
   north bands.
 - The datapath placement that the plan asks for (read multiplexer north, write paths south) is not
