@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 5 [all_clocks]
 # MODE
 # Scan shift: every scan flip-flop takes SI, and inferred clock gates are held open.
 set_case_analysis 1 [get_ports scan_en]
-# Scan shift: the reset synchronizers are bypassed and the coarse clock gates are held open.
+# Scan shift: the coarse clock gates are held open.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -30,8 +30,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 source /opt/signoff/sdc.tcl
 
 # CORE CLOCK PORTS
-# Chains 0 to 14 and everything but the ring run on the core clock. The resets are plain inputs here,
-# since test_mode bypasses their synchronizers.
+# Chains 0 to 14 and everything but the ring run on the core clock. The resets are timed inputs into
+# the first stages of their synchronizers.
 set outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {ch* desc_* strm_* cpl_* core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]
   scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
@@ -76,8 +76,3 @@ set_false_path -hold -from [get_cells {u_clk_ctrl/rst$*}] -to [get_clocks ring_c
 set_max_delay $shift_period -ignore_clock_latency -from [get_cells {u_ring_reset_sync/second_stage$*}] -to [get_clocks core_clk]
 # The synchronized ring reset has no hold relation to the unrelated core clock.
 set_false_path -hold -from [get_cells {u_ring_reset_sync/second_stage$*}] -to [get_clocks core_clk]
-# test_mode bypasses the ring's own reset synchronizer, so the ring reset pin reaches the register
-# block's synchronizer on the core clock directly, an asynchronous entry bounded like the others.
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]
-# The ring reset pin has no hold relation to the unrelated core clock.
-set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks core_clk]

@@ -40,8 +40,8 @@ Test
 ----
 
 - Sixteen scan chains: ``scan_in[14:0]`` to ``scan_out[14:0]`` on ``core_clk`` and chain 15 on
-  ``ring_clk``. Shift at 100 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the
-  reset synchronizers and opens every clock gate.
+  ``ring_clk``. Shift at 100 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` opens the
+  coarse clock gates and ``scan_en`` the gates that synthesis inferred.
 - Hold ``scan_en`` and ``test_mode`` low in functional operation.
 
 Power

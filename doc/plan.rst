@@ -314,8 +314,10 @@ uses synchronous reset, because ASAP7 scan flip-flops have no asynchronous reset
 stretches the core reset to at least 40 cycles after the pin rises. The ring's synchronizer
 then sees every core reset (40 ns is four ring periods), ends the access in flight with an error and
 lowers its request. The synchronized core reset is ORed into every gate enable, so stopped subtrees
-are reset too. In ``test_mode`` the synchronizers are bypassed so that the resets are controllable
-from the pins.
+are reset too. The synchronizers have no test-mode bypass. Every reset is synchronous and both
+stages are scan flip-flops, so the chains control each reset directly. A bypass multiplexer, as
+synthesis mapped it, let the raw ring reset pin reach the ring node's registers in the functional
+mode through the consensus term of its two inputs.
 
 Crossing
 ~~~~~~~~

@@ -26,7 +26,6 @@ module clk_ctrl
   reset_sync u_reset_sync (
     .clk       (clk),
     .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
     .rst       (pin_reset)
   );
 

@@ -388,7 +388,6 @@ module cowbell
   reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
     .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
     .rst       (ring_rst)
   );
 

@@ -483,8 +483,9 @@ module delivery
         strm_tlast <= skid[skid_read[1:0]].last;
         strm_tid <= skid[skid_read[1:0]].tag;
       end else begin
+        // tlast follows a beat only, so that it is never unknown after reset.
         strm_tdata <= arriving.data;
-        strm_tlast <= arriving.last;
+        strm_tlast <= arriving.last & arrive;
         strm_tid <= arriving.tag;
       end
     end

@@ -1,8 +1,7 @@
-// Reset synchronizer with a test-mode bypass.
+// Reset synchronizer.
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
-  input  logic test_mode,
   output logic rst
 );
 
@@ -15,7 +14,6 @@ module reset_sync (
     second_stage <= first_stage;
   end
 
-  // bypass in test mode
-  assign rst = test_mode ? !rst_n_in : !second_stage;
+  assign rst = !second_stage;
 
 endmodule
