@@ -63,6 +63,34 @@ names = [
 ]
 reason = "descriptor bits 127:55 and completion bits 15:8 are reserved (interface specification, Descriptor and Completion link)"
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters only the first stage of its own two-stage synchronizer (plan, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the synchronized ring reset enters the register block's own synchronizer on the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_ctrl.rst", "u_regs.ack", "u_ring_node.req"]
+reason = "level handshake of the register ring and the stretched core reset, each through sync_2ff (plan, Crossing)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.addr", "u_ring_node.wdata", "u_ring_node.write"]
+reason = "held stable while req is high; the register block uses them only after req's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata", "u_regs.error"]
+reason = "held stable while ack is high; the ring node takes them only after ack's synchronizer"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
