@@ -3,7 +3,8 @@ load_design 4_1_cts.odb 4_1_cts.sdc
 
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_CONSTRAINTS)
+source $::env(ROUTE_FLOW_DIR)/modes.tcl
+time_both_modes
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 

@@ -10,6 +10,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(ROUTE_FLOW_DIR)/route_parasitics.tcl
 export FUNC_CONSTRAINTS = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_CONSTRAINTS = $(PROJECT_DIR)/constraints/shift.sdc
+export ROUTE_FLOW_DIR
 
 # CLOCK TREE
 # The tree is built to 62 ps at the slow corner. Built to 70 ps, a register read 57.6 ps at the

@@ -3,6 +3,8 @@
 # of the B0 margin. Hold and slew are repaired again on the routed and extracted design, to the same
 # margins as after the tree. The case analysis on scan_en and test_mode is lifted, as in repair, so
 # that their routed nets are held to the slew limit too: routed, 238 of their pins read over 120 ps.
+source $::env(ROUTE_FLOW_DIR)/modes.tcl
+time_both_modes
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -design_args [list -slew_margin $::env(ROUTED_SLEW_MARGIN)] \

@@ -2,14 +2,16 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(DB)
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_CONSTRAINTS)
+source $::env(ROUTE_FLOW_DIR)/modes.tcl
+time_both_modes
+set scenes [lmap scene [get_scenes] { get_name $scene }]
 source $::env(LAYER_PARASITICS_FILE)
 switch $::env(PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   extraction {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(SPEF)
+    foreach scene $scenes {
+      read_spef -corner $scene $::env(SPEF)
     }
   }
   default { error "Report: unknown parasitics $::env(PARASITICS)" }
@@ -35,7 +37,7 @@ proc slacks {side scene} {
 
 # SUMMARY
 puts $report "SUMMARY"
-foreach scene $::env(CORNERS) {
+foreach scene $scenes {
   foreach side {max min} name {setup hold} {
     lassign [slacks $side $scene] worst total failing
     puts $report [format "%-5s %-5s worst slack %7.1f ps, total negative slack %9.1f ps, %d endpoints failing" \
@@ -89,7 +91,7 @@ foreach limit {120 90} {
 
 # WORST PATHS
 puts $report "WORST PATHS"
-foreach scene $::env(CORNERS) {
+foreach scene $scenes {
   foreach side {max min} {
     puts $report "$scene $side"
     foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 15 -endpoint_path_count 1 \
