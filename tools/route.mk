@@ -58,7 +58,7 @@ check-tree: $(ROUTE)/repair/cowbell.odb
 	@grep -E '^(PASS|FAIL)|registers:' $(ROUTE)/repair/tree_check.log
 
 # TIMING REPAIR
-REPAIR_INPUTS := $(ROUTE)/cts/inputs.key flow/repair.tcl
+REPAIR_INPUTS := $(ROUTE)/cts/inputs.key flow/repair.tcl flow/modes.tcl constraints/shift.sdc
 
 $(ROUTE)/repair/inputs.key: FORCE | $(ROUTE)/cts/cowbell.odb
 	$(call content_key,$@,$(REPAIR_INPUTS))
