@@ -21,6 +21,7 @@ include tools/flow.mk
 include scripts/checks.mk
 include tb/bench.mk
 include tools/sim.mk
+include tools/gatesim.mk
 include model/model.mk
 include tools/route.mk
 include tools/eqcheck.mk
