@@ -26,7 +26,8 @@ check-place: check-floorplan
 BAD_CASES := utilization:tests/cases/utilization_low.def \
   vt_share:tests/cases/slvt_heavy.def \
   hold_estimate:tests/cases/hold_short_paths.def:tests/cases/hold_short_paths.sdc \
-  floorplan_check:tests/cases/floorplan_wrong.def
+  floorplan_check:tests/cases/floorplan_wrong.def \
+  hold_buffers:tests/cases/hold_heavy.def
 
 .PHONY: check-bad-inputs
 check-bad-inputs:
@@ -60,3 +61,14 @@ check-bad-flow: $(BUILD)/place/cowbell.odb
 	  HOOK=$(CURDIR)/flow/placement_check.tcl $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/run_hook.tcl,DPL-0033)
 	@$(call FLOW_CASE,open_supply,DESIGN=$(CURDIR)/tests/cases/floorplan_wrong.def \
 	  HOOK=$(CURDIR)/flow/floorplan_check.tcl $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/run_hook.tcl,PSM-)
+
+# FIGURES OF THE FINAL LAYOUT
+# The threshold mix and the hold buffers that repair added, on the routed and filled design.
+.PHONY: check-final
+check-final: $(BUILD)/route/final/cowbell.gds
+	$(call CHECK,$(BUILD)/route/final/cowbell.odb,vt_share) > $(BUILD)/route/final/vt_share.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|Error' $(BUILD)/route/final/vt_share.log; exit 1; }
+	@grep -E 'VT|^(PASS|FAIL)' $(BUILD)/route/final/vt_share.log
+	$(call CHECK,$(BUILD)/route/final/cowbell.odb,hold_buffers) > $(BUILD)/route/final/hold_buffers.log 2>&1 \
+	  || { grep -E '^Hold|^(PASS|FAIL)|Error' $(BUILD)/route/final/hold_buffers.log; exit 1; }
+	@grep -E '^Hold|^(PASS|FAIL)' $(BUILD)/route/final/hold_buffers.log
