@@ -480,15 +480,20 @@ module delivery
     if (out_load) begin
       if (!skid_empty) begin
         strm_tdata <= skid[skid_read[1:0]].data;
-        strm_tlast <= skid[skid_read[1:0]].last;
         strm_tid <= skid[skid_read[1:0]].tag;
       end else begin
-        // tlast follows a beat only, so that it is never unknown after reset.
         strm_tdata <= arriving.data;
-        strm_tlast <= arriving.last & arrive;
         strm_tid <= arriving.tag;
       end
     end
+  end
+
+  // tlast is reset with tvalid, so that no control output is unknown after reset.
+  always_ff @(posedge clk) begin
+    if (rst)
+      strm_tlast <= 1'b0;
+    else if (out_load)
+      strm_tlast <= skid_empty ? arriving.last & arrive : skid[skid_read[1:0]].last;
   end
 
   // UNITS IN FLIGHT
