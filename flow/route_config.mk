@@ -35,4 +35,12 @@ export SETUP_SLACK_MARGIN = 0
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_FLOW_DIR)/route_layers.tcl
+
+# DETAILED ROUTE
+# Hold is repaired again on the routed and extracted design. The repair's own parasitics read fast
+# hold 7 ps better than the extraction of the filled layout (9.7 against 2.5 ps with a margin of 8),
+# so the margin is 12 ps, to keep the 5 ps that B0's hold uncertainty adds.
+export POST_DETAIL_ROUTE_TCL = $(ROUTE_FLOW_DIR)/route_repair.tcl
+export ROUTED_HOLD_MARGIN = 12
+export ROUTED_SLEW_MARGIN = 25
 export SKIP_REPORT_METRICS = 1
