@@ -27,9 +27,13 @@ include tools/route.mk
 include tools/eqcheck.mk
 
 # LAYOUT PICTURE
-.PHONY: picture
+.PHONY: picture picture-routed
 picture: $(BUILD)/place/cowbell.odb
 	DEF=$(BUILD)/place/cowbell.def IMAGE=doc/images/layout_place.png klayout -zz -r scripts/layout_picture.py
+
+picture-routed: $(BUILD)/route/final/cowbell.gds
+	DEF=$(BUILD)/route/final/cowbell.def IMAGE=doc/images/layout_routed.png ROUTED=1 \
+	  klayout -zz -r scripts/layout_picture.py
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_OUT := build/signoff
@@ -42,3 +46,13 @@ ci-early: $(BUILD)/place/cowbell.odb
 	signoff run signoff/cowbell.toml --early $(BUILD)/place/cowbell.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 ci: ci-signoff place-report check-place check-bad-inputs check-bad-flow equivalence equivalence-bad ci-early
+
+# SIGN-OFF
+# Every level from the checkout to GDS and the hand-off views, the project's own checks of the final
+# layout and netlist with their bad inputs, then the sign-off command. Run with -k to see every miss.
+OWN_CHECKS := check-place check-final check-route scan-shift reset-x idle-power \
+  check-bad-inputs check-bad-route scan-shift-bad reset-x-bad idle-power-bad
+
+.PHONY: signoff
+signoff: handoff $(OWN_CHECKS)
+	signoff run signoff/cowbell.toml -j 4 --out $(SIGNOFF_OUT)/cowbell

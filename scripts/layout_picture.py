@@ -18,6 +18,18 @@ config.read_lef_with_def = False
 view = pya.LayoutView()
 view.load_layout(os.environ["DEF"], options, True)
 view.max_hier()
+
+# A routed layout hides the cell outlines and threshold layers of the filled rows, so that the wires
+# and the macros show.
+if os.environ.get("ROUTED") == "1":
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        name = properties.source.split()[0]
+        if name == "OUTLINE" or "VT" in name:
+            properties.visible = False
+            view.set_layer_properties(layer, properties)
+        layer.next()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.save_image(os.environ["IMAGE"], 900, 800)
