@@ -146,6 +146,7 @@ droute: $(ROUTE)/droute/cowbell.odb
 
 # FILL, EXTRACTION AND GDS
 $(ROUTE)/final/cowbell.gds: $(ROUTE)/droute/cowbell.odb
+	@mkdir -p $(ROUTE)/final
 	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(ROUTE)/final/flow.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(ROUTE)/final/flow.log | tail -20; exit 1; }
 	cp $(ROUTE_RESULTS)/6_final.odb $(ROUTE)/final/cowbell.odb
