@@ -1,10 +1,16 @@
 include = "signoff/cowbell.limits.toml"
 design = "design.json"
 
+# The layout folder and the synthesized netlist can be pointed at saved copies (-D layout=FOLDER
+# -D netlist=FILE), so that the flow may go on while a long run reads them.
+[vars]
+layout = "build/cowbell/route/final"
+netlist = "build/cowbell/synth/cowbell.v"
+
 [files]
-synth = "build/cowbell/synth/cowbell.v"
-def = "build/cowbell/route/final/cowbell.def"
-gds = "build/cowbell/route/final/cowbell.gds"
+synth = "$netlist"
+def = "$layout/cowbell.def"
+gds = "$layout/cowbell.gds"
 
 # MODES
 [[mode]]
