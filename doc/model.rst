@@ -17,7 +17,7 @@ Message model
 -------------
 
 The model has two channels of two dies, three ordinary slots and the reserved slot (slot 15 in the
-design, the last slot in the model). Each run starts from one of three scenarios. A scenario fixes
+design, the last slot in the model). Each run starts from one of four scenarios. A scenario fixes
 which die each descriptor goes to, whether it joins the previous unit's page and the order in which
 the FTL sends the descriptors. Everything after that is free: when descriptors arrive, when an open
 operation closes, when a read completes, which channel a freed slot is pre-granted to, when beats
@@ -38,6 +38,9 @@ land and which deliverable unit streams first.
    * - 2
      - B0 on die 1, A0 on die 0, A1 to A3 merged on die 1, C0 on die 2
      - A merged run of a command whose unit 0 is on the other die of the channel
+   * - 3
+     - A0 and A1 on die 0, B0 on die 1, A2 on die 0
+     - With fewer trackers, a tracker holds two operations older than B0 and its next head is younger
 
 Dies 0 and 1 are on channel 0 and dies 2 and 3 on channel 1. A0 is unit 0 of command A.
 
@@ -53,7 +56,7 @@ The model contains:
 - per-slot ``is_next``, set from the table at allocation and by the completion search, delivery of
   landed units that are next, and completions;
 - the ready timeout as an event that may hit one die in a run (die 0 in scenarios 0 and 1, any die
-  in scenario 2), after which the die's units retire as error units.
+  in scenario 2, none in scenario 3), after which the die's units retire as error units.
 
 Every message is checked against the state that receives it. A completion for a tracker that has
 no read outstanding and beats for a slot that expects none are errors. The properties are these.
@@ -126,21 +129,21 @@ Runs
      - Time
      - Result
    * - Message model
-     - 2,761,086
-     - 154 s
+     - 2,764,685
+     - 164 s
      - No error
    * - Message model, one tracker per channel, age binding
-     - 436,294
-     - 18 s
+     - 436,734
+     - 19 s
      - No error
    * - Cycle model
      - 134,698
      - 105 s
      - No error
 
-The whole ``make model`` takes about five minutes. Exploration uses four threads, and most of the
-time goes into the liveness proof, which Rumur runs on one thread. States are 479 bits in the message
-model.
+The whole ``make model`` takes about five minutes. Exploration uses four threads (the figures above
+are from a run with three), and most of the time goes into the liveness proof, which Rumur runs on one
+thread. States are 479 bits in the message model.
 
 Broken variants
 ~~~~~~~~~~~~~~~
@@ -174,6 +177,9 @@ run with the order in which the threads reach it.
    * - Message, ``TRACKERS`` = 1, age of queued operations only
      - Deadlock in scenario 2
      - 199,845
+   * - Message, ``TRACKERS`` = 1, age binding, ``CACHE_END_WAITS`` (with the timeout)
+     - Deadlock in scenario 3
+     - 436,734
    * - Cycle, ``LOOKUP_ASSIGNS``
      - Released unit lost
      - 361
@@ -214,7 +220,11 @@ Fewer trackers than dies (plan's rule wrong)
   while unit 0 sits on a die without a tracker. Trackers never free, because their records are not
   empty. Binding by the age of the queued operation alone is not enough, because the older operation
   may still be open in the splitter. The rule that passes is in the decisions below. It needs an
-  arrival stamp in every queue entry and open operation. The alternative is to fix ``DIES`` at 8.
+  arrival stamp in every queue entry and open operation. As first written, the rule still hung in
+  scenario 3: the tracker of die 0 had A0 in its cache record and A1 in its page record, A2 was held
+  back behind B0, and in ``CACHE_READY`` it waited for a head instead of sending a cache end, so it
+  never drained and B0 never got a tracker. A tracker whose head is held back now sends the cache
+  end.
 
 Stream gap between units of one command (plan's timing wrong)
   With ``is_next`` set when the unit before finishes streaming, the successor of the streaming unit
@@ -258,6 +268,12 @@ Each counterexample becomes a directed case of the testbench. Sizes are the desi
        Then a command has unit 0 on die 4 and its later units in merged pages on dies 0 to 3, more
        than the free ordinary slots (the seven idle channels hold seven pre-grants).
      - All units stream in order. Under the plan's binding rule this case hangs.
+   * - Held-back head
+     - Build with ``DIES`` = 4 and ``cache_en`` set. The four trackers of channel 0 each hold two
+       operations on their die (one in the cache register, one in the page register), an untracked die
+       then gets unit 0 of a new command, and each tracked die then gets a third operation.
+     - Each tracked die sends a cache end after its first operation's data-outs, its tracker frees,
+       and unit 0 streams.
    * - Back-to-back units
      - A command of eight units whose unit 0 lands last, with ``strm_tready`` held high.
      - ``strm_tvalid`` stays high from the first beat of unit 0 to the last beat of unit 7, 1,024
@@ -298,7 +314,8 @@ Trackers and the command link:
   is below 8.
 - With ``DIES`` below 8 a free tracker binds to the untracked die whose oldest operation (queued or
   still open in the splitter) arrived first. A tracker takes no head that is younger than that
-  operation, and a drained tracker gives its die up for it.
+  operation, and a drained tracker gives its die up for it. A tracker in ``CACHE_READY`` whose head is
+  held back this way sends a cache end.
 
 Slots:
 
@@ -336,7 +353,9 @@ and ``dat_err``, queue depths above two and the window of four open operations (
 it). A unit lands in one step rather than beat by beat, the stream is always ready, and the die
 queue refills the head at once. ``DIE_FAILED`` is never cleared, so a late completion after a
 clear and a new read is not modelled. At most one die times out per run, and only die 0 in scenarios
-0 and 1. The scenarios fix the placement and the order of the descriptors. Timing is free, but
+0 and 1. Operation numbers stand for the arrival stamps and never wrap, so the design's 6-bit stamps,
+the wait for a stamp in the splitter, the head stamp lookup in the die queues and the cycle by which
+the arbiter's ages lag are not modelled. The scenarios fix the placement and the order of the descriptors. Timing is free, but
 placements that no scenario lists are not explored.
 
 The cycle model leaves out the channels and trackers (units are allocated in any order, which covers

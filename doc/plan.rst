@@ -78,11 +78,11 @@ A descriptor is registered at the north edge and compared with the four open pag
 splitter. The merge rules are in the interface specification. A closed operation is written as one
 64-bit entry to the die queue of its channel pair. Entries of a die leave in arrival order.
 
-Each ``chan_arb`` holds ``DIES`` trackers. With ``DIES`` = 8 tracker d serves die d. With fewer, a
-free tracker binds to the lowest die that has queued operations and no tracker, and it frees when its
-die is idle, its records and head are empty and the die's queue is empty. A tracker keeps the die's
-state, a head register with the die's next operation, a page record (the operation in the page
-register) and a cache record (the operation in the cache register, with the units still to send).
+Each ``chan_arb`` holds ``DIES`` trackers. With ``DIES`` = 8 tracker d serves die d. With fewer, trackers
+bind to dies in the arrival order of their operations (see Fewer trackers than dies below). A tracker
+keeps the die's state, a head register with the die's next operation, a page record (the operation in
+the page register) and a cache record (the operation in the cache register, with the units still to
+send).
 
 The pick chooses one command per cycle for the channel, from at most one candidate per tracker, by
 age: the tracker granted least recently wins. Eligibility, age, grant, command register load and
@@ -118,8 +118,8 @@ Tracker states and candidates:
    * - ``CACHE_READY``
      - Cache record readable, page record in the page register (absent after a cache end)
      - Data-outs of the cache record; when none are left, a cache read of the head if it is valid,
-       else a cache end once the die's queue is empty and no refill is outstanding, else wait; with
-       no page record, ``IDLE`` once all are sent
+       else a cache end once the die's queue is empty or its head is held back (fewer trackers than
+       dies) and no refill is outstanding, else wait; with no page record, ``IDLE`` once all are sent
      - ``CACHE_BUSY``
    * - ``FAILED``
      - ``DIE_FAILED`` bit set
@@ -159,7 +159,48 @@ channel, so the pick never waits on a shared allocator. Slot 15 is never pre-gra
 pre-granted slot asks for it with the tag and unit of a data-out candidate; ``landing`` asks the
 table for the tag's next unit and grants the slot only when the two agree. Queues keep arrival order,
 so the oldest unstreamed unit is next in its command and at the head of its die, and with a tracker
-for every die it can always take slot 15. Landing therefore cannot deadlock.
+for every die it can always take slot 15. With fewer trackers the binding rules below see to it that
+the die holding that unit gets a tracker. Landing therefore cannot deadlock.
+
+Fewer trackers than dies
+------------------------
+
+With ``DIES`` below 8 the trackers follow the arrival order of page operations. A die's oldest
+operation is its queue head, else its operation waiting in the splitter's write register, else its
+open operation. The rules are these:
+
+- A free tracker binds to the untracked die whose oldest operation arrived first.
+- A tracker takes no head (asks for no refill) while an untracked die has an older operation.
+- A tracker whose state is ``IDLE`` or ``FAILED``, with no head, records, refill or pending timeout,
+  frees when its die has no operation left, or when an untracked die has an older one.
+- A tracker in ``CACHE_READY`` with a page record whose head is held back by the second rule sends a
+  cache end instead of waiting for the head, so it can drain and free.
+
+Every operation takes a 6-bit stamp from its channel's count when it opens in the splitter, and the
+stamp travels in the queue entry. The arbiter compares ages, the channel's next stamp minus an
+operation's stamp, which are exact while no operation that is still open, waiting or queued is more
+than 63 openings old. The arbiter flags its channel when such an operation reaches an age of 60, and a
+unit that would open an operation on that channel then waits in the splitter's decision stage. While
+it waits, the idle close may also close the open operation of the unit's own die, since that may be
+the oldest one.
+
+Each ring of ``die_queue`` keeps the stamp of its head entry. A write into an empty ring sets it. After
+a refill read the ring reads its next entry once more to learn the new head's stamp, ahead of other
+refill reads, and shows ``head_known`` low until the answer arrives. In between it keeps the old stamp,
+which is older than the true one, so the age check stays on the safe side. While an untracked die's
+head stamp is not known, no tracker binds, takes a head or frees for an older operation, and a tracker
+takes no head while its own ring's head stamp is unknown. A tracker whose die has no operation left
+frees at once. The arbiter registers the
+ages of its eight dies and takes its decisions from them a cycle later. Any operation opened in the
+meantime is younger than all of them and an untracked die keeps its oldest operation, so a decision
+taken late is still correct. A cache end decided from the held-back head is registered once more to
+keep it out of the pick's cycle. With ``DIES`` = 8 the stamps are 0 and none of this logic is built.
+
+The hold stops the descriptor port for every channel, since the splitter takes units in order, so
+with ``DIES`` below 8 a channel holds about 60 operations that wait behind its oldest one before
+intake stops. The flag that forms the hold runs from the die queues' head stamps through the arbiter
+to the splitter's hold register in one cycle. Only ``DIES`` = 8, where it is absent, has been laid
+out and timed.
 
 Internal links
 --------------
@@ -196,7 +237,7 @@ Queue entry (64 bits):
    * - 57:54
      - ``mask2``
    * - 63:58
-     - reserved
+     - ``stamp`` (arrival stamp with ``DIES`` below 8, else 0)
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +258,15 @@ Queue entry (64 bits):
      - ``ref_req[d]`` is high while the tracker of die d wants its next operation; it drops in the
        cycle after the entry is taken. ``nonempty[d]`` falls when the read of the die's last entry is
        issued, so a tracker keeps its own record of a refill in flight
+   * - ``splitter``, ``chan_arb``
+     - ``stamp_next[5:0]``, ``pending_valid[7:0]``, ``pending_die[2:0]``, ``pending_stamp[5:0]``;
+       ``stamp_hold`` back
+     - With ``DIES`` below 8: the channel's next stamp, and the operations not yet in a queue (slots 0
+       to 3 the open operations, 4 to 7 the queue write registers); ``stamp_hold`` stops new
+       operations on the channel
+   * - ``die_queue``, ``chan_arb``
+     - ``head_stamp[7:0][5:0]``, ``head_known[7:0]``
+     - With ``DIES`` below 8: stamp of each ring's head entry, and whether it is up to date
    * - ``chan_arb``, ``landing``
      - ``pg_valid``, ``pg_slot[3:0]`` (landing to channel)
      - The channel's pre-granted slot, held until used
@@ -281,9 +331,9 @@ The protocol models (see the model check notes) forced these rules, which the pl
   completion is still posted after the last read of the command's last unit.
 - A lookup answer only sets ``is_next``, and every lookup is ordered after any next-unit write that
   was issued before it.
-- With ``DIES`` below 8 a free tracker must bind to the untracked die whose oldest operation arrived
-  first, and take no head younger than that operation. This needs an arrival stamp for each queue
-  entry, which the design does not have, so ``DIES`` stays at 8 (see the design review, case S3).
+- With ``DIES`` below 8 a free tracker binds to the untracked die whose oldest operation arrived
+  first, a tracker takes no head younger than that operation, and a drained tracker gives its die up
+  for it. A tracker whose head is held back this way ends its cache read sequence with a cache end.
 
 Clocks, resets and modes
 ------------------------

@@ -10,7 +10,7 @@ const
   MAX_OPS: 6;
   MAX_DESCRIPTORS: 6;
   TIMEOUTS: 1;                  -- dies that may time out in one run
-  SCENARIOS: 3;
+  SCENARIOS: 4;
 
 -- SWITCHES
   CACHE_END_SKIPPED: false;     -- broken: page record read as the cache record without a cache end
@@ -18,6 +18,7 @@ const
   REQUEST_BY_AGE: false;        -- broken: the reserved slot is asked for by the oldest candidate
   ASKED_UNIT_TAKES_PREGRANT: false; -- broken: a unit named in a request may use a new pre-grant
   BIND_BY_AGE: false;           -- with fewer trackers than dies, bind and refill by queue age
+  CACHE_END_WAITS: false;       -- broken: a tracker whose head is held back waits for it
 
 -- DERIVED
   ALL_DIES: CHANNELS * DIES;
@@ -186,6 +187,15 @@ begin
     Send(0, 1, true);
     Send(0, 1, true);
     Send(2, 2, false);
+  case 3:
+    -- Two operations on die 0 older than B0 on die 1, and a third one younger.
+    Send(0, 0, false);
+    Send(0, 0, false);
+    Send(1, 1, false);
+    Send(0, 0, false);
+    for d: die_t do
+      may_fail[d] := false;
+    end;
   end;
 end;
 
@@ -430,7 +440,8 @@ begin
         return DATA_OUT;
       elsif t.page != NO_OP & t.head != NO_OP then
         return CACHE_READ;
-      elsif t.page != NO_OP & dies[GlobalDie(c, k)].queued = 0 then
+      elsif t.page != NO_OP & (dies[GlobalDie(c, k)].queued = 0
+                               | !CACHE_END_WAITS & YieldsToOlder(c, k)) then
         return CACHE_END;
       end;
     case FAILED:
