@@ -26,6 +26,15 @@ module chan_arb
   input  logic [2:0]        ref_die,
   input  entry_t            ref_entry,
 
+  // ARRIVAL ORDER
+  input  logic [5:0]        stamp_next,
+  input  logic [7:0]        pending_valid,
+  input  logic [7:0][2:0]   pending_die,
+  input  logic [7:0][5:0]   pending_stamp,
+  input  logic [7:0][5:0]   head_stamp,
+  input  logic [7:0]        head_known,
+  output logic              stamp_hold,
+
   // LANDING SLOTS
   input  logic              pg_valid,
   input  logic [3:0]        pg_slot,
@@ -144,6 +153,8 @@ module chan_arb
   logic [DIES-1:0] refill;
   logic [DIES-1:0] waiting;
   logic [DIES-1:0] wants_refill;
+  logic [DIES-1:0] head_allowed;
+  logic [DIES-1:0] head_blocked;
   logic [7:0]      covered;
   logic [7:0]      expected;
 
@@ -159,7 +170,7 @@ module chan_arb
       done[t] = bound[t] & rb_done[die_of[t]];
       refill[t] = bound[t] & ref_valid & ref_ready & (ref_die == die_of[t]);
       waiting[t] = state[t][ARRAY_BUSY] | state[t][CACHE_BUSY];
-      wants_refill[t] = bound[t] & !head_valid[t] & queue_nonempty[t];
+      wants_refill[t] = bound[t] & !head_valid[t] & queue_nonempty[t] & head_allowed[t];
       covered[die_of[t]] = covered[die_of[t]] | bound[t];
       expected[die_of[t]] = expected[die_of[t]] | (bound[t] & waiting[t]);
       ref_req[die_of[t]] = ref_req[die_of[t]] | (wants_refill[t] & !rst);
@@ -176,22 +187,141 @@ module chan_arb
     end
 
     assign detach = '0;
+    assign head_allowed = '1;
+    assign head_blocked = '0;
+    assign stamp_hold = 1'b0;
   end else begin : dynamic_binding
     logic [DIES-1:0] bound_reg;
     logic [2:0]      die_reg [DIES];
-    logic [7:0]      unserved;
     logic [DIES-1:0] attach;
     logic [2:0]      attach_die;
 
-    assign unserved = nonempty & ~covered;
-    assign attach = lowest(~bound_reg) & {DIES{|unserved}};
+    // AGE OF EACH DIE'S OLDEST OPERATION
+    // A die's oldest operation is its queue head, else its operation waiting for the queue write,
+    // else its open operation. Its age is the number of openings since, 1 to 63.
+    logic [7:0]      write_hit;
+    logic [7:0]      open_hit;
+    logic [5:0]      write_stamp [8];
+    logic [5:0]      open_stamp [8];
+    logic [5:0]      stamp [8];
+    logic [7:0]      live;
+    logic [5:0]      age [8];
+    logic [7:0]      near_limit;
+
+    always_comb begin
+      for (int d = 0; d < 8; d++) begin
+        write_hit[d] = 1'b0;
+        open_hit[d] = 1'b0;
+        write_stamp[d] = '0;
+        open_stamp[d] = '0;
+        for (int s = 0; s < 4; s++) begin
+          logic open_here;
+          logic write_here;
+          open_here = pending_valid[s] & (pending_die[s] == 3'(d));
+          write_here = pending_valid[4 + s] & (pending_die[4 + s] == 3'(d));
+          open_hit[d] = open_hit[d] | open_here;
+          write_hit[d] = write_hit[d] | write_here;
+          open_stamp[d] = open_stamp[d] | (pending_stamp[s] & {6{open_here}});
+          write_stamp[d] = write_stamp[d] | (pending_stamp[4 + s] & {6{write_here}});
+        end
+        stamp[d] = nonempty[d] ? head_stamp[d] : write_hit[d] ? write_stamp[d] : open_stamp[d];
+        live[d] = nonempty[d] | write_hit[d] | open_hit[d];
+        age[d] = stamp_next - stamp[d];
+        near_limit[d] = live[d] & (age[d][5:2] == 4'b1111);
+      end
+    end
+
+    // The splitter registers this at once, so it is formed from its inputs alone and holds while
+    // this region's clock is stopped.
+    assign stamp_hold = |near_limit;
+
+    // The ages are registered, and the order decisions use them a cycle later. An operation
+    // opened since is younger than all of them, and an untracked die keeps its oldest operation,
+    // so a late decision is still a correct one.
+    logic [7:0]      live_reg;
+    logic [7:0]      known_reg;
+    logic [5:0]      age_reg [8];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        live_reg <= '0;
+        known_reg <= '0;
+      end else begin
+        live_reg <= live;
+        known_reg <= ~nonempty | head_known;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int d = 0; d < 8; d++) begin
+        age_reg[d] <= age[d];
+      end
+    end
+
+    // ORDER AGAINST UNTRACKED DIES
+    // Two live dies never have the same age, so one comparison serves each pair.
+    logic            older [8][8];
+    logic [7:0]      untracked;
+    logic            settled;
+    logic [7:0]      ahead;           // an untracked die's operation is older than this die's
+    logic [7:0]      oldest;
+
+    always_comb begin
+      for (int x = 0; x < 8; x++) begin
+        for (int d = 0; d < 8; d++) begin
+          if (x < d) begin
+            older[x][d] = age_reg[x] > age_reg[d];
+          end else if (x > d) begin
+            older[x][d] = !older[d][x];
+          end else begin
+            older[x][d] = 1'b0;
+          end
+        end
+      end
+    end
+
+    assign untracked = live_reg & ~covered;
+    assign settled = !(|(untracked & ~known_reg));
+
+    always_comb begin
+      for (int d = 0; d < 8; d++) begin
+        ahead[d] = 1'b0;
+        for (int x = 0; x < 8; x++) begin
+          ahead[d] = ahead[d] | (untracked[x] & older[x][d]);
+        end
+        oldest[d] = untracked[d] & !ahead[d];
+      end
+    end
 
     always_comb begin
       attach_die = '0;
-      for (int d = 7; d >= 0; d--) begin
-        if (unserved[d]) begin
-          attach_die = 3'(d);
-        end
+      for (int d = 0; d < 8; d++) begin
+        attach_die = attach_die | (3'(d) & {3{oldest[d]}});
+      end
+    end
+
+    assign attach = lowest(~bound_reg) & {DIES{settled & |untracked}};
+
+    // A tracker takes no head younger than an untracked die's oldest operation. Once drained it
+    // gives its die up for that operation, and with a page record left it ends the cache read
+    // sequence instead of waiting for its head. The cache end sees the block a cycle late to keep
+    // it out of the pick's cycle, and then at worst costs a cache read.
+    logic [DIES-1:0] yields;
+
+    always_comb begin
+      for (int t = 0; t < DIES; t++) begin
+        logic ordered;
+        ordered = settled & known_reg[die_reg[t]];
+        head_allowed[t] = ordered & !ahead[die_reg[t]];
+        yields[t] = ordered & ahead[die_reg[t]];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_blocked <= '0;
+      end else begin
+        head_blocked <= yields & bound_reg;
       end
     end
 
@@ -202,7 +332,8 @@ module chan_arb
         die_of[t] = die_reg[t];
         detach[t] = bound_reg[t] & (state[t][IDLE] | state[t][FAILED])
                     & !head_valid[t] & !page_valid[t] & !cache_valid[t]
-                    & !asked[t] & !timed_out[t] & !queue_nonempty[t] & !refill[t];
+                    & !asked[t] & !timed_out[t] & !refill[t]
+                    & (!live[die_reg[t]] | yields[t]);
       end
     end
 
@@ -252,7 +383,7 @@ module chan_arb
       candidate_cache[t] = (state[t][PAGE_READY] & cache_first[t])
                            | (state[t][CACHE_READY] & !cache_valid[t] & page_valid[t] & head_valid[t]);
       candidate_end[t] = state[t][CACHE_READY] & !cache_valid[t] & page_valid[t]
-                         & !head_valid[t] & !queue_nonempty[t] & !asked[t];
+                         & !head_valid[t] & (!queue_nonempty[t] | head_blocked[t]) & !asked[t];
       candidate_data[t] = cache_valid[t] & ((state[t][PAGE_READY] & !cache_first[t]) | state[t][CACHE_READY]);
       candidate_error[t] = cache_valid[t] & state[t][FAILED];
       candidate_unit[t] = candidate_data[t] | candidate_error[t];

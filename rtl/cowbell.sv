@@ -296,6 +296,15 @@ module cowbell
   logic [7:0][2:0]    ref_die;
   entry_t [7:0]       ref_entry;
 
+  // ARRIVAL ORDER, BY CHANNEL
+  logic [7:0][5:0]    stamp_next;
+  logic [7:0][7:0]    pending_valid;
+  logic [7:0][2:0]    pending_die;
+  logic [7:0][5:0]    pending_stamp;
+  logic [7:0][7:0][5:0] head_stamp;
+  logic [7:0][7:0]    head_known;
+  logic [7:0]         stamp_hold;
+
   // LANDING SLOTS, BY CHANNEL
   logic [7:0]         pg_valid;
   logic [7:0][3:0]    pg_slot;
@@ -408,44 +417,55 @@ module cowbell
   assign busy[REGION_DELIVER] = delivery_busy;
 
   // FRONT
-  splitter u_splitter (
-    .clk          (gclk[REGION_FRONT]),
-    .rst          (rst),
-    .clk_run      (clk_run[REGION_FRONT]),
-    .desc_valid   (desc_valid),
-    .desc_ready   (desc_ready),
-    .desc_data    (desc_data),
-    .pair_en      (pair_en),
-    .merge_idle   (merge_idle),
-    .wr_valid     (wr_valid),
-    .wr_ready     (wr_ready),
-    .wr_die       (wr_die),
-    .wr_entry     (wr_entry),
-    .full         (full),
-    .tbl_valid    (tbl_valid),
-    .tbl_ready    (tbl_ready),
-    .tbl_tag      (tbl_tag),
-    .tbl_count_m1 (tbl_count_m1),
-    .busy         (splitter_busy)
+  splitter #(
+    .TRACKERS (DIES)
+  ) u_splitter (
+    .clk           (gclk[REGION_FRONT]),
+    .rst           (rst),
+    .clk_run       (clk_run[REGION_FRONT]),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_data     (desc_data),
+    .pair_en       (pair_en),
+    .merge_idle    (merge_idle),
+    .wr_valid      (wr_valid),
+    .wr_ready      (wr_ready),
+    .wr_die        (wr_die),
+    .wr_entry      (wr_entry),
+    .full          (full),
+    .tbl_valid     (tbl_valid),
+    .tbl_ready     (tbl_ready),
+    .tbl_tag       (tbl_tag),
+    .tbl_count_m1  (tbl_count_m1),
+    .stamp_next    (stamp_next),
+    .pending_valid (pending_valid),
+    .pending_die   (pending_die),
+    .pending_stamp (pending_stamp),
+    .stamp_hold    (stamp_hold),
+    .busy          (splitter_busy)
   );
 
   // Queue q serves channels 2q and 2q+1, so the refill signals split by channel pair.
-  die_queue u_die_queue [3:0] (
-    .clk       (gclk[REGION_FRONT]),
-    .rst       (rst),
-    .clk_run   (clk_run[REGION_FRONT]),
-    .wr_valid  (wr_valid),
-    .wr_ready  (wr_ready),
-    .wr_die    (wr_die),
-    .wr_entry  (wr_entry),
-    .full      (full),
-    .nonempty  (nonempty),
-    .ref_req   (ref_req),
-    .ref_valid (ref_valid),
-    .ref_ready (ref_ready),
-    .ref_die   (ref_die),
-    .ref_entry (ref_entry),
-    .busy      (queue_busy)
+  die_queue #(
+    .TRACKERS (DIES)
+  ) u_die_queue [3:0] (
+    .clk        (gclk[REGION_FRONT]),
+    .rst        (rst),
+    .clk_run    (clk_run[REGION_FRONT]),
+    .wr_valid   (wr_valid),
+    .wr_ready   (wr_ready),
+    .wr_die     (wr_die),
+    .wr_entry   (wr_entry),
+    .full       (full),
+    .nonempty   (nonempty),
+    .ref_req    (ref_req),
+    .ref_valid  (ref_valid),
+    .ref_ready  (ref_ready),
+    .ref_die    (ref_die),
+    .ref_entry  (ref_entry),
+    .head_stamp (head_stamp),
+    .head_known (head_known),
+    .busy       (queue_busy)
   );
 
   // CHANNELS
@@ -467,6 +487,13 @@ module cowbell
     .ref_ready     (ref_ready),
     .ref_die       (ref_die),
     .ref_entry     (ref_entry),
+    .stamp_next    (stamp_next),
+    .pending_valid (pending_valid),
+    .pending_die   (pending_die),
+    .pending_stamp (pending_stamp),
+    .head_stamp    (head_stamp),
+    .head_known    (head_known),
+    .stamp_hold    (stamp_hold),
     .pg_valid      (pg_valid),
     .pg_slot       (pg_slot),
     .rs_req        (rs_req),

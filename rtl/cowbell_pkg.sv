@@ -17,7 +17,7 @@ package cowbell_pkg;
 
   // QUEUE ENTRY
   typedef struct packed {
-    logic [5:0]  reserved;
+    logic [5:0]  stamp;      // arrival stamp, zero with a tracker for every die
     logic [3:0]  mask2;
     logic [7:0]  first2;
     logic [1:0]  plane2;

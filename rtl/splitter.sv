@@ -1,7 +1,9 @@
 // Descriptor window that merges units into page operations for the die queues.
 module splitter
   import cowbell_pkg::*;
-(
+#(
+  parameter int TRACKERS = 8
+) (
   input  logic              clk,
   input  logic              rst,
   input  logic              clk_run,
@@ -27,6 +29,13 @@ module splitter
   input  logic              tbl_ready,
   output logic [7:0]        tbl_tag,
   output logic [7:0]        tbl_count_m1,
+
+  // ARRIVAL ORDER, SLOTS 0 TO 3 OPEN OPERATIONS, 4 TO 7 QUEUE WRITES
+  output logic [7:0][5:0]   stamp_next,
+  output logic [7:0][7:0]   pending_valid,
+  output logic [7:0][2:0]   pending_die,
+  output logic [7:0][5:0]   pending_stamp,
+  input  logic [7:0]        stamp_hold,
 
   output logic              busy
 );
@@ -220,6 +229,7 @@ module splitter
   logic [WINDOW-1:0]        close_select;
   logic [3:0]               queue_load;
   logic [3:0]               upos_bit;
+  logic                     stamp_wait;
 
   // Stale compares of the entry the previous unit changed are replaced by the forwarded ones
   always_comb begin
@@ -299,12 +309,13 @@ module splitter
   // A descriptor whose close would find its die full stalls without claiming the close, so
   // an idle operation of another die can still leave the window. Without this a die whose
   // queue waits for a unit held in the window would never drain.
-  assign descriptor_wants = needs_close & !(hit ? current_blocked : |(oldest & entry_blocked));
+  assign descriptor_wants = needs_close & !stamp_wait & !(hit ? current_blocked : |(oldest & entry_blocked));
 
-  // Idle close, oldest expired first
+  // Idle close, oldest expired first. A unit that waits for a stamp lets its die's operation
+  // close, because that operation may be the oldest one the channel waits for.
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
-      idle_candidate[i] = open_valid[i] & expired[i] & !entry_blocked[i] & !match[i];
+      idle_candidate[i] = open_valid[i] & expired[i] & !entry_blocked[i] & !(match[i] & !stamp_wait);
     end
     for (int i = 0; i < WINDOW; i++) begin
       idle_pick[i] = idle_candidate[i];
@@ -329,7 +340,7 @@ module splitter
   end
 
   assign close_free = table_clear & queue_free[close_queue];
-  assign go = current_valid & table_ok & (!needs_close | (descriptor_wants & close_free));
+  assign go = current_valid & table_ok & !stamp_wait & (!needs_close | (descriptor_wants & close_free));
   assign idle_close = !descriptor_wants & |idle_pick & close_free;
   assign close_go = descriptor_wants ? go : idle_close;
 
@@ -472,6 +483,7 @@ module splitter
   // QUEUE WRITES
   operation_t               closing;
   logic [3:0][ENTRY_BITS-1:0] write_data;
+  logic [3:0][5:0]          write_stamp;
 
   always_comb begin
     closing = '0;
@@ -511,7 +523,7 @@ module splitter
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      wr_entry[q] = entry_t'({6'd0, write_data[q]});
+      wr_entry[q] = entry_t'({write_stamp[q], write_data[q]});
     end
   end
 
@@ -531,6 +543,84 @@ module splitter
       tbl_tag <= current.tag;
       tbl_count_m1 <= current.count_m1;
     end
+  end
+
+  // ARRIVAL STAMPS
+  // With fewer trackers than dies, every operation takes a stamp from its channel's count when it
+  // opens. The arbiters compare stamps as ages behind stamp_next, which stays exact while the
+  // oldest operation not yet taken from a queue is less than 64 openings old. A unit that would
+  // open an operation waits while its channel's arbiter reports that operation near the limit.
+  if (TRACKERS < 8) begin : stamps
+    logic [7:0][5:0]        next;
+    logic [WINDOW-1:0][5:0] open_stamp;
+    logic [7:0]             hold;
+    logic [5:0]             closing_stamp;
+
+    assign stamp_wait = current_valid & opens & hold[current.channel];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        next <= '0;
+        hold <= '0;
+      end else begin
+        hold <= stamp_hold;
+        if (go & opens) begin
+          next[current.channel] <= next[current.channel] + 6'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < WINDOW; i++) begin
+        if (go & opens & target[i]) begin
+          open_stamp[i] <= next[current.channel];
+        end
+      end
+    end
+
+    always_comb begin
+      closing_stamp = '0;
+      for (int i = 0; i < WINDOW; i++) begin
+        closing_stamp = closing_stamp | (close_select[i] ? open_stamp[i] : 6'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int q = 0; q < 4; q++) begin
+        if (queue_load[q]) begin
+          write_stamp[q] <= closing_stamp;
+        end
+      end
+    end
+
+    // Slots of each channel
+    always_comb begin
+      for (int c = 0; c < 8; c++) begin
+        for (int i = 0; i < WINDOW; i++) begin
+          pending_valid[c][i] = open_valid[i] & (open_op[i].channel == 3'(c));
+        end
+        for (int q = 0; q < 4; q++) begin
+          pending_valid[c][WINDOW + q] = wr_valid[q] & ({2'(q), wr_die[q][3]} == 3'(c));
+        end
+      end
+      for (int i = 0; i < WINDOW; i++) begin
+        pending_die[i] = open_op[i].die;
+        pending_stamp[i] = open_stamp[i];
+      end
+      for (int q = 0; q < 4; q++) begin
+        pending_die[WINDOW + q] = wr_die[q][2:0];
+        pending_stamp[WINDOW + q] = write_stamp[q];
+      end
+    end
+
+    assign stamp_next = next;
+  end else begin : no_stamps
+    assign stamp_wait = 1'b0;
+    assign write_stamp = '0;
+    assign stamp_next = '0;
+    assign pending_valid = '0;
+    assign pending_die = '0;
+    assign pending_stamp = '0;
   end
 
   assign busy = head_valid | current_valid | |open_valid | |wr_valid | tbl_valid;
