@@ -65,7 +65,7 @@ that covers it and its result at the commit given in the README.
        wrong chip enable.
      - serious
      - Trackers bind to dies that have work; queues exist for all eight dies.
-     - extra bench at ``DIES`` = 4: ``deadlock`` and ``merge`` pass; the random mix deadlocks in our simulator runs (case S3)
+     - extra bench at ``DIES`` = 4: ``mix``, ``deadlock``, ``merge``, ``agehold`` and ``ageopen`` pass (case S3)
    * - R9
      - A die that never reports ready filled its queue, stalled the descriptor port and held every
        slot.
@@ -119,8 +119,14 @@ that covers it and its result at the commit given in the README.
      - With fewer than eight trackers, dies holding trackers filled every slot with later units while
        unit 0 had no tracker, and the channel hung.
      - serious
-     - ``DIES`` is 8, so every die has a tracker. Below 8 the case stands (see below).
-     - open for ``DIES`` below 8
+     - Operations carry an arrival stamp. A free tracker binds to the untracked die with the oldest
+       operation, no tracker takes a head younger than it, and a drained tracker frees for it. A
+       tracker whose head is held back ends its cache reads with a cache end. ``DIES`` = 8 is
+       unchanged.
+     - ordering model with one tracker per channel and age binding, scenario 3 included: no error;
+       extra bench at ``DIES`` = 4 (``mix``, ``deadlock``, ``merge``, and ``agehold`` and ``ageopen``,
+       which drive the age hold): pass. Runs outside the bench at ``DIES`` = 4 and 6 (``mix`` seeds 1
+       to 20, ``deadlock`` and ``merge``, some with a random initial state) passed once.
    * - S4
      - After a core reset alone, the remaining beats of an old data-out were taken as the first new
        unit.
@@ -143,7 +149,7 @@ that covers it and its result at the commit given in the README.
 Changes after the review
 ------------------------
 
-Two changes to the plan came from later work and were worked through the same way.
+Three changes to the plan came from later work and were worked through the same way.
 
 .. list-table::
    :header-rows: 1
@@ -166,10 +172,12 @@ Two changes to the plan came from later work and were worked through the same wa
      - minor
      - Each user keeps a local copy; the splitter forms its deadline a cycle ahead.
      - placement of the current RTL: -4.1 ps before repair
-
-Open cases
-----------
-
-S3 stands for ``DIES`` below 8: a tracker is bound to a die for as long as the die has queued work, so
-the dies that hold the trackers can fill the channel's slots with units that wait for a unit on an
-unbound die. The design is built with ``DIES`` = 8, where it cannot happen.
+   * - L3
+     - The arrival-order rule of case S3 (fewer trackers than dies) left its 60-openings hold, its
+       stamp wrap and its cross-channel stall unreached by any bench run, and the hold stops the
+       descriptor port for all channels.
+     - minor
+     - Two runs at ``DIES`` = 4 drive the hold (a die in a 30,000-cycle read behind 90 later commands,
+       and an operation left open while 64 open behind it); the plan states the stall and that the
+       hold's one-cycle path is untimed below ``DIES`` = 8.
+     - extra bench at ``DIES`` = 4: ``agehold`` and ``ageopen`` pass

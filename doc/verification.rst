@@ -209,7 +209,11 @@ The errors run then sweeps every channel and die:
 
 The extra bench ``bench-dies4`` builds the same testbench with ``COWBELL_DIES=4`` and runs
 ``test=mix,seed=3``, ``test=deadlock`` and ``test=merge``, which send work to all eight dies of the
-channels (R8).
+channels (R8, S3), and two runs that drive the splitter's age hold (L3). In ``test=agehold`` die 0 of
+channel 0 is held in a 30,000-cycle read with three operations queued behind it while 90 one-unit
+commands go to the other dies of that channel. In ``test=ageopen`` ``MERGE_IDLE`` is 3,000, a unit of
+die 0 stays open while 64 operations open on dies 1 to 3, and a new page then arrives for die 0. Both
+pass when every unit streams in order with its completion.
 
 Figures
 -------

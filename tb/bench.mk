@@ -36,7 +36,10 @@ BENCH_RUNS ?= test=workload \
               test=mix,seed=2,ctrl=4,merge_idle=1
 BENCH_DIES4_RUNS ?= test=mix,seed=3 \
                     test=deadlock \
-                    test=merge
+                    test=merge \
+                    test=heldback \
+                    test=agehold \
+                    test=ageopen
 
 BENCH_PERIOD_NS ?= 1.111
 

@@ -277,6 +277,66 @@ module cowbell_tb;
     end
   end
 
+  // HELD-BACK HEAD
+  // With four trackers, each tracked die of channel 0 holds two operations of its command when an
+  // untracked die gets a new command, and each tracked die's third operation comes after it.
+  task automatic run_heldback();
+    unit_address_t units [4][3];
+    cfg.read_min = 200;
+    cfg.read_max = 400;
+    for (int d = 0; d < 4; d++) begin
+      for (int u = 0; u < 3; u++)
+        units[d][u] = address(0, d, 0, 12'h40 + d, 1 + u, 0);
+      wait_tag(d);
+      model.reserve(d);
+    end
+    wait_tag(4);
+    model.reserve(4);
+    for (int d = 0; d < 4; d++)
+      for (int u = 0; u < 2; u++)
+        descriptor_queue.push_back(make_descriptor(d, u, 2, units[d][u]));
+    descriptor_queue.push_back(make_descriptor(4, 0, 0, address(0, 4, 0, 12'h50, 1, 0)));
+    for (int d = 0; d < 4; d++)
+      descriptor_queue.push_back(make_descriptor(d, 2, 2, units[d][2]));
+    wait_done();
+    end_checks();
+  endtask
+
+  // AGE HOLD
+  // With fewer trackers than dies, a die held in a long read keeps its queued operations waiting
+  // while many later operations open on the same channel, so the splitter must hold new openings.
+  task automatic run_agehold();
+    cfg.read_min = 30;
+    cfg.read_max = 100;
+    cfg.read_once[0][0] = 30000;
+    send_command(0, '{address(0, 0, 0, 12'h100, 1, 0)});
+    send_command(1, '{address(0, 0, 0, 12'h101, 1, 0)});
+    send_command(2, '{address(0, 0, 0, 12'h102, 1, 0)});
+    send_command(3, '{address(0, 0, 0, 12'h103, 1, 0)});
+    for (int i = 0; i < 90; i++) begin
+      send_command(4 + i, '{address(0, 1 + i % 7, i % 4, 12'h200 + i, 2, 0)});
+      if (i % 8 == 0)
+        send_command(100 + i, '{address(1 + i % 7, i % 8, 0, 12'h300 + i, 3, 0)});
+    end
+    wait_done();
+    end_checks();
+  endtask
+
+  // AGE HOLD WITH THE OLDEST OPERATION OPEN
+  // The oldest operation stays open in the splitter while 64 others open on its channel.
+  task automatic run_ageopen();
+    cfg.read_min = 30;
+    cfg.read_max = 100;
+    reg_write(REG_MERGE_IDLE, 32'd3000);
+    send_command(0, '{address(0, 0, 0, 12'h100, 1, 0)});
+    for (int i = 0; i < 64; i++)
+      send_command(4 + i, '{address(0, 1 + i % 3, 0, 12'h200 + i, 2, 0)});
+    send_command(90, '{address(0, 0, 1, 12'h180, 4, 0)});
+    send_command(91, '{address(2, 5, 1, 12'h181, 4, 0)});
+    wait_done();
+    end_checks();
+  endtask
+
   // RUN END
   task automatic end_fail(string reason);
     $display("BENCH FAIL %s", reason);
@@ -1461,6 +1521,9 @@ module cowbell_tb;
       "deadlock":     run_deadlock();
       "gated_reset":  run_gated_reset();
       "mix":          run_mix();
+      "heldback":     run_heldback();
+      "agehold":      run_agehold();
+      "ageopen":      run_ageopen();
       default:        end_fail($sformatf("unknown test %s", test));
     endcase
     summary();
