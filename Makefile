@@ -22,6 +22,7 @@ include scripts/checks.mk
 include tb/bench.mk
 include tools/sim.mk
 include tools/gatesim.mk
+include tools/power.mk
 include model/model.mk
 include tools/route.mk
 include tools/eqcheck.mk
@@ -40,7 +41,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci ci-signoff ci-early
 ci-signoff:
-	signoff run signoff/cowbell.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci -j $(THREADS)
+	signoff run signoff/cowbell.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci -j $(THREADS)
 
 ci-early: $(BUILD)/place/cowbell.odb
 	signoff run signoff/cowbell.toml --early $(BUILD)/place/cowbell.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
