@@ -77,30 +77,30 @@ that covers it and its result at the commit given in the README.
      - The B0 rules (10 ps hold, 90 ps transition) needed more edits than the 3% an ECO may make.
      - serious
      - A0 repair aims at a 90 ps transition and a hold margin that covers 10 ps.
-     - repair after the tree aims at B0's margins: 9.7 ps of hold at FF, nine pins between 90 and 107 ps on the first routed layout; B0 timing of the A0 database not run yet
+     - whole sign-off run on the routed layout of commit d37b3af: hold +2.6 ps at FF with 5 ps of uncertainty, so B0's 10 ps leaves a few endpoints short; no pin over 90 ps in the flow's report; B0 timing not run yet: open
    * - R11
      - A tree built to 90 ps at SS reads about 66 ps at TT, above the 60 ps clock-pin limit, and the tree
        is frozen for B0.
      - serious
      - Build to 55 ps at TT and 90 ps at SS, checked after the tree.
-     - clock-pin slew at TT after the tree: 45.5 ps (own check), 40.6 ps in sign-off's clock check: pass
+     - clock-pin slew at TT: 43.7 ps (own check after the tree), 39.8 ps in sign-off's clock check on the routed layout of commit d37b3af: pass
    * - R12
      - Rails in the pin channels had no supply path with straps on M8 and M9 only.
      - serious
      - A VDD and a VSS strap over every pin channel and row segment, at most 40 um apart; turned SRAMs
        joined from M8.
-     - static IR not run in sign-off; the flow's own estimate reads 4.1 to 4.8% on VDD: open
+     - sign-off's grid check passes; its static IR drop on the routed layout of commit d37b3af reads 3.03% on VSS against 3%: open
    * - R13
      - Write multiplexers in the pin channels needed 2,560 wires against about 2,300 tracks.
      - serious
      - Write multiplexers under their banks in the south band; channels at least 20 um wide.
-     - global route overflow map: a column along bank 5 one track over the adjusted capacity with free tracks; detailed route without violations
+     - global route overflow map (``make congestion-picture``): edges over the adjusted capacity, all with free tracks, in a column along the second bank from the west; detailed route without violations: pass
    * - R14
      - About 2,500 SRAM inputs with five hold buffers each exceeded 10% of cell area.
      - serious
      - At most one logic stage between a register and an SRAM pin; SRAM clock pins on the register
        tree.
-     - hold-buffer estimate at placement: 1.5% of cell area; after routing: 6.9 to 7.3%: pass
+     - hold-buffer estimate at placement: 1.5% of cell area; on the final layout of commit d37b3af: 6.87% (``make check-final``): pass
    * - S1
      - A ready/busy vector still showed a die ready after its array read was accepted but before the
        die started, so the tracker read old page data with good status.

@@ -449,7 +449,9 @@ Floorplan
 Utilization is standard-cell area (with scan flip-flops and clock gates, before the tree and repair)
 plus macro area, over core area. The macros are 5 x 702.2 + 8 x 2,793 = 25,855 um2. With about 8,000
 um2 of cells, 48% gives a core of about 70,500 um2, near 290 x 243 um at 1.2:1. The outline is fixed
-from the measured area at RTL freeze.
+from the measured area at RTL freeze: 14,730 um2 of cells with scan flip-flops and clock gates and
+25,855 um2 of macros take a core of 318.65 x 265.68 um (84,660 um2, 47.9%) in a die of 322.97 x
+270.00 um (87,203 um2), with 2.16 um between core and die edge.
 
 - South band (about 45 um): the channel regions in channel order above their pins, the four die-queue
   SRAMs each centred on its channel pair, upright with their pins west. A turned SRAM has all its M4

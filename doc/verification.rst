@@ -255,6 +255,24 @@ Running
 The bench takes the design's file list from ``design.json``, the macro models from ``sim/`` and the
 model of the clock-gate cell from the kit's cell library in place.
 
+Routed netlist
+--------------
+
+Three benches of their own run on the routed netlist, with the kit's cell models renamed for each
+threshold flavour, and each is seen failing on an altered copy of the netlist.
+
+- ``make scan-shift``: the chains are traced from ``scan_out`` back to ``scan_in``, and a random
+  pattern longer than the longest chain is shifted through all 16 chains at 100 MHz with ``scan_en``
+  and ``test_mode`` high. Every bit must come out after exactly its chain's length, with the chain's
+  polarity (each SDFH inverts). The bad copy skips one flip-flop.
+- ``make reset-x``: four-state, from an unknown start, with both resets held for two cycles of their
+  clocks. No valid, ready or ``strm_tlast`` may be unknown from five core cycles after the core reset
+  (two ring cycles after the ring reset for ``ring_out_valid``) for 300 ring cycles. The bad copy ties
+  the ring reset synchronizer's input high.
+- ``make idle-power``: the idle and workload runs on the routed netlist give each window's activity,
+  and standard-cell power at the typical corner with the routed parasitics must be at most 15% of
+  full load in the idle window. The bad copy opens every clock gate.
+
 Known gaps
 ----------
 
@@ -271,7 +289,8 @@ Known gaps
   ``cpl_ready`` stays high. The backpressure run sees up to five completions held back.
 - The order in which landing ports take a bank is free, so bank arbitration is checked only
   through the data that lands.
-- Scan is held off, and ``scan_out`` is not checked.
+- Scan is held off in the functional bench, and ``scan_out`` is checked only by the shift bench of the
+  routed netlist; capture is not simulated.
 - The merge rules are checked through data, and through the use of two-plane reads, cache reads and
   cache ends in directed cases. Which flash commands an arbitrary stream should produce is not
   predicted, so a missed merge shows only as lower throughput.

@@ -29,3 +29,12 @@ route_scan_enable,cowbell (85650 cells),GDS and hand-off views,53.4,0.0,9.7,148 
 rtl_place_9,cowbell (86040 cells),detailed placement,-4.1,-57.2,-1.2,not routed,not routed,16212,rtl_place.rst
 route_latest_rtl,cowbell (86040 cells),GDS and hand-off views,75.8,0.0,7.5,121 (none short of tracks),0,18146,clock_tree_route.rst
 shift_crossings,cowbell (86040 cells) routed,sign-off slack,76.3,0.0,-6.9 (shift; func 8.1),not read,not read,,shift_crossings.rst
+signoff_previous_layout,cowbell (86040 cells) routed,whole sign-off (stopped after 33 min),,,-6.9 (shift),not read,not read,,first_signoff.rst
+route_run10,cowbell (85789 cells),GDS,58.2,0.0,2.5,50 (none short of tracks),0,18114.7,first_signoff.rst
+route_run11,cowbell (85794 cells),GDS and hand-off views,60.5,0.0,4.3,80 (none short of tracks),0,18144.9,first_signoff.rst
+signoff_run11,cowbell (85794 cells) routed,whole sign-off (FAIL: coverage; drc; record),80.5,0.0,5.5,not read,2877 (M7.W.2),18156.0,first_signoff.rst
+route_run12,cowbell (85784 cells),GDS,36.9,0.0,4.1,120 (none short of tracks),0,18067.1,first_signoff.rst
+route_run13,cowbell (85784 cells),GDS and hand-off views,26.9,0.0,5.4,115 (none short of tracks),0,18141.2,first_signoff.rst
+signoff_run13,cowbell (85784 cells) routed,whole sign-off (FAIL: ir 3.03% on VSS),38.4,0.0,2.6,not read,0,18152.4,first_signoff.rst
+route_run14,cowbell (85784 cells),GDS and hand-off views,68.6,0.0,4.0,60 (none short of tracks),0,18176.3,first_signoff.rst
+rtl_freeze,cowbell (85784 cells),"RTL freeze at commit 865e04d: standard cells with scan flip-flops and clock gates 14730 um2, macros 25855 um2; core 318.65 x 265.68 um (84660 um2), die 322.97 x 270.00 um (87203 um2)",,,,,,14730,first_signoff.rst
