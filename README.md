@@ -5,46 +5,66 @@ controller. It takes 4 KiB read descriptors from the FTL, merges them into page 
 issues array reads, cache reads, cache ends and data-outs to eight channel sequencers, lands the
 decoded units in eight 256x256 SRAM banks and streams every command's units in order on a 256-bit
 AXI4-Stream. It is one flat block in ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), with 13
-SRAM macros and about 86,000 cells at `DIES` = 8.
+SRAM macros and about 85,800 cells at `DIES` = 8.
 
-![Placed layout](doc/images/layout_place.png)
+![Routed layout](doc/images/layout_routed.png)
 
-The picture is the placed design of the current RTL, drawn from the placed DEF by `make picture`:
-eight landing banks in two rows of four with 24 um pin channels between mirrored pairs, the four
-die-queue SRAMs upright under the lower row, the table SRAM at the north-east corner, M1 rails and
-M8/M9 straps.
+The picture is the routed and filled layout of commit d37b3af, drawn from its DEF by
+`make picture-routed` with the fill cells' outlines hidden: eight landing banks in two rows of four
+with 24 um pin channels between mirrored pairs, the four die-queue SRAMs under the lower row, the
+table SRAM at the north-east corner, the M9 strap pairs and the signal wiring. `make picture` draws
+the placed design (`doc/images/layout_place.png`).
 
 ## Status
 
-The block is **not signed off**. The specification, review table, protocol models, full RTL,
-testbench and the flow to GDS and hand-off views are in place. The whole sign-off run has not been
-made yet; on routed layouts the sign-off command was run for its slack, electrical, clock and
-routing checks only. Open items stand in the list at the end.
+The block is **not signed off**. The whole sign-off run in both modes and at every corner, on the
+routed and filled layout of commit d37b3af, gives **SIGNOFF FAIL** on one check: static IR drop on VSS
+reads 3.03% against the 3% limit (`signoff/pending`). Its other 27 checks pass, DRC and LVS among
+them, and so do the project's own checks of the same layout. The RTL is frozen and the outline is
+declared below. HEAD (commit 2accec2 and later) rebuilds this layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +76.3 ps, routed, sign-off's slack check (func) | routed layout of the current RTL |
-| Hold WNS, SS / TT / FF, 5 ps uncertainty | >= 0 | +23.4 / +15.5 / +8.1 ps (func); shift -2.3 / -3.0 / -6.9 ps on one endpoint (`ring_rst_n`) | routed layout of the current RTL |
-| Setup WNS after placement, ideal clocks | within 5% of the period | -4.1 ps | placement of the current RTL |
-| Max transition | 120 ps (A0), 90 ps (B0) | sign-off's electrical check passes (120 ps); 9 pins between 90 and 107 ps | routed run, netlist of 85,650 cells |
-| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 40.6 ps, sign-off's clock checks pass (port skew 31.2 ps) | routed run, netlist of 85,650 cells |
-| SLVT share of cells | <= 35% | 7.8% | `make check-place`, current RTL |
-| Hold buffers, share of cell area | <= 10% | 6.9% after routing | routed layout of the current RTL (flow's count) |
-| Utilization at floorplan | 48% | 48.0%, core 318.7 x 265.7 um | `make check-floorplan`, current RTL |
-| Idle standard-cell power against full load | <= 15% | not measured | |
-| Static IR drop per rail | <= 3% | not measured by sign-off; the flow's own estimate reads 4.1 to 4.8% (VDD) with default sources | routed runs |
-| Scan chains | 16 | 16 stitched, 24,706 of 24,706 registers | `make check-floorplan`, current RTL |
-| Stream rate, backlogged | <= 128 cycles a unit | 128 | bench run `workload` |
-| Last landing beat to first stream beat | <= 10 cycles | 9 | bench run `latency` |
-| Mutants caught, all / control | >= 85% / 70% | 26 of 30 / 20 of 20 | sign-off's mutant check |
-| Cells after synthesis | 100,000 planned (1.5x allowed) | 86,040 | `make synth`, current RTL |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: `ir` (3.03% on VSS); 27 checks pass | sign-off |
+| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +38.4 ps (func), +4,872 ps (shift, 10 ns) | sign-off |
+| Hold WNS at SS / TT / FF, 5 ps uncertainty | >= 0 | +12.9 / +9.5 / +2.6 ps (func and shift) | sign-off |
+| Max transition, capacitance | 120 ps (A0) | `electrical` passes (13 of 13); 0 pins over 90 ps (B0) in the flow's report | sign-off, flow |
+| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 39.8 ps (sign-off); 43.7 ps (own tree check) | sign-off, `check-tree` |
+| Skew at port registers; gated subtrees | sign-off's clock checks; subtree means within 30 ps | port skew 29.3 ps, `clocks` 16 of 16 pass; subtree means 7.9 ps apart | sign-off, `check-tree` |
+| Static IR drop per rail | <= 3% | **3.03% on VSS** (21.2 mV), fed at the 13 M9 strap pins of each net | sign-off |
+| DRC, LVS | no class beyond a stock block's | pass (0 markers beyond the stock classes); LVS 7 of 7 | sign-off |
+| Routing | no router violation, open or short | pass, 0 violations | sign-off, `check-route` |
+| Idle standard-cell power against full load | <= 15% | 3.1% (0.85 of 27.1 mW at TT) | `idle-power` |
+| Power on the workload | no limit | 107.7 mW at TT, 82.0 mW of it the SRAMs' stated power | sign-off |
+| SLVT share of cells | <= 35% | 1.5% | `check-final` |
+| Hold buffers, share of cell area | <= 10% | 6.87% | `check-final` |
+| Utilization at floorplan | 48% | 47.9% | `check-floorplan` |
+| Scan chains | 16 | 16, holding all 24,706 registers; 30,256 bits shifted through them without error | `scan-shift` |
+| Control outputs after reset | never unknown | none unknown in the four-state run | `reset-x` |
+| Coverage, lines / branches | >= 90% / 90% | 99.6% / 99.4% | sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 86.7% / 100% | sign-off |
+| Stream rate, backlogged | <= 128 cycles a unit | 128 | sign-off (bench run `workload`) |
+| Last landing beat to first stream beat | <= 10 cycles | 9 | sign-off (bench run `latency`) |
+| Setup WNS after placement, ideal clocks | for the record | -109.4 ps (the splitter's decision path), recovered by repair | `place-report` |
+| Cells after synthesis | 100,000 planned (1.5x allowed) | 85,784 (sign-off counts 85,771) | `make synth`, sign-off |
 
-The slack figures come from sign-off's slack check on the routed layout of the RTL of commit befa446
-(run record "Shift-mode hold on the clock crossings"). The transition and clock figures come from the
-run recorded as "Clock tree, repair and first global route", made on the RTL before the last two
-timing fixes (commits 9a2f482 and befa446, which add a register each on two configuration paths).
-The other figures come from the RTL of commit befa446. The SRAM views are typical only, so every
-timing figure through a macro is an estimate.
+Figures marked "sign-off" come from the whole sign-off run `signoff run signoff/cowbell.toml` on the
+routed layout of commit d37b3af (run record `runs/first_signoff.rst`, excerpt in
+`runs/signoff_excerpt.txt`); the others from the project's own checks on the same layout. The SRAM
+views are typical only, so every timing figure through a macro, and the macros' share of power and IR
+drop, are estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit 865e04d, the last commit that changes `rtl/`. Later RTL changes need a
+reason from a report, a review or a failing test.
+
+| Figure | Value |
+|---|---|
+| Standard-cell area with scan flip-flops and clock gates, at the floorplan | 14,730 um2 |
+| Macro area (13 SRAMs) | 25,855 um2 |
+| Core at 48% utilization and about 1.2:1 | 318.65 x 265.68 um, 84,660 um2 (47.9%) |
+| Die | 322.97 x 270.00 um, 87,203 um2 |
 
 ## Building and testing
 
@@ -52,25 +72,30 @@ The test command, which CI runs on a clean clone, is
 
     make ci
 
-It runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks, synthesis and the flow
-through detailed placement, the floorplan and scan checks, the own checks on their bad inputs, the
-equivalence check of the placed netlist (and the same check failing on an altered copy) and the
-sign-off command's early run on the placed DEF. The stages after placement run outside CI. Other
-targets:
+It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis
+and the flow through detailed placement, the floorplan and scan checks, the own checks on their bad
+inputs, the equivalence check of the placed netlist (and the same check failing on an altered copy)
+and the sign-off command's early run on the placed DEF. The stages after placement run outside CI.
+`make signoff` builds every stage from the checkout to GDS and the hand-off views, runs the own checks
+of the final layout and netlist with their bad inputs, and then the whole sign-off run; use `make -k
+signoff` to see every miss. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator |
-| `make bench-dies4` | three runs at `DIES` = 4 |
+| `make bench-dies4` | six runs at `DIES` = 4 |
 | `make bench-sim` | the same runs in the simulator |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make place-report` | the flow, stage by stage |
 | `make check-floorplan`, `make check-place` | utilization, floorplan, pin, macro and scan rules, Vt share, hold estimate |
-| `make cts`, `make repair`, `make grt`, `make droute`, `make final` | clock tree, repair at both corners, global and detailed route, fill and GDS |
-| `make check-tree`, `make check-route` | clock-pin slew and subtree skew after the tree; the router's check on the final layout |
+| `make cts`, `make repair`, `make grt`, `make droute`, `make final` | clock tree, repair at both corners and in both modes, global and detailed route, fill and GDS |
+| `make check-tree`, `make check-route`, `make check-final` | clock-pin slew and subtree skew after the tree; the router's check on the final layout; Vt share and hold-buffer area of the final layout |
+| `make scan-shift`, `make reset-x` | a pattern through all 16 chains of the routed netlist; the four-state reset run of the routed netlist |
+| `make idle-power` | idle against full-load standard-cell power of the routed netlist |
+| `make check-bad-inputs`, `make check-bad-route`, `make scan-shift-bad`, `make reset-x-bad`, `make idle-power-bad` | each own check failing on its bad input |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in `build/cowbell/handoff` |
 | `make equivalence` | the equivalence check of the placed netlist against the RTL |
-| `make picture` | the layout picture above |
+| `make picture`, `make picture-routed`, `make congestion-picture` | the layout pictures and the global route's overflow map |
 
 Each stage reruns only when the content of its inputs changes. Results go to `build/`.
 
@@ -93,17 +118,22 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 
 ## Open items
 
-- The whole sign-off run in both modes on a routed layout of the current RTL, with its verdict.
-- Hold in the shift mode on one endpoint, `ring_rst_n` into the ring reset synchronizer (-6.9 ps at FF):
-  repair runs in the functional mode only.
+- Static IR drop on VSS is 0.03 points over the limit. The 18 nm M1 and M2 rails run up to 36 um
+  between M9 strap pairs; closer straps, or straps over the rows on a lower layer, come next. Via
+  stacks of five cuts instead of one, on another placement, read 3.29% on VDD (run record
+  `runs/first_signoff.rst`).
+- B0 ECO. Fast-corner hold is +2.6 ps at A0, so B0's 10 ps hold uncertainty leaves the worst
+  endpoint about 2.4 ps short; how many endpoints fall short, and B0 timing of the A0 database as a
+  whole, have not been run.
+- Synthesis of the final RTL gives a netlist whose placement reads -109 ps with ideal clocks, where
+  the netlist before the last RTL change read +13 ps; repair recovers it, but the margin after
+  routing is 38 ps where it was 80 ps.
 - M8 straps run over the macros only, so the 40 um strap pitch holds on M9 alone in the south and
   north bands.
 - The datapath placement that the plan asks for (read multiplexer north, write paths south) is not
-  enforced; global route leaves a column of edges one track over the adjusted capacity along bank 5.
-- Static IR drop with the real supply sources; idle power against full load.
-- The own scripts of the sign-off stage: scan shift simulation through every chain, the four-state
-  simulation of the control outputs after reset, idle power, chain count on the final netlist.
-- Coverage joins CI at RTL freeze; RTL freeze and the final outline are not declared.
-- B0 ECO.
-- `DIES` below 8 can deadlock (review case S3); the design is built at 8, and the random mix at
-  `DIES` = 4 is a known failure in our own simulator runs.
+  enforced; global route leaves a column of edges over the adjusted capacity, with free tracks, along
+  the second bank from the west (`runs/congestion_run13.png`).
+- With `DIES` below 8 only the RTL and its benches exist; that logic has never been laid out or timed
+  (review case L3).
+- The bench's runs take 43 s in sign-off's bench check, over the 40 s after which gatesim and mutants
+  slow down.
