@@ -105,5 +105,26 @@ The fourth whole run, on the layout with five columns of cuts through M7 (commit
 Its placement differs from run 13's, since the vias change the placement's blockages, and its drop
 is higher, so the number of cuts in the stacks does not set the drop. The grid went back to the
 landings of minimum width (commit 2accec2), which rebuilds the layout of run 13, and that run's
-result stands as the block's state. The drop is left for the next round: the 18 nm M1 and M2 rails
-run up to 36 um between M9 strap pairs.
+result stands as the block's state.
+
+The same run failed gatesim on the routed netlist of run 14 in one run, from all four starts, where
+the netlist of run 13 had passed all 24:
+
+.. code-block:: text
+
+   fail final/test=errors: fails from seed1, seed2, seed3, ones: BENCH FAIL some landing slot took
+        fewer than two decode errors or two short units
+
+Slot 1 took one short unit where the run asks for two, while the synthesized netlist passed from the
+same starts and every other run passed on both netlists. The cause has not been traced. The random
+starts set registers without a reset differently in the two netlists, so the run's demand on every
+slot may hold for some start states and not for others. It stays listed as a miss of that layout.
+
+Closer straps
+-------------
+
+As a trial outside the project's flow, the M9 strap pairs were set at most 24 um apart (20 pairs
+instead of 13) on the RTL and flow of commit df7a6e5. The layout routed and met timing in the flow's
+report (SS setup +71.9 ps, FF hold +4.0 ps, 93 gcell edges over the adjusted capacity, all with free
+tracks), and sign-off's ``power`` and ``ir`` checks alone on it read a static drop of 1.91%
+(13.4 mV). The change has not had a whole sign-off run yet, so the grid of the project stays at 36 um.

@@ -119,9 +119,12 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 ## Open items
 
 - Static IR drop on VSS is 0.03 points over the limit. The 18 nm M1 and M2 rails run up to 36 um
-  between M9 strap pairs; closer straps, or straps over the rows on a lower layer, come next. Via
-  stacks of five cuts instead of one, on another placement, read 3.29% on VDD (run record
-  `runs/first_signoff.rst`).
+  between M9 strap pairs. A trial with pairs at most 24 um apart routed, met timing and read 1.91% in
+  sign-off's `ir` check alone; it has not had a whole run yet. Via stacks of five cuts instead of one
+  read 3.29% on VDD on another placement (run record `runs/first_signoff.rst`).
+- The bench run `errors` asks every landing slot for two decode errors and two short units. On the
+  routed netlist of the five-cut trial it failed from all four starts of sign-off's gatesim (one short
+  unit in slot 1), while the synthesized netlist passed; the cause has not been traced.
 - B0 ECO. Fast-corner hold is +2.6 ps at A0, so B0's 10 ps hold uncertainty leaves the worst
   endpoint about 2.4 ps short; how many endpoints fall short, and B0 timing of the A0 database as a
   whole, have not been run.
