@@ -28,7 +28,7 @@ layout under it had been replaced. By then it had found:
   analysis on ``test_mode`` cannot block. The bypass is gone: the resets are synchronous and both
   synchronizer stages are scan flip-flops, so the chains control them. A kit AO22 in its place was
   tried first; synthesis's own estimate then still timed through it, called the clock out of reach
-  (FLOW-042) and relaxed every path.
+  and relaxed every path.
 - The crossings are listed: the reset pins and the synchronized ring reset as resets, the stretched
   core reset, ``req`` and ``ack`` as synchronizers, the ring request's fields and the register
   block's response as qualified by them.
