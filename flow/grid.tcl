@@ -15,10 +15,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 straps come in VDD and VSS pairs, 2 um apart. A pair lies over every upright macro, whose supply
 # stripes run east-west, and within every row piece that ends at a macro (the bank pin channels, the
 # gaps between bank pairs and between die queues). Further pairs fill in so that no net's straps lie
-# more than 36 um apart.
+# more than 24 um apart. At 36 um the static drop on VSS read 3.03% against the 3% limit, since the
+# 18 nm M1 and M2 rails carry each row's current between the pairs; at 24 um it read 1.91%.
 set strap_width 1.6
 set pair_spacing 2.0
-set most_apart 36.0
+set most_apart 24.0
 set halo 2.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -100,7 +101,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -min_width_layers {M
 puts "Grid: [llength $centres] M9 strap pairs at [lmap centre $centres { format %.1f $centre }]"
 
 # MACRO GRIDS
-# Over every macro M8 straps run east-west in VDD and VSS pairs, no pair more than 36 um from the next,
+# Over every macro M8 straps run east-west in VDD and VSS pairs, no pair more than 24 um from the next,
 # joined to the M9 straps that cross them. Upright macros have their M4 supply stripes east-west too,
 # so they are joined from M9; the turned ones have them north-south and are joined from M8.
 define_pdn_grid -name upright_macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
