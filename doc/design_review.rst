@@ -77,19 +77,19 @@ that covers it and its result at the commit given in the README.
      - The B0 rules (10 ps hold, 90 ps transition) needed more edits than the 3% an ECO may make.
      - serious
      - A0 repair aims at a 90 ps transition and a hold margin that covers 10 ps.
-     - whole sign-off run on the routed layout of commit d37b3af: hold +2.6 ps at FF with 5 ps of uncertainty, so B0's 10 ps leaves a few endpoints short; no pin over 90 ps in the flow's report; B0 timing not run yet: open
+     - whole sign-off run on the routed layout of commit 232de95: hold +4.7 ps at FF with 5 ps of uncertainty, so B0's 10 ps leaves the worst endpoint about 0.3 ps short; one pin over 90 ps in the flow's report; B0 timing not run yet: open
    * - R11
      - A tree built to 90 ps at SS reads about 66 ps at TT, above the 60 ps clock-pin limit, and the tree
        is frozen for B0.
      - serious
      - Build to 55 ps at TT and 90 ps at SS, checked after the tree.
-     - clock-pin slew at TT: 43.7 ps (own check after the tree), 39.8 ps in sign-off's clock check on the routed layout of commit d37b3af: pass
+     - clock-pin slew at TT: 43.1 ps (own check after the tree), 39.4 ps in sign-off's clock check on the routed layout of commit 232de95: pass
    * - R12
      - Rails in the pin channels had no supply path with straps on M8 and M9 only.
      - serious
      - A VDD and a VSS strap over every pin channel and row segment, at most 40 um apart; turned SRAMs
        joined from M8.
-     - sign-off's grid check passes; its static IR drop on the routed layout of commit d37b3af reads 3.03% on VSS against 3%: open
+     - sign-off's grid check passes; its static IR drop read 3.03% on VSS with strap pairs up to 36 um apart (commit d37b3af) and 1.91% with pairs up to 24 um apart (commit 232de95): pass
    * - R13
      - Write multiplexers in the pin channels needed 2,560 wires against about 2,300 tracks.
      - serious
@@ -100,7 +100,7 @@ that covers it and its result at the commit given in the README.
      - serious
      - At most one logic stage between a register and an SRAM pin; SRAM clock pins on the register
        tree.
-     - hold-buffer estimate at placement: 1.5% of cell area; on the final layout of commit d37b3af: 6.87% (``make check-final``): pass
+     - hold-buffer estimate at placement: 1.5% of cell area; on the final layout of commit 232de95: 6.85% (``make check-final``): pass
    * - S1
      - A ready/busy vector still showed a die ready after its array read was accepted but before the
        die started, so the tracker read old page data with good status.

@@ -116,9 +116,8 @@ the netlist of run 13 had passed all 24:
         fewer than two decode errors or two short units
 
 Slot 1 took one short unit where the run asks for two, while the synthesized netlist passed from the
-same starts and every other run passed on both netlists. The cause has not been traced. The random
-starts set registers without a reset differently in the two netlists, so the run's demand on every
-slot may hold for some start states and not for others. It stays listed as a miss of that layout.
+same starts and every other run passed on both netlists. The cause has not been traced (see run
+16, where it came back).
 
 Closer straps
 -------------
@@ -128,3 +127,26 @@ instead of 13) on the RTL and flow of commit df7a6e5. The layout routed and met 
 report (SS setup +71.9 ps, FF hold +4.0 ps, 93 gcell edges over the adjusted capacity, all with free
 tracks), and sign-off's ``power`` and ``ir`` checks alone on it read a static drop of 1.91%
 (13.4 mV). The change has not had a whole sign-off run yet, so the grid of the project stays at 36 um.
+
+Layout run 16
+-------------
+
+The grid took the closer straps (commit 232de95, run ``route_run16``), and the fifth whole run,
+on 8 cores, read:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed
+         fail pending/drop/*: nothing fails under the pending row cowbell:ir:drop/*: remove the row
+   FAIL  gatesim      23 of 24 items passed
+         fail final/test=errors: fails from seed1, seed2, seed3, ones: BENCH FAIL some landing slot
+         took fewer than two decode errors or two short units
+   SIGNOFF FAIL cowbell (not signed off): 26 passed; failed: gatesim, ir
+
+The static drop passed (1.91% on VSS, 1.82% on VDD), and ``ir`` failed only on the stale pending
+row, now removed. DRC passed with the 20 strap pairs, and setup was +69.2 ps at SS and hold +4.7 ps
+at FF. This is the block's state at the end of the round. The errors run on the
+routed netlist logged no other error: every unit's data, order and completion checked, and only slot
+1 took one short unit where the run asks for two. Its course differs from the synthesized netlist's
+from the first timeout on (cycle 10,006 against 10,051) and is the same from all four starts, so the
+difference is not the start state; its cause has not been traced. It stands in ``signoff/pending``.

@@ -38,3 +38,5 @@ route_run13,cowbell (85784 cells),GDS and hand-off views,26.9,0.0,5.4,115 (none 
 signoff_run13,cowbell (85784 cells) routed,whole sign-off (FAIL: ir 3.03% on VSS),38.4,0.0,2.6,not read,0,18152.4,first_signoff.rst
 route_run14,cowbell (85784 cells),GDS and hand-off views,68.6,0.0,4.0,60 (none short of tracks),0,18176.3,first_signoff.rst
 rtl_freeze,cowbell (85784 cells),"RTL freeze at commit 865e04d: standard cells with scan flip-flops and clock gates 14730 um2, macros 25855 um2; core 318.65 x 265.68 um (84660 um2), die 322.97 x 270.00 um (87203 um2)",,,,,,14730,first_signoff.rst
+route_run16,cowbell (85784 cells),GDS and hand-off views,71.9,0.0,4.0,93 (none short of tracks),0,18173.0,first_signoff.rst
+signoff_run16,cowbell (85784 cells) routed,whole sign-off (FAIL: gatesim errors run on the routed netlist),69.2,0.0,4.7,not read,0,18184.1,first_signoff.rst

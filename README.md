@@ -9,7 +9,7 @@ SRAM macros and about 85,800 cells at `DIES` = 8.
 
 ![Routed layout](doc/images/layout_routed.png)
 
-The picture is the routed and filled layout of commit d37b3af, drawn from its DEF by
+The picture is the routed and filled layout of commit 232de95, drawn from its DEF by
 `make picture-routed` with the fill cells' outlines hidden: eight landing banks in two rows of four
 with 24 um pin channels between mirrored pairs, the four die-queue SRAMs under the lower row, the
 table SRAM at the north-east corner, the M9 strap pairs and the signal wiring. `make picture` draws
@@ -18,26 +18,29 @@ the placed design (`doc/images/layout_place.png`).
 ## Status
 
 The block is **not signed off**. The whole sign-off run in both modes and at every corner, on the
-routed and filled layout of commit d37b3af, gives **SIGNOFF FAIL** on one check: static IR drop on VSS
-reads 3.03% against the 3% limit (`signoff/pending`). Its other 27 checks pass, DRC and LVS among
-them, and so do the project's own checks of the same layout. The RTL is frozen and the outline is
-declared below. HEAD (commit 2accec2 and later) rebuilds this layout.
+routed and filled layout of commit 232de95, gives **SIGNOFF FAIL** on one item of one check: in
+gatesim, the bench run `errors` on the routed netlist finds one landing slot with one short unit
+where the run asks for two, while all its data, order and completion checks pass
+(`signoff/pending`). Its other checks pass, static IR drop, DRC and LVS among them, and so do the
+project's own checks of the same layout. The run also flagged the pending row of the static drop,
+which it no longer needs, and the row is gone. The RTL is frozen and the outline is declared below.
+HEAD rebuilds this layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: `ir` (3.03% on VSS); 27 checks pass | sign-off |
-| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +38.4 ps (func), +4,872 ps (shift, 10 ns) | sign-off |
-| Hold WNS at SS / TT / FF, 5 ps uncertainty | >= 0 | +12.9 / +9.5 / +2.6 ps (func and shift) | sign-off |
-| Max transition, capacitance | 120 ps (A0) | `electrical` passes (13 of 13); 0 pins over 90 ps (B0) in the flow's report | sign-off, flow |
-| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 39.8 ps (sign-off); 43.7 ps (own tree check) | sign-off, `check-tree` |
-| Skew at port registers; gated subtrees | sign-off's clock checks; subtree means within 30 ps | port skew 29.3 ps, `clocks` 16 of 16 pass; subtree means 7.9 ps apart | sign-off, `check-tree` |
-| Static IR drop per rail | <= 3% | **3.03% on VSS** (21.2 mV), fed at the 13 M9 strap pins of each net | sign-off |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: `gatesim` 23 of 24 (run `errors` on the routed netlist); all other checks pass | sign-off |
+| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +69.2 ps (func), +4,906 ps (shift, 10 ns) | sign-off |
+| Hold WNS at SS / TT / FF, 5 ps uncertainty | >= 0 | +10.5 / +11.7 / +4.7 ps (func and shift) | sign-off |
+| Max transition, capacitance | 120 ps (A0) | `electrical` passes (13 of 13); 1 pin over 90 ps (B0) in the flow's report | sign-off, flow |
+| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 39.4 ps (sign-off); 43.1 ps (own tree check) | sign-off, `check-tree` |
+| Skew at port registers; gated subtrees | sign-off's clock checks; subtree means within 30 ps | port skew 26.8 ps, `clocks` 16 of 16 pass; subtree means 12.2 ps apart | sign-off, `check-tree` |
+| Static IR drop per rail | <= 3% | 1.91% on VSS (13.4 mV), 1.82% on VDD, fed at the 20 M9 strap pins of each net | sign-off |
 | DRC, LVS | no class beyond a stock block's | pass (0 markers beyond the stock classes); LVS 7 of 7 | sign-off |
 | Routing | no router violation, open or short | pass, 0 violations | sign-off, `check-route` |
-| Idle standard-cell power against full load | <= 15% | 3.1% (0.85 of 27.1 mW at TT) | `idle-power` |
-| Power on the workload | no limit | 107.7 mW at TT, 82.0 mW of it the SRAMs' stated power | sign-off |
-| SLVT share of cells | <= 35% | 1.5% | `check-final` |
-| Hold buffers, share of cell area | <= 10% | 6.87% | `check-final` |
+| Idle standard-cell power against full load | <= 15% | 3.1% (0.85 of 27.2 mW at TT) | `idle-power` |
+| Power on the workload | no limit | 108.3 mW at TT, 82.1 mW of it the SRAMs' stated power | sign-off |
+| SLVT share of cells | <= 35% | 1.7% | `check-final` |
+| Hold buffers, share of cell area | <= 10% | 6.85% | `check-final` |
 | Utilization at floorplan | 48% | 47.9% | `check-floorplan` |
 | Scan chains | 16 | 16, holding all 24,706 registers; 30,256 bits shifted through them without error | `scan-shift` |
 | Control outputs after reset | never unknown | none unknown in the four-state run | `reset-x` |
@@ -45,11 +48,11 @@ declared below. HEAD (commit 2accec2 and later) rebuilds this layout.
 | Mutants caught, all / control | >= 85% / 70% | 86.7% / 100% | sign-off |
 | Stream rate, backlogged | <= 128 cycles a unit | 128 | sign-off (bench run `workload`) |
 | Last landing beat to first stream beat | <= 10 cycles | 9 | sign-off (bench run `latency`) |
-| Setup WNS after placement, ideal clocks | for the record | -109.4 ps (the splitter's decision path), recovered by repair | `place-report` |
+| Setup WNS after placement, ideal clocks | for the record | -120.6 ps (the splitter's decision path), recovered by repair | `place-report` |
 | Cells after synthesis | 100,000 planned (1.5x allowed) | 85,784 (sign-off counts 85,771) | `make synth`, sign-off |
 
 Figures marked "sign-off" come from the whole sign-off run `signoff run signoff/cowbell.toml` on the
-routed layout of commit d37b3af (run record `runs/first_signoff.rst`, excerpt in
+routed layout of commit 232de95 (run record `runs/first_signoff.rst`, excerpt in
 `runs/signoff_excerpt.txt`); the others from the project's own checks on the same layout. The SRAM
 views are typical only, so every timing figure through a macro, and the macros' share of power and IR
 drop, are estimates.
@@ -118,24 +121,19 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 
 ## Open items
 
-- Static IR drop on VSS is 0.03 points over the limit. The 18 nm M1 and M2 rails run up to 36 um
-  between M9 strap pairs. A trial with pairs at most 24 um apart routed, met timing and read 1.91% in
-  sign-off's `ir` check alone; it has not had a whole run yet. Via stacks of five cuts instead of one
-  read 3.29% on VDD on another placement (run record `runs/first_signoff.rst`).
 - The bench run `errors` asks every landing slot for two decode errors and two short units. On the
-  routed netlist of the five-cut trial it failed from all four starts of sign-off's gatesim (one short
-  unit in slot 1), while the synthesized netlist passed; the cause has not been traced.
-- B0 ECO. Fast-corner hold is +2.6 ps at A0, so B0's 10 ps hold uncertainty leaves the worst
-  endpoint about 2.4 ps short; how many endpoints fall short, and B0 timing of the A0 database as a
+  routed netlist it finds one short unit in slot 1 from all four of gatesim's starts, while the
+  synthesized netlist passes and the run's data, order and completion checks pass on both. The routed
+  netlist's run takes another course from its first timeout on (cycle 10,006 against 10,051); the
+  cause has not been traced.
+- B0 ECO. Fast-corner hold is +4.7 ps at A0, so B0's 10 ps hold uncertainty leaves the worst
+  endpoint about 0.3 ps short; how many endpoints fall short, and B0 timing of the A0 database as a
   whole, have not been run.
-- Synthesis of the final RTL gives a netlist whose placement reads -109 ps with ideal clocks, where
-  the netlist before the last RTL change read +13 ps; repair recovers it, but the margin after
-  routing is 38 ps where it was 80 ps.
-- M8 straps run over the macros only, so the 40 um strap pitch holds on M9 alone in the south and
-  north bands.
+- Synthesis of the final RTL gives a netlist whose placement reads -121 ps with ideal clocks, where
+  the netlist before the last RTL change read +13 ps; repair recovers it.
 - The datapath placement that the plan asks for (read multiplexer north, write paths south) is not
-  enforced; global route leaves a column of edges over the adjusted capacity, with free tracks, along
-  the second bank from the west (`runs/congestion_run13.png`).
+  enforced; global route leaves edges over the adjusted capacity, with free tracks, in a column along
+  the second bank from the west (`runs/congestion_run16.png`).
 - With `DIES` below 8 only the RTL and its benches exist; that logic has never been laid out or timed
   (review case L3).
 - The bench's runs take 43 s in sign-off's bench check, over the 40 s after which gatesim and mutants
