@@ -79,3 +79,9 @@ max = 128
 [[goal]]
 figure = "bench_land_to_stream_cycles"
 max = 10
+
+# OUTLINE
+# Die of the RTL freeze: 48% starting utilization at about 1.2:1 (322.97 x 270.00 um).
+[[goal]]
+figure = "die_area_um2"
+max = 87210
