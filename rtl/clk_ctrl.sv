@@ -8,6 +8,7 @@ module clk_ctrl
   input  logic                gate_en,
   input  logic [REGIONS-1:0]  busy,
   input  logic [REGIONS-1:0]  wake,
+  input  logic [REGIONS-1:0]  port_wake,
   output logic                rst,
   output logic [REGIONS-1:0]  gclk,
   output logic [REGIONS-1:0]  clk_run
@@ -45,8 +46,15 @@ module clk_ctrl
   end
 
   // GATE ENABLES
+  // Wake-ups straight from input ports join last, behind a kept net that holds every other term. The
+  // descriptor port leaves 530 ps inside the block, and synthesis had put it at the far end of the OR
+  // tree, which missed setup by 137 ps once placed.
+  (* keep *) logic [REGIONS-1:0] stay_on;
+
+  assign stay_on = {REGIONS{rst | !gate_en}} | busy | wake;
+
   always_ff @(posedge clk) begin
-    enable <= {REGIONS{rst | !gate_en}} | busy | wake;
+    enable <= stay_on | port_wake;
   end
 
   assign clk_run = enable;

@@ -156,6 +156,7 @@ module cowbell
   logic [REGIONS-1:0] clk_run;
   logic [REGIONS-1:0] busy;
   logic [REGIONS-1:0] wake;
+  logic [REGIONS-1:0] port_wake;
 
   // CONFIGURATION
   logic               cache_en;
@@ -389,6 +390,7 @@ module cowbell
     .gate_en    (gate_en),
     .busy       (busy),
     .wake       (wake),
+    .port_wake  (port_wake),
     .rst        (rst),
     .gclk       (gclk),
     .clk_run    (clk_run)
@@ -406,9 +408,14 @@ module cowbell
     for (int c = 0; c < 8; c++) begin
       wake[c] = ch_rb_valid[c] | ch_dat_valid[c] | ref_valid[c] | rs_done[c] | (|nonempty[c]);
     end
-    wake[REGION_FRONT] = desc_valid | (|ref_req);
+    wake[REGION_FRONT] = |ref_req;
     wake[REGION_LAND] = (|do_valid) | (|bt_valid) | (|rs_req) | rd_valid | fr_valid | nx_done;
     wake[REGION_DELIVER] = tbl_valid | al_valid | ld_valid | nx_req;
+  end
+
+  always_comb begin
+    port_wake = '0;
+    port_wake[REGION_FRONT] = desc_valid;
   end
 
   assign busy[7:0] = arb_busy | port_busy;
