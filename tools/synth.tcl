@@ -38,11 +38,7 @@ set_layout_estimate -figures {leak_price 0.08}
 
 # DESIGN
 set_thread_count $threads
-# The design is built flat. With every module kept, the inverters behind the registers' inverted
-# outputs stayed wherever a bus crossed a border, for 1,860 inverters and 1,960 cells more at
-# DIES = 8. Levels are joined with a slash, so the names of registers and macros are those that the
-# constraints, the flow and the crossing list give.
-set_flatten_separator /
+set_keep_hierarchy -all -across
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
