@@ -424,7 +424,17 @@ module landing
     read_bank_delay[1] <= read_bank_delay[0];
   end
 
-  assign rd_data = bank_rdata[read_bank_delay[1]];
+  // The four banks of a pair have their pins in one channel, and their words meet there first. Then one
+  // word a pair crosses the banks towards delivery, where four had filled M6 over bank 5.
+  (* keep *) logic [1:0][255:0] pair_rdata;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      pair_rdata[p] = bank_rdata[{read_bank_delay[1][2], 1'(p), read_bank_delay[1][0]}];
+    end
+  end
+
+  assign rd_data = pair_rdata[read_bank_delay[1][1]];
 
   // LANDED UNITS
 
