@@ -74,6 +74,9 @@
       "+test=gated_reset",
       "+test=mix +seed=1",
       "+test=mix +seed=2 +ctrl=4 +merge_idle=1"
+    ],
+    "defines": [
+      "COWBELL_DIES=4"
     ]
   },
   "spec": "doc/interface.rst",

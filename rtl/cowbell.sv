@@ -1,6 +1,6 @@
 // Cowbell-FRS read scheduler and page reassembly block.
 `ifndef COWBELL_DIES
-`define COWBELL_DIES 8
+`define COWBELL_DIES 4
 `endif
 
 module cowbell
