@@ -123,7 +123,7 @@ check-bad-route:
 # DETAILED ROUTE
 # Detailed routing starts only where the global route left no gcell edge short of tracks; edges over
 # the capacity that the adjustments leave, with tracks still free, are accepted.
-DROUTE_INPUTS := $(ROUTE)/grt/inputs.key flow/route_repair.tcl
+DROUTE_INPUTS := $(ROUTE)/grt/inputs.key tools/route_repair.tcl
 
 $(ROUTE)/droute/inputs.key: FORCE | $(ROUTE)/grt/cowbell.odb
 	$(call content_key,$@,$(DROUTE_INPUTS))
