@@ -27,14 +27,19 @@ include model/model.mk
 include tools/route.mk
 include tools/eqcheck.mk
 
-# LAYOUT PICTURE
-.PHONY: picture picture-routed
+# LAYOUT PICTURES
+.PHONY: picture picture-routed picture-units
 picture: $(BUILD)/place/cowbell.odb
 	DEF=$(BUILD)/place/cowbell.def IMAGE=doc/images/layout_place.png klayout -zz -r scripts/layout_picture.py
 
 picture-routed: $(BUILD)/route/final/cowbell.gds
 	DEF=$(BUILD)/route/final/cowbell.def IMAGE=doc/images/layout_routed.png ROUTED=1 \
 	  klayout -zz -r scripts/layout_picture.py
+
+# Macros, M9 straps and the standard cells of each unit, without signal wiring.
+picture-units: $(BUILD)/route/final/cowbell.gds
+	DEF=$(BUILD)/route/final/cowbell.def IMAGE=doc/images/layout_units.png \
+	  klayout -zz -r scripts/unit_picture.py
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_OUT := build/signoff
