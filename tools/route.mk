@@ -93,11 +93,6 @@ $(ROUTE)/grt/cowbell.odb: $(ROUTE)/grt/inputs.key
 .PHONY: grt
 grt: $(ROUTE)/grt/cowbell.odb
 
-.PHONY: congestion-picture
-congestion-picture: $(ROUTE)/grt/cowbell.odb
-	DEF=$(ROUTE)/grt/cowbell.def CONGESTION=$(ROUTE)/grt/congestion.rpt IMAGE=$(ROUTE)/grt/congestion.png \
-	  klayout -zz -r scripts/congestion_picture.py
-
 # The tree check must fail on its bad case, a clock that reaches its registers with no tree, and the
 # route check on two SRAMs that abut.
 .PHONY: check-bad-route
