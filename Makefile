@@ -41,6 +41,14 @@ picture-units: $(BUILD)/route/final/cowbell.gds
 	DEF=$(BUILD)/route/final/cowbell.def IMAGE=doc/images/layout_units.png \
 	  klayout -zz -r scripts/unit_picture.py
 
+# The overflow map of the global route goes to the build folder, or with RUN_NAME beside that run's
+# record (make congestion-picture RUN_NAME=run16 writes runs/congestion_run16.png).
+.PHONY: congestion-picture
+congestion-picture: $(BUILD)/route/grt/cowbell.odb
+	DEF=$(BUILD)/route/grt/cowbell.def CONGESTION=$(BUILD)/route/grt/congestion.rpt \
+	  IMAGE=$(if $(RUN_NAME),runs/congestion_$(RUN_NAME).png,$(BUILD)/route/grt/congestion.png) \
+	  klayout -zz -r scripts/congestion_picture.py
+
 # CONTINUOUS INTEGRATION
 SIGNOFF_OUT := build/signoff
 
