@@ -7,13 +7,16 @@ decoded units in eight 256x256 SRAM banks and streams every command's units in o
 AXI4-Stream. It is one flat block in ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), with 13
 SRAM macros and about 85,800 cells at `DIES` = 8.
 
-![Routed layout](doc/images/layout_routed.png)
+![Layout by unit](doc/images/layout_units.png)
 
-The picture is the routed and filled layout of commit 232de95, drawn from its DEF by
-`make picture-routed` with the fill cells' outlines hidden: eight landing banks in two rows of four
-with 24 um pin channels between mirrored pairs, the four die-queue SRAMs under the lower row, the
-table SRAM at the north-east corner, the M9 strap pairs and the signal wiring. `make picture` draws
-the placed design (`doc/images/layout_place.png`).
+The picture is the routed layout of commit 232de95 (layout run 16), drawn from its final DEF by
+`make picture-units` without the signal layers: the eight landing banks in two rows of four with 24
+um pin channels between mirrored pairs, the four die-queue SRAMs under the lower row, the table SRAM
+at the north-east corner, the VDD and VSS strap pairs on M9, and the standard cells shaded by the
+unit that holds them. Buffers added by repair and the clock tree carry no unit in their names and
+take the unit of the named cells on their nets. `make picture-routed` draws the same layout with its
+wiring (`doc/images/layout_routed.png`), and `make picture` the placed design
+(`doc/images/layout_place.png`).
 
 ## Status
 
@@ -98,7 +101,8 @@ signoff` to see every miss. Other targets:
 | `make check-bad-inputs`, `make check-bad-route`, `make scan-shift-bad`, `make reset-x-bad`, `make idle-power-bad` | each own check failing on its bad input |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in `build/cowbell/handoff` |
 | `make equivalence` | the equivalence check of the placed netlist against the RTL |
-| `make picture`, `make picture-routed`, `make congestion-picture` | the layout pictures and the global route's overflow map |
+| `make picture`, `make picture-routed`, `make picture-units` | the layout pictures |
+| `make congestion-picture` | the global route's overflow map; with `RUN_NAME=run16` it is written as `runs/congestion_run16.png` |
 
 Each stage reruns only when the content of its inputs changes. Results go to `build/`.
 
