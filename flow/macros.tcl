@@ -34,8 +34,9 @@ set small_width [expr {double([$small_master getWidth]) / $dbu}]
 set small_height [expr {double([$small_master getHeight]) / $dbu}]
 
 # BANDS AND CHANNELS
-# The height left beside the two bank rows is split 45 to 25 between the south band (arbiters, landing
-# ports, die queues) and the north band (delivery, splitter, table). Two pairs of bank columns face
+# The height left beside the two bank rows is split between the south band (arbiters, landing ports,
+# die queues) and the north band (delivery, splitter, table) so that both hold their units' cells
+# at the same density, beside the SRAMs that stand in them. Two pairs of bank columns face
 # their pin edges across one vertical channel each; the gaps west of, between and east of the pairs
 # hold the ring, the clock control and the logic of the east pins.
 # The bank rows, and the die queues under them, are parted by a seam of ten M4 tracks, which keeps
@@ -43,8 +44,23 @@ set small_height [expr {double([$small_master getHeight]) / $dbu}]
 # spacing fault at every seam.
 set seam 0.48
 set bands [expr {$core_top - $core_bottom - 2 * $bank_height - $seam}]
-set south_band [expr {$bands * 45 / 70}]
+set south_area 0.0
+set north_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  switch -glob [$inst getName] {
+    u_chan_arb* - u_landing_port* - u_die_queue* { set south_area [expr {$south_area + $area}] }
+    u_delivery* - u_splitter* { set north_area [expr {$north_area + $area}] }
+  }
+}
+set queue_area [expr {4 * $small_width * $small_height}]
+set south_band [expr {($south_area * $bands * ($core_width - $small_width) + $queue_area * $north_area) \
+  / ($north_area * $core_width + $south_area * ($core_width - $small_width))}]
 set north_band [expr {$bands - $south_band}]
+puts [format "Bands: south %.1f um for %.0f um2 of cells, north %.1f um for %.0f um2" \
+  $south_band $south_area $north_band $north_area]
 set channel 24.0
 set pair [expr {2 * $bank_width + $channel}]
 set gap [expr {($core_width - 2 * $pair) / 3}]
