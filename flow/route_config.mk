@@ -37,9 +37,8 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_FLOW_DIR)/route_layers.tcl
 
 # DETAILED ROUTE
-# Hold is repaired again on the routed design, on a full extraction, to 12 ps: B0's hold uncertainty
+# Hold is repaired again on the routed design, on a full extraction, to 10 ps: B0's hold uncertainty
 # takes 5 ps of it, and the rest keeps B0's endpoints out of the ECO.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
-export ROUTED_HOLD_MARGIN = 12
+export ROUTED_HOLD_MARGIN = 10
 export ROUTED_SLEW_MARGIN = 25
 export SKIP_REPORT_METRICS = 1

@@ -128,7 +128,12 @@ $(ROUTE)/droute/cowbell.odb: $(ROUTE)/droute/inputs.key
 	    ! grep 'GRT-9010' $(ROUTE)/grt/flow.log | tail -1 | grep -q 'all have free tracks'; then \
 	  echo "The global route leaves gcell edges short of tracks"; exit 1; \
 	fi
-	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(ROUTE)/droute/flow.log 2>&1 \
+	$(ROUTE_ORFS) do-5_2_route > $(ROUTE)/droute/flow.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(ROUTE)/droute/flow.log | tail -20; exit 1; }
+	DB=$(CURDIR)/$(ROUTE_RESULTS)/5_2_route.odb $(call ROUTE_RUN,tools/route_repair.tcl) \
+	  > $(ROUTE)/droute/repair.log 2>&1 || { grep -E 'ERROR|Error' $(ROUTE)/droute/repair.log | tail -20; exit 1; }
+	@grep -E 'RCX-091[01]' $(ROUTE)/droute/repair.log
+	$(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc >> $(ROUTE)/droute/flow.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(ROUTE)/droute/flow.log | tail -20; exit 1; }
 	cp $(ROUTE_RESULTS)/5_route.odb $@
 	cp $(ROUTE_REPORTS)/5_route_drc.rpt $(ROUTE)/droute/drc.rpt
