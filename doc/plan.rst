@@ -5,7 +5,9 @@ Cowbell-FRS is the read scheduler and page reassembly block of a PCIe Gen5 SSD c
 read descriptors as page operations for 64 dies (eight ONFI channels of eight dies at 2400 MT/s), issues
 array reads, cache reads, cache ends and data-outs to the eight channel sequencers, lands the decoded
 units in a striped landing buffer and streams every command's units in order. It is one flat block in
-ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), about 50,000 cells and 13 SRAM macros. What the
+ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), with 13 SRAM macros. The specification's first
+estimate was about 50,000 cells. The planned size is the synthesized count at ``DIES`` = 4, 81,232
+cells, since no value of ``DIES`` comes nearer (the sweep is in ``runs/dies_choice.rst``). What the
 ports and registers show is in the interface specification; this note covers the inside.
 
 Units
@@ -69,7 +71,8 @@ Units
 Wrappers keep the kit out of the logic: ``sram_256x64`` (fakeram_256x64), ``sram_256x256``
 (fakeram7_256x256), ``clock_gate`` (an ASAP7 ICG cell), ``sync_2ff`` and ``reset_sync``. The package
 ``cowbell_pkg`` holds the field layouts. The top is ``cowbell``, with parameters ``DIES`` (trackers per
-channel, 4 to 8, default 8) and ``RING_NODE`` (default 1).
+channel, 4 to 8, default 4) and ``RING_NODE`` (default 1). ``DIES`` is the value within 4 to 8 whose
+synthesized count comes nearest the specification's 50,000 cells. The bench runs at 4 and at 8.
 
 Data flow
 ---------
@@ -199,8 +202,7 @@ keep it out of the pick's cycle. With ``DIES`` = 8 the stamps are 0 and none of 
 The hold stops the descriptor port for every channel, since the splitter takes units in order, so
 with ``DIES`` below 8 a channel holds about 60 operations that wait behind its oldest one before
 intake stops. The flag that forms the hold runs from the die queues' head stamps through the arbiter
-to the splitter's hold register in one cycle. Only ``DIES`` = 8, where it is absent, has been laid
-out and timed.
+to the splitter's hold register in one cycle. The layout is made at ``DIES`` = 4, where it is live.
 
 Internal links
 --------------
@@ -449,18 +451,26 @@ Floorplan
 Utilization is standard-cell area (with scan flip-flops and clock gates, before the tree and repair)
 plus macro area, over core area. The macros are 5 x 702.2 + 8 x 2,793 = 25,855 um2. With about 8,000
 um2 of cells, 48% gives a core of about 70,500 um2, near 290 x 243 um at 1.2:1. The outline is fixed
-from the measured area at RTL freeze: 14,730 um2 of cells with scan flip-flops and clock gates and
-25,855 um2 of macros take a core of 318.65 x 265.68 um (84,660 um2, 47.9%) in a die of 322.97 x
-270.00 um (87,203 um2), with 2.16 um between core and die edge.
+from the measured area at the RTL freeze (``DIES`` = 4): 13,332 um2 of cells with scan flip-flops and
+clock gates and 25,855 um2 of macros take a core of 313.04 x 260.82 um (81,649 um2, 48.0%) in a die
+of 317.36 x 265.14 um (84,145 um2), with 2.16 um between core and die edge.
 
-- South band (about 45 um): the channel regions in channel order above their pins, the four die-queue
-  SRAMs each centred on its channel pair, upright with their pins west. A turned SRAM has all its M4
-  pins on one track along its lower edge, where the router finds no access point.
+The height beside the two bank rows (92.3 um) is split between the bands so that each holds its units'
+cells at the same density, beside the SRAMs that stand in it. The south band holds the arbiters, the
+landing ports and the die queues' logic (8,063 um2 before scan) and the four die-queue SRAMs; the
+north band holds delivery and the splitter (1,793 um2) beside the table SRAM. This gives 76.5 um south
+and 15.9 um north. The split is computed from the placed units' areas at the floorplan.
+
+- South band: the channel regions in channel order above their pins, the four die-queue SRAMs each
+  centred on its channel pair, upright with their pins west, a seam under the lower bank row. A turned
+  SRAM has all its M4 pins on one track along its lower edge, where the router finds no access point.
 - Middle: the eight banks in two rows of four, mirrored in pairs so that two pin edges face one
-  vertical channel (four channels, each at least 20 um wide). The gather registers and hold buffers of
-  a bank sit in its channel.
-- North band (about 25 um): delivery, the read multiplexer, stream and completion registers, splitter
-  and descriptor registers, and the table SRAM upright at the east end, pins west.
+  vertical channel 24 um wide, through both rows. The gather registers and hold buffers of a bank
+  sit in its channel. The read words of the four banks of a pair meet in the pair's channel, and one
+  word a pair goes on to the last stage of the read multiplexer and delivery.
+- North band: delivery, the stream and completion registers, splitter and descriptor registers, and
+  the table SRAM upright at the east end, pins west. No region holds these units there: the placer
+  puts delivery and the last read stage in the middle gap between the pairs, next to the channels.
 - West: ``ring_node``, ``regs`` and the ring pins. East: clock, reset and scan pins; the clock root and
   ``clk_ctrl`` sit at the die centre.
 - Layers: signals on M1 to M7. Power on M1 rails and straps on M8 and M9, at most 40 um apart for each
