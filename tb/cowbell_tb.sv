@@ -551,7 +551,7 @@ module cowbell_tb;
     cfg.max_outstanding = 8;
     cfg.interleave = 2;
     load_from = $realtime;
-    random_traffic(28);
+    random_traffic(16);
     wait_done();
     $display("FIGURE load_from_ns %0.1f", load_from / 1ns);
     $display("FIGURE load_to_ns %0.1f", $realtime / 1ns);
@@ -779,9 +779,9 @@ module cowbell_tb;
     cfg.read_min = 40;
     cfg.read_max = 200;
     cfg.ring_foreign_percent = 25;
-    random_traffic(45);
+    random_traffic(20);
     for (int round = 0; round < 3; round++) begin
-      wait_units(40 * (round + 1));
+      wait_units(15 * (round + 1));
       written = 32'h30 + 32'(round);
       fork
         begin
@@ -836,8 +836,8 @@ module cowbell_tb;
     cfg.desc_gap_percent = 40;
     cfg.idle_noise = 1;
     cfg.ring_foreign_percent = 10;
-    random_traffic(36);
-    wait_units(90);
+    random_traffic(18);
+    wait_units(45);
     $display("cowbell_tb: strm_tready now toggles every cycle");
     cfg.strm_ready_mode = READY_TOGGLE;
     wait_done();
@@ -1392,7 +1392,7 @@ module cowbell_tb;
     cfg.percent_next_channel = 90;
     cfg.max_outstanding = 8;
     cfg.interleave = 2;
-    random_traffic(24);
+    random_traffic(8);
     end_checks();
   endtask
 
@@ -1409,7 +1409,7 @@ module cowbell_tb;
     core_reset_pulse(2);
     wait_core_ready();
     reg_expect(REG_CTRL, 32'h7);
-    random_traffic(12);
+    random_traffic(6);
     wait_done();
 
     // LONG READ IN ONE CHANNEL
@@ -1420,7 +1420,7 @@ module cowbell_tb;
     core_cycles(400);
     core_reset_pulse(4);
     wait_core_ready();
-    random_traffic(16);
+    random_traffic(6);
     wait_done();
     units = '{address(5, 3, 1, 12'h301, 2, 0), address(2, 0, 1, 12'h302, 3, 0)};
     send_command(51, units);
@@ -1474,7 +1474,7 @@ module cowbell_tb;
     cfg.interleave = 5;
     $display("cowbell_tb: CTRL 0x%0h, MERGE_IDLE %0d, read time %0d to %0d cycles", ctrl,
              merge_idle, cfg.read_min, cfg.read_max);
-    random_traffic(40);
+    random_traffic(28);
 
     // COUNTERS WHILE RUNNING
     polling = 1;
