@@ -1447,6 +1447,7 @@ module cowbell_tb;
     int          ctrl;
     int          merge_idle;
     bit          polling;
+    real         rate;
     if (!$value$plusargs("ctrl=%d", ctrl))
       ctrl = 7;
     if (!$value$plusargs("merge_idle=%d", merge_idle))
@@ -1474,6 +1475,7 @@ module cowbell_tb;
     cfg.interleave = 5;
     $display("cowbell_tb: CTRL 0x%0h, MERGE_IDLE %0d, read time %0d to %0d cycles", ctrl,
              merge_idle, cfg.read_min, cfg.read_max);
+    model.rate_on = 1;
     random_traffic(28);
 
     // COUNTERS WHILE RUNNING
@@ -1494,6 +1496,17 @@ module cowbell_tb;
     join_none
     wait_done();
     polling = 0;
+
+    // RANDOM-READ RATE
+    if (model.rate_units < 32) begin
+      bench_error($sformatf("only %0d units streamed while the block was backlogged",
+                            model.rate_units));
+    end else begin
+      rate = real'(model.rate_units - 1) / ((model.rate_to - model.rate_from) / 1us);
+      $display("cowbell_tb: %0d units streamed from %0.1f to %0.1f ns while backlogged",
+               model.rate_units, model.rate_from / 1ns, model.rate_to / 1ns);
+      $display("FIGURE read_units_per_us %0.3f", rate);
+    end
     u_ring.wait_cycles(80);
     end_checks();
   endtask

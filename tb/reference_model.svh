@@ -38,6 +38,16 @@ class reference_model;
   int     mismatch_reports;
   int     completions_held_worst;
 
+  // RANDOM-READ RATE
+  // Units are counted once the first RATE_SKIP units of the run have streamed, and only while the
+  // block still holds RATE_BACKLOG unstreamed units (one for each die on average).
+  localparam int RATE_SKIP = 32;
+  localparam int RATE_BACKLOG = 64;
+  bit      rate_on;
+  int      rate_units;
+  realtime rate_from;
+  realtime rate_to;
+
   function new();
     foreach (commands[t])
       commands[t] = new;
@@ -213,6 +223,12 @@ class reference_model;
     record.streamed++;
     units_streamed++;
     run_units++;
+    if (rate_on && run_units > RATE_SKIP && descriptors - units_streamed >= RATE_BACKLOG) begin
+      if (rate_units == 0)
+        rate_from = $realtime;
+      rate_to = $realtime;
+      rate_units++;
+    end
     if (record.kind[unit_index] != UNIT_GOOD)
       error_units++;
     in_unit = 0;
