@@ -34,12 +34,22 @@ BENCH_RUNS ?= test=workload \
               test=gated_reset \
               test=mix,seed=1 \
               test=mix,seed=2,ctrl=4,merge_idle=1
-BENCH_DIES4_RUNS ?= test=mix,seed=3 \
-                    test=deadlock \
-                    test=merge \
-                    test=heldback \
-                    test=agehold \
-                    test=ageopen
+
+# DIES
+# The main bench builds the RTL default. The extra build takes the other end of the range, 4 or 8,
+# unless BENCH_DIES names another value. Runs that need fewer trackers than dies join whichever
+# build has them.
+BENCH_RTL_DIES := $(shell sed -n 's/^`define COWBELL_DIES \([0-9]*\).*/\1/p' rtl/cowbell.sv)
+BENCH_DIES     ?= $(if $(filter 8,$(BENCH_RTL_DIES)),4,8)
+
+BENCH_FEW_TRACKER_RUNS := test=heldback \
+                          test=agehold \
+                          test=ageopen
+BENCH_DIES_RUNS ?= test=mix,seed=3 \
+                   test=deadlock \
+                   test=merge \
+                   $(if $(filter 8,$(BENCH_DIES)),,$(BENCH_FEW_TRACKER_RUNS))
+BENCH_MAIN_RUNS := $(BENCH_RUNS) $(if $(filter 8,$(BENCH_RTL_DIES)),,$(BENCH_FEW_TRACKER_RUNS))
 
 BENCH_PERIOD_NS ?= 1.111
 
@@ -55,7 +65,7 @@ endef
 
 bench_plusargs = +$(subst $(comma), +,$(1)) +period_ns=$(BENCH_PERIOD_NS)
 
-.PHONY: bench bench-dies4 bench-build bench-dies4-build
+.PHONY: bench bench-dies bench-build bench-dies-build
 
 # BUILDS
 $(BENCH_DIR)/main/cowbell_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_HEADERS)
@@ -63,13 +73,13 @@ $(BENCH_DIR)/main/cowbell_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENC
 	$(BENCH_PIN) $(VERILATOR) $(BENCH_VFLAGS) -Mdir $(BENCH_DIR)/main -o cowbell_tb \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB)
 
-$(BENCH_DIR)/dies4/cowbell_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_HEADERS)
-	@mkdir -p $(BENCH_DIR)/dies4
-	$(BENCH_PIN) $(VERILATOR) $(BENCH_VFLAGS) -DCOWBELL_DIES=4 -Mdir $(BENCH_DIR)/dies4 \
+$(BENCH_DIR)/dies%/cowbell_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_HEADERS)
+	@mkdir -p $(BENCH_DIR)/dies$*
+	$(BENCH_PIN) $(VERILATOR) $(BENCH_VFLAGS) -DCOWBELL_DIES=$* -Mdir $(BENCH_DIR)/dies$* \
 	  -o cowbell_tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB)
 
 bench-build: $(BENCH_DIR)/main/cowbell_tb
-bench-dies4-build: $(BENCH_DIR)/dies4/cowbell_tb
+bench-dies-build: $(BENCH_DIR)/dies$(BENCH_DIES)/cowbell_tb
 
 # RUNS
 # A run passes when its last line of its own is BENCH PASS and nothing failed on the way.
@@ -87,12 +97,12 @@ endef
 
 bench: $(BENCH_DIR)/main/cowbell_tb
 	@rm -f $(BENCH_DIR)/main/runs/*.failed
-	$(foreach run,$(BENCH_RUNS),$(call bench_run,$<,$(BENCH_DIR)/main/runs/$(run).log,$(run))$(newline))
+	$(foreach run,$(BENCH_MAIN_RUNS),$(call bench_run,$<,$(BENCH_DIR)/main/runs/$(run).log,$(run))$(newline))
 	@if ls $(BENCH_DIR)/main/runs/*.failed > /dev/null 2>&1; then echo "bench: failed"; exit 1; fi
 	@echo "bench: all runs passed"
 
-bench-dies4: $(BENCH_DIR)/dies4/cowbell_tb
-	@rm -f $(BENCH_DIR)/dies4/runs/*.failed
-	$(foreach run,$(BENCH_DIES4_RUNS),$(call bench_run,$<,$(BENCH_DIR)/dies4/runs/$(run).log,$(run))$(newline))
-	@if ls $(BENCH_DIR)/dies4/runs/*.failed > /dev/null 2>&1; then echo "bench-dies4: failed"; exit 1; fi
-	@echo "bench-dies4: all runs passed"
+bench-dies: $(BENCH_DIR)/dies$(BENCH_DIES)/cowbell_tb
+	@rm -f $(BENCH_DIR)/dies$(BENCH_DIES)/runs/*.failed
+	$(foreach run,$(BENCH_DIES_RUNS),$(call bench_run,$<,$(BENCH_DIR)/dies$(BENCH_DIES)/runs/$(run).log,$(run))$(newline))
+	@if ls $(BENCH_DIR)/dies$(BENCH_DIES)/runs/*.failed > /dev/null 2>&1; then echo "bench-dies: failed"; exit 1; fi
+	@echo "bench-dies: all runs passed at DIES = $(BENCH_DIES)"
