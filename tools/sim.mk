@@ -8,7 +8,7 @@ POPPY      ?= poppy
 SIM_DIR    ?= $(BENCH_DIR)/poppy
 SIM_FLAGS  ?= --timescale 1ns/1ps --threads 1
 
-.PHONY: bench-sim bench-sim-dies4
+.PHONY: bench-sim bench-sim-dies
 
 $(SIM_DIR)/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_HEADERS)
 	@mkdir -p $(SIM_DIR)
@@ -16,12 +16,12 @@ $(SIM_DIR)/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) $(BE
 
 bench-sim: $(SIM_DIR)/files.f
 	@rm -f $(SIM_DIR)/runs/*.failed
-	$(foreach run,$(BENCH_RUNS),$(call bench_run,$(POPPY) sim $(SIM_FLAGS) -f $< --top cowbell_tb,$(SIM_DIR)/runs/$(run).log,$(run))$(newline))
+	$(foreach run,$(BENCH_MAIN_RUNS),$(call bench_run,$(POPPY) sim $(SIM_FLAGS) -f $< --top cowbell_tb,$(SIM_DIR)/runs/$(run).log,$(run))$(newline))
 	@if ls $(SIM_DIR)/runs/*.failed > /dev/null 2>&1; then echo "bench-sim: failed"; exit 1; fi
 	@echo "bench-sim: all runs passed"
 
-bench-sim-dies4: $(SIM_DIR)/files.f
-	@rm -f $(SIM_DIR)/dies4/*.failed
-	$(foreach run,$(BENCH_DIES4_RUNS),$(call bench_run,$(POPPY) sim $(SIM_FLAGS) -DCOWBELL_DIES=4 -f $< --top cowbell_tb,$(SIM_DIR)/dies4/$(run).log,$(run))$(newline))
-	@if ls $(SIM_DIR)/dies4/*.failed > /dev/null 2>&1; then echo "bench-sim-dies4: failed"; exit 1; fi
-	@echo "bench-sim-dies4: all runs passed"
+bench-sim-dies: $(SIM_DIR)/files.f
+	@rm -f $(SIM_DIR)/dies$(BENCH_DIES)/*.failed
+	$(foreach run,$(BENCH_DIES_RUNS),$(call bench_run,$(POPPY) sim $(SIM_FLAGS) -DCOWBELL_DIES=$(BENCH_DIES) -f $< --top cowbell_tb,$(SIM_DIR)/dies$(BENCH_DIES)/$(run).log,$(run))$(newline))
+	@if ls $(SIM_DIR)/dies$(BENCH_DIES)/*.failed > /dev/null 2>&1; then echo "bench-sim-dies: failed"; exit 1; fi
+	@echo "bench-sim-dies: all runs passed at DIES = $(BENCH_DIES)"
