@@ -36,10 +36,12 @@ BENCH_RUNS ?= test=workload \
               test=mix,seed=2,ctrl=4,merge_idle=1
 
 # DIES
-# The main bench builds the RTL default. The extra build takes the other end of the range, 4 or 8,
-# unless BENCH_DIES names another value. Runs that need fewer trackers than dies join whichever
-# build has them.
-BENCH_RTL_DIES := $(shell sed -n 's/^`define COWBELL_DIES \([0-9]*\).*/\1/p' rtl/cowbell.sv)
+# The main bench builds with the bench defines of design.json, else the RTL default. The extra
+# build takes the other end of the range, 4 or 8, unless BENCH_DIES names another value. Runs that
+# need fewer trackers than dies join whichever build has them.
+BENCH_DEFINES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"].get("defines", [])))')
+BENCH_RTL_DIES := $(or $(patsubst COWBELL_DIES=%,%,$(filter COWBELL_DIES=%,$(BENCH_DEFINES))),\
+                    $(shell sed -n 's/^`define COWBELL_DIES \([0-9]*\).*/\1/p' rtl/cowbell.sv))
 BENCH_DIES     ?= $(if $(filter 8,$(BENCH_RTL_DIES)),4,8)
 
 BENCH_FEW_TRACKER_RUNS := test=heldback \
@@ -68,9 +70,9 @@ bench_plusargs = +$(subst $(comma), +,$(1)) +period_ns=$(BENCH_PERIOD_NS)
 .PHONY: bench bench-dies bench-build bench-dies-build
 
 # BUILDS
-$(BENCH_DIR)/main/cowbell_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_HEADERS)
+$(BENCH_DIR)/main/cowbell_tb: design.json $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_HEADERS)
 	@mkdir -p $(BENCH_DIR)/main
-	$(BENCH_PIN) $(VERILATOR) $(BENCH_VFLAGS) -Mdir $(BENCH_DIR)/main -o cowbell_tb \
+	$(BENCH_PIN) $(VERILATOR) $(BENCH_VFLAGS) $(addprefix -D,$(BENCH_DEFINES)) -Mdir $(BENCH_DIR)/main -o cowbell_tb \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB)
 
 $(BENCH_DIR)/dies%/cowbell_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_HEADERS)
