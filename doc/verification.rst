@@ -182,7 +182,7 @@ Runs
      - R7, stale ready
    * - ``test=mix,seed=1``
      - Everything at random: readies, gaps, errors, repeated pages, foreign ring packets and
-       ``UNITS`` read while running
+       ``UNITS`` read while running; measures the random-read rate
      - All
    * - ``test=mix,seed=2,ctrl=4,merge_idle=1``
      - The same with cache reads and pairs off and the shortest merge window
@@ -207,13 +207,19 @@ The errors run then sweeps every channel and die:
   to all channels, which land faster than the stream drains, until every landing slot has taken at
   least two of each (taken from the traced ``slot`` field of the data-outs, which is never checked).
 
-The extra bench ``bench-dies4`` builds the same testbench with ``COWBELL_DIES=4`` and runs
-``test=mix,seed=3``, ``test=deadlock`` and ``test=merge``, which send work to all eight dies of the
-channels (R8, S3), and two runs that drive the splitter's age hold (L3). In ``test=agehold`` die 0 of
+The main bench builds the design with the bench defines of ``design.json`` (``COWBELL_DIES=4``). The
+extra bench ``bench-dies`` builds the other end of the range, ``COWBELL_DIES=8`` unless
+``BENCH_DIES`` names another value, and runs ``test=mix,seed=3``, ``test=deadlock`` and
+``test=merge``, which send work to all eight dies of the channels (R8, S3). Three runs need fewer
+trackers than dies and join whichever build has them. In ``test=heldback`` each of the four tracked
+dies of channel 0 holds two operations of its command when an untracked die gets a new command. Two
+runs drive the splitter's age hold (L3). In ``test=agehold`` die 0 of
 channel 0 is held in a 30,000-cycle read with three operations queued behind it while 90 one-unit
 commands go to the other dies of that channel. In ``test=ageopen`` ``MERGE_IDLE`` is 3,000, a unit of
 die 0 stays open while 64 operations open on dies 1 to 3, and a new page then arrives for die 0. Both
-pass when every unit streams in order with its completion.
+pass when every unit streams in order with its completion. Sign-off has two extra benches,
+one at ``COWBELL_DIES=4`` with ``test=mix,seed=3``, ``test=deadlock``, ``test=merge`` and the three
+runs for fewer trackers, and one at ``COWBELL_DIES=8`` with the first three of them.
 
 Figures
 -------
@@ -242,13 +248,20 @@ Figures
      - idle
      - Window without requests
      -
+   * - ``read_units_per_us``
+     - mix
+     - Random-read rate: units streamed per microsecond, counted after the first 32 units of the run
+       and while the block holds at least 64 unstreamed units; at least 32 such units are needed
+     -
 
 Running
 -------
 
 - ``make -f tb/bench.mk bench`` builds the testbench in Verilator under ``build/bench/main`` and runs
-  every entry of ``BENCH_RUNS``, with logs under ``build/bench/main/runs``.
-- ``make -f tb/bench.mk bench-dies4`` does the same with ``COWBELL_DIES=4``.
+  every entry of ``BENCH_RUNS``, with logs under ``build/bench/main/runs``. Below eight trackers it
+  also runs the three runs for fewer trackers.
+- ``make -f tb/bench.mk bench-dies`` builds ``COWBELL_DIES`` at ``BENCH_DIES`` under
+  ``build/bench/dies<N>`` and runs ``BENCH_DIES_RUNS``.
 - ``make -f tools/sim.mk bench-sim`` runs the same entries in the four-state simulator.
 - One run by hand: ``build/bench/main/cowbell_tb +test=merge +seed=7 +period_ns=1.111``.
 

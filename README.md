@@ -48,6 +48,7 @@ HEAD rebuilds this layout.
 | Mutants caught, all / control | >= 85% / 70% | 86.7% / 100% | sign-off |
 | Stream rate, backlogged | <= 128 cycles a unit | 128 | sign-off (bench run `workload`) |
 | Last landing beat to first stream beat | <= 10 cycles | 9 | sign-off (bench run `latency`) |
+| Random-read rate, backlogged | no limit | 1.14 units per us at `DIES` = 4 | sign-off (bench run `mix`, seed 1) |
 | Setup WNS after placement, ideal clocks | for the record | -120.6 ps (the splitter's decision path), recovered by repair | `place-report` |
 | Cells after synthesis | 100,000 planned (1.5x allowed) | 85,784 (sign-off counts 85,771) | `make synth`, sign-off |
 
@@ -85,8 +86,8 @@ signoff` to see every miss. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | the twelve testbench runs in Verilator |
-| `make bench-dies4` | six runs at `DIES` = 4 |
+| `make bench` | the twelve testbench runs in Verilator, and below eight trackers the three runs for fewer trackers |
+| `make bench-dies` | the mix, deadlock and merge runs at the other end of the `DIES` range (`BENCH_DIES`, 8 while the default is 4) |
 | `make bench-sim` | the same runs in the simulator |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make place-report` | the flow, stage by stage |
@@ -136,5 +137,7 @@ the tools named in `tools/README.rst`, which also gives their versions and which
   the second bank from the west (`runs/congestion_run16.png`).
 - With `DIES` below 8 only the RTL and its benches exist; that logic has never been laid out or timed
   (review case L3).
-- The bench's runs take 43 s in sign-off's bench check, over the 40 s after which gatesim and mutants
-  slow down.
+- Under the bench's random mix the block streams about one unit per microsecond at `DIES` = 4 and at
+  8, against seven at the stream's peak. The landing beat counts point to landed units that are not
+  next in their command holding the landing slots; the slots themselves were not traced
+  (`runs/read_rate.rst`). The specification sets no random-read rate.
