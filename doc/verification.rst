@@ -218,8 +218,9 @@ channel 0 is held in a 30,000-cycle read with three operations queued behind it 
 commands go to the other dies of that channel. In ``test=ageopen`` ``MERGE_IDLE`` is 3,000, a unit of
 die 0 stays open while 64 operations open on dies 1 to 3, and a new page then arrives for die 0. Both
 pass when every unit streams in order with its completion. Sign-off has two extra benches,
-one at ``COWBELL_DIES=4`` with ``test=mix,seed=3``, ``test=deadlock``, ``test=merge`` and the three
-runs for fewer trackers, and one at ``COWBELL_DIES=8`` with the first three of them.
+one at ``COWBELL_DIES=4`` with ``test=mix,seed=3``, ``test=mix,seed=4``,
+``test=backpressure,seed=2`` and the three runs for fewer trackers, and one at ``COWBELL_DIES=8``
+with ``test=mix,seed=3``, ``test=deadlock`` and ``test=merge``.
 
 Figures
 -------
