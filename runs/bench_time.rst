@@ -156,7 +156,32 @@ Sign-off's bench check gave 51.2 s before, 30.3 s after at ``DIES`` = 8 and 22.4
 random number, so sign-off's build at 8 drew other traffic than ours (``core_reset`` took 181,428
 cycles there). The load of the machine changed during the day, so the seconds are rough.
 
-Coverage and mutants after the change are in the table of runs (row ``bench_bcm``).
+Coverage and mutants
+--------------------
+
+Before the change, on the same RTL at ``DIES`` = 8, coverage gave 99.57% of lines and 99.41% of
+branches, and mutants caught 26 of 30 (86.7%) and 19 of 20 in control logic (95%).
+
+The run of bench, coverage and mutants after the change and the merge of ``DIES`` = 4 gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 637 s
+   PASS  coverage     3 of 3 items passed, 756 s
+   FAIL  mutants      1 of 2 items passed, 1550 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+Coverage is 99.61% of lines and 99.46% of branches, and control mutants are all caught. The RTL
+changed with the merge, so mutants drew another set. Of its seven survivors, four stood before
+(``landing.sv:85``, ``delivery.sv:506``, the die queue's ``ce_q`` and the gate enable of region 8).
+We rebuilt sign-off's mutated design with the testbench as it was before the change: its twelve
+main runs miss the same four and two new ones too (``clk_ctrl.sv:56``, ``enable[2]`` stuck at 1, and
+``chan_arb.sv:221``, ``write_hit`` of channel 5). The seventh, ``chan_arb.sv:640`` (the reserved-slot
+ask pointer of channel 0), hangs the block under random traffic. The old ``core_reset`` run caught
+it, the new one draws other random numbers and does not. It is caught by ``test=mix,seed=4`` and
+``test=backpressure,seed=2`` in the same mutated builds, which now replace the DIES = 4 bench's
+repeats of the main bench's deadlock and merge runs. The whole mutant run was not repeated after
+that change, so the expected result, 24 of 30 (80%), is unconfirmed and still under the limit.
 
 Not done
 --------

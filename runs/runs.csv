@@ -40,3 +40,8 @@ route_run14,cowbell (85784 cells),GDS and hand-off views,68.6,0.0,4.0,60 (none s
 rtl_freeze,cowbell (85784 cells),"RTL freeze at commit 865e04d: standard cells with scan flip-flops and clock gates 14730 um2, macros 25855 um2; core 318.65 x 265.68 um (84660 um2), die 322.97 x 270.00 um (87203 um2)",,,,,,14730,first_signoff.rst
 route_run16,cowbell (85784 cells),GDS and hand-off views,71.9,0.0,4.0,93 (none short of tracks),0,18173.0,first_signoff.rst
 signoff_run16,cowbell (85784 cells) routed,whole sign-off (FAIL: gatesim errors run on the routed netlist),69.2,0.0,4.7,not read,0,18184.1,first_signoff.rst
+bench_before,cowbell RTL (DIES = 8),"sign-off bench PASS, runs 51.2 s; coverage 99.57/99.41%, mutants 86.7% (26 of 30), control 95%",,,,,,,bench_time.rst
+bench_cut,cowbell RTL (DIES = 8),"sign-off bench PASS, runs 30.3 s after the traffic cut",,,,,,,bench_time.rst
+bench_dies4,cowbell RTL (DIES = 4),"sign-off bench PASS, runs 22.4 s; read_units_per_us 1.143 (mix seed 1)",,,,,,,read_rate.rst
+bench_bcm,cowbell RTL (DIES = 4),"sign-off bench PASS (runs 17.0 s), coverage PASS 99.61/99.46%, mutants FAIL 76.7% (23 of 30), control 100%",,,,,,,bench_time.rst
+read_rate,cowbell RTL (DIES = 4 and 8),"mix seeds 1 to 6: 1.02 units/us at DIES = 4, 1.00 at DIES = 8",,,,,,,read_rate.rst
