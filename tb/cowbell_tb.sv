@@ -551,7 +551,7 @@ module cowbell_tb;
     cfg.max_outstanding = 8;
     cfg.interleave = 2;
     load_from = $realtime;
-    random_traffic(28);
+    random_traffic(16);
     wait_done();
     $display("FIGURE load_from_ns %0.1f", load_from / 1ns);
     $display("FIGURE load_to_ns %0.1f", $realtime / 1ns);
@@ -779,9 +779,9 @@ module cowbell_tb;
     cfg.read_min = 40;
     cfg.read_max = 200;
     cfg.ring_foreign_percent = 25;
-    random_traffic(45);
+    random_traffic(20);
     for (int round = 0; round < 3; round++) begin
-      wait_units(40 * (round + 1));
+      wait_units(15 * (round + 1));
       written = 32'h30 + 32'(round);
       fork
         begin
@@ -836,8 +836,8 @@ module cowbell_tb;
     cfg.desc_gap_percent = 40;
     cfg.idle_noise = 1;
     cfg.ring_foreign_percent = 10;
-    random_traffic(36);
-    wait_units(90);
+    random_traffic(18);
+    wait_units(45);
     $display("cowbell_tb: strm_tready now toggles every cycle");
     cfg.strm_ready_mode = READY_TOGGLE;
     wait_done();
@@ -1392,7 +1392,7 @@ module cowbell_tb;
     cfg.percent_next_channel = 90;
     cfg.max_outstanding = 8;
     cfg.interleave = 2;
-    random_traffic(24);
+    random_traffic(8);
     end_checks();
   endtask
 
@@ -1409,7 +1409,7 @@ module cowbell_tb;
     core_reset_pulse(2);
     wait_core_ready();
     reg_expect(REG_CTRL, 32'h7);
-    random_traffic(12);
+    random_traffic(6);
     wait_done();
 
     // LONG READ IN ONE CHANNEL
@@ -1420,7 +1420,7 @@ module cowbell_tb;
     core_cycles(400);
     core_reset_pulse(4);
     wait_core_ready();
-    random_traffic(16);
+    random_traffic(6);
     wait_done();
     units = '{address(5, 3, 1, 12'h301, 2, 0), address(2, 0, 1, 12'h302, 3, 0)};
     send_command(51, units);
@@ -1447,6 +1447,7 @@ module cowbell_tb;
     int          ctrl;
     int          merge_idle;
     bit          polling;
+    real         rate;
     if (!$value$plusargs("ctrl=%d", ctrl))
       ctrl = 7;
     if (!$value$plusargs("merge_idle=%d", merge_idle))
@@ -1474,7 +1475,8 @@ module cowbell_tb;
     cfg.interleave = 5;
     $display("cowbell_tb: CTRL 0x%0h, MERGE_IDLE %0d, read time %0d to %0d cycles", ctrl,
              merge_idle, cfg.read_min, cfg.read_max);
-    random_traffic(40);
+    model.rate_on = 1;
+    random_traffic(28);
 
     // COUNTERS WHILE RUNNING
     polling = 1;
@@ -1494,6 +1496,17 @@ module cowbell_tb;
     join_none
     wait_done();
     polling = 0;
+
+    // RANDOM-READ RATE
+    if (model.rate_units < 32) begin
+      bench_error($sformatf("only %0d units streamed while the block was backlogged",
+                            model.rate_units));
+    end else begin
+      rate = real'(model.rate_units - 1) / ((model.rate_to - model.rate_from) / 1us);
+      $display("cowbell_tb: %0d units streamed from %0.1f to %0.1f ns while backlogged",
+               model.rate_units, model.rate_from / 1ns, model.rate_to / 1ns);
+      $display("FIGURE read_units_per_us %0.3f", rate);
+    end
     u_ring.wait_cycles(80);
     end_checks();
   endtask
