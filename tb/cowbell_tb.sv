@@ -491,6 +491,22 @@ module cowbell_tb;
       @(posedge core_clk);
   endtask
 
+  // With clock gating on and nothing offered, every region stops, and an input's ready is low while
+  // its region is stopped.
+  task automatic check_readies_stopped(int cycles, string phase);
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (desc_ready !== 1'b0)
+        bench_error($sformatf("desc_ready high %s", phase));
+      for (int c = 0; c < 8; c++) begin
+        if (rb_ready[c] !== 1'b0)
+          bench_error($sformatf("ch%0d_rb_ready high %s", c, phase));
+        if (dat_ready[c] !== 1'b0)
+          bench_error($sformatf("ch%0d_dat_ready high %s", c, phase));
+      end
+    end
+  endtask
+
   task automatic check_outputs_quiet(int cycles, string phase);
     repeat (cycles) begin
       @(posedge core_clk);
@@ -634,7 +650,11 @@ module cowbell_tb;
     cfg.ring_foreign_percent = 0;
     u_ring.wait_cycles(10);
     idle_from = $realtime;
-    check_outputs_quiet(4000, "while idle");
+    check_outputs_quiet(100, "while idle");
+    fork
+      check_outputs_quiet(3900, "while idle");
+      check_readies_stopped(3900, "while every region is idle");
+    join
     $display("FIGURE idle_from_ns %0.1f", idle_from / 1ns);
     $display("FIGURE idle_to_ns %0.1f", $realtime / 1ns);
     reg_expect(REG_ID, ID_VALUE);
