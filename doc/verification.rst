@@ -45,6 +45,13 @@ Both clocks run at their specified periods: ``core_clk`` at ``+period_ns`` (1.11
 and ``ring_clk`` at 10 ns, with a phase drawn from the seed. ``+seed=N`` seeds every process (1
 unless given).
 
+A run must take the same course on the RTL and on every netlist, so that a difference points at the
+design. Every process therefore draws from a generator of its own and never from ``$urandom``,
+which a simulator may serve from one generator in an order that follows the netlist. The FTL
+driver, sequencers, decoders and stream monitor share the reference model and the run's settings,
+so one process steps them on each core clock edge in a fixed order (stream monitor, then the
+sequencer and decoder of each channel, then the FTL driver).
+
 Outside world
 -------------
 

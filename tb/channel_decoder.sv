@@ -4,7 +4,6 @@ module channel_decoder
 #(
   parameter int CHANNEL = 0
 ) (
-  input  logic          clk,
   input  logic          rst_n,
   input  logic          dataout_push,
   input  unit_address_t dataout_address,
@@ -14,6 +13,8 @@ module channel_decoder
   output logic          dat_last,
   output logic          dat_err
 );
+
+  random_stream rng = new(200 + CHANNEL);
 
   unit_address_t queue_address[$];
   longint        queue_start[$];
@@ -35,6 +36,7 @@ module channel_decoder
     return cfg.dat_gap_percent;
   endfunction
 
+  // One core clock edge, stepped by the testbench
   task automatic step();
     longint now;
     bit     presented;
@@ -63,7 +65,7 @@ module channel_decoder
     // DATA-OUT SENT AT THE LAST EDGE
     if (dataout_push) begin
       queue_address.push_back(dataout_address);
-      queue_start.push_back(now + random_range(cfg.dat_start_min, cfg.dat_start_max));
+      queue_start.push_back(now + rng.range(cfg.dat_start_min, cfg.dat_start_max));
     end
     waiting = queue_address.size() + (active ? 1 : 0);
     cfg.dataout_outstanding[CHANNEL] = waiting;
@@ -102,17 +104,17 @@ module channel_decoder
 
     // NEXT BEAT
     if (!presented) begin
-      if (active && !chance(gap_percent())) begin
+      if (active && !rng.chance(gap_percent())) begin
         dat_valid <= 1;
         dat_data <= decoder_beat(address, kind, beat);
         dat_last <= beat == length - 1;
         dat_err <= kind == UNIT_DECODE_ERROR && beat == length - 1;
       end else begin
         dat_valid <= 0;
-        dat_last <= cfg.idle_noise ? 1'($urandom) : 1'b0;
-        dat_err <= cfg.idle_noise ? 1'($urandom) : 1'b0;
+        dat_last <= cfg.idle_noise ? 1'(rng.word()) : 1'b0;
+        dat_err <= cfg.idle_noise ? 1'(rng.word()) : 1'b0;
         if (cfg.idle_noise)
-          dat_data <= {$urandom, $urandom};
+          dat_data <= {rng.word(), rng.word()};
       end
     end
   endtask
@@ -123,16 +125,6 @@ module channel_decoder
     dat_last = 0;
     dat_err = 0;
     active = 0;
-  end
-
-  bit seeded = 0;
-
-  always @(posedge clk) begin
-    if (!seeded) begin
-      seed_process(200 + CHANNEL);
-      seeded = 1;
-    end
-    step();
   end
 
 endmodule

@@ -4,7 +4,6 @@ module channel_sequencer
 #(
   parameter int CHANNEL = 0
 ) (
-  input  logic          clk,
   input  logic          rst_n,
   input  logic          cmd_valid,
   output logic          cmd_ready,
@@ -15,6 +14,8 @@ module channel_sequencer
   output logic          dataout_push,
   output unit_address_t dataout_address
 );
+
+  random_stream rng = new(100 + CHANNEL);
 
   typedef struct packed {
     logic        valid;
@@ -65,7 +66,7 @@ module channel_sequencer
       cfg.read_once[CHANNEL][die] = 0;
       return time_cycles;
     end
-    return random_range(cfg.read_min, cfg.read_max);
+    return rng.range(cfg.read_min, cfg.read_max);
   endfunction
 
   function automatic longint later(longint a, longint b);
@@ -143,7 +144,7 @@ module channel_sequencer
       if (cfg.bus_hold_channel[CHANNEL] >= 0)
         bus_free_at = now + 1 + cfg.bus_hold_channel[CHANNEL];
       else
-        bus_free_at = now + 1 + random_range(cfg.bus_hold_min, cfg.bus_hold_max);
+        bus_free_at = now + 1 + rng.range(cfg.bus_hold_min, cfg.bus_hold_max);
       return;
     end
 
@@ -174,10 +175,10 @@ module channel_sequencer
       array_ready_at[die] = done_at[die];
       cfg.last_array_read_cycle[CHANNEL] = now;
     end else if (op == 1) begin
-      done_at[die] = start + random_range(cfg.cache_min, cfg.cache_max);
+      done_at[die] = start + rng.range(cfg.cache_min, cfg.cache_max);
       array_ready_at[die] = start + read_time(die);
     end else begin
-      done_at[die] = start + random_range(cfg.cache_min, cfg.cache_max);
+      done_at[die] = start + rng.range(cfg.cache_min, cfg.cache_max);
     end
   endtask
 
@@ -232,6 +233,7 @@ module channel_sequencer
              cmd_valid, cmd_ready, rb_valid, pending_done, text);
   endfunction
 
+  // One core clock edge, stepped by the testbench
   task automatic step();
     longint     now;
     bit         message;
@@ -300,10 +302,10 @@ module channel_sequencer
       end
 
     // NEXT COMPLETION MESSAGE
-    if (!message && pending_done != '0 && !chance(cfg.rb_gap_percent)) begin
+    if (!message && pending_done != '0 && !rng.chance(cfg.rb_gap_percent)) begin
       bits = pending_done;
-      if (chance(50)) begin
-        bits = pending_done & 8'($urandom);
+      if (rng.chance(50)) begin
+        bits = pending_done & 8'(rng.word());
         if (bits == '0)
           bits = pending_done;
       end
@@ -313,13 +315,13 @@ module channel_sequencer
     end else if (!message) begin
       rb_valid <= 0;
       if (cfg.idle_noise)
-        rb_data <= 16'($urandom);
+        rb_data <= 16'(rng.word());
     end
 
     // COMMAND READY
     if (recovering && dies_quiet(now))
       recovering = 0;
-    cmd_ready <= !recovering && now + 1 >= bus_free_at && chance(cfg.cmd_ready_percent);
+    cmd_ready <= !recovering && now + 1 >= bus_free_at && rng.chance(cfg.cmd_ready_percent);
   endtask
 
   initial begin
@@ -333,17 +335,6 @@ module channel_sequencer
       array_ready_at[d] = 0;
     end
     reset_state();
-  end
-
-  // Each clocked process seeds its own generator on its first edge.
-  bit seeded = 0;
-
-  always @(posedge clk) begin
-    if (!seeded) begin
-      seed_process(100 + CHANNEL);
-      seeded = 1;
-    end
-    step();
   end
 
 endmodule

@@ -8,8 +8,9 @@ module cowbell_tb;
   logic core_rst_n = 1'b0;
   logic ring_rst_n;
 
-  string  test;
-  longint max_cycles = 400000;
+  string        test;
+  longint       max_cycles = 400000;
+  random_stream rng;                    // the main process's own
 
   // DESCRIPTOR, STREAM AND COMPLETION PORTS
   logic         desc_valid;
@@ -142,7 +143,6 @@ module cowbell_tb;
 
   // OUTSIDE WORLD
   ftl_driver u_ftl (
-    .clk        (core_clk),
     .rst_n      (core_rst_n),
     .desc_valid (desc_valid),
     .desc_ready (desc_ready),
@@ -150,7 +150,6 @@ module cowbell_tb;
   );
 
   stream_monitor u_stream (
-    .clk         (core_clk),
     .rst_n       (core_rst_n),
     .strm_tvalid (strm_tvalid),
     .strm_tready (strm_tready),
@@ -173,7 +172,6 @@ module cowbell_tb;
 
   for (genvar c = 0; c < 8; c++) begin : channel
     channel_sequencer #(.CHANNEL(c)) u_sequencer (
-      .clk             (core_clk),
       .rst_n           (core_rst_n),
       .cmd_valid       (cmd_valid[c]),
       .cmd_ready       (cmd_ready[c]),
@@ -186,7 +184,6 @@ module cowbell_tb;
     );
 
     channel_decoder #(.CHANNEL(c)) u_decoder (
-      .clk             (core_clk),
       .rst_n           (core_rst_n),
       .dataout_push    (dataout_push[c]),
       .dataout_address (dataout_address[c]),
@@ -267,9 +264,10 @@ module cowbell_tb;
 
   // The ring clock starts at a phase drawn from the seed, unrelated to the core clock.
   initial begin : ring_clock
-    int phase_ps;
-    seed_process(600);
-    phase_ps = random_range(137, 9137);
+    random_stream phase_rng;
+    int           phase_ps;
+    phase_rng = new(600);
+    phase_ps = phase_rng.range(137, 9137);
     #(phase_ps * 1ps);
     forever begin
       #5ns ring_clk = 1'b1;
@@ -347,7 +345,25 @@ module cowbell_tb;
   // A failing check stops the run a little later, so that related messages are printed too.
   int stop_countdown = 64;
 
+  // The models of the outside world share the reference model and the run's settings, so they
+  // step one after another from this one process, ahead of the watchdog. As separate processes of
+  // one edge they would run in an order that the simulator picks, and that order follows the netlist.
+  `define STEP_CHANNEL(c) \
+    channel[c].u_sequencer.step(); \
+    channel[c].u_decoder.step();
+
   always @(posedge core_clk) begin
+    u_stream.step();
+    `STEP_CHANNEL(0)
+    `STEP_CHANNEL(1)
+    `STEP_CHANNEL(2)
+    `STEP_CHANNEL(3)
+    `STEP_CHANNEL(4)
+    `STEP_CHANNEL(5)
+    `STEP_CHANNEL(6)
+    `STEP_CHANNEL(7)
+    u_ftl.step();
+
     if (error_count > 0) begin
       stop_countdown--;
       if (stop_countdown == 0)
@@ -366,6 +382,8 @@ module cowbell_tb;
       $display("cowbell_tb: cycle %0d, %0d units and %0d commands done", core_cycle, model.run_units,
                model.run_commands);
   end
+
+  `undef STEP_CHANNEL
 
   // REGISTER ACCESS
   task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
@@ -656,8 +674,8 @@ module cowbell_tb;
         merge_idle = 100;
         reg_write(REG_MERGE_IDLE, 32'(merge_idle));
       end
-      units = '{address(random_range(0, 7), random_range(0, 7), random_range(0, 3),
-                        random_range(0, 4095), random_range(0, 511), random_range(0, 3))};
+      units = '{address(rng.range(0, 7), rng.range(0, 7), rng.range(0, 3),
+                        rng.range(0, 4095), rng.range(0, 511), rng.range(0, 3))};
       send_command(i, units);
       wait_done();
       delay = cfg.last_array_read_cycle[units[0].channel] - model.last_descriptor_cycle;
@@ -720,7 +738,7 @@ module cowbell_tb;
     reg_expect_error(0, REG_UNITS);
     units = '{address(3, 2, 1, 12'h0AB, 200, 1), address(3, 2, 1, 12'h0AB, 200, 2)};
     send_command(7, units);
-    core_cycles(random_range(0, 20));
+    core_cycles(rng.range(0, 20));
     core_reset_rise();
 
     // FIRST ACCESS AFTER THE RESET
@@ -757,7 +775,7 @@ module cowbell_tb;
     join_none
     while (!u_ring.own_sent)
       @(posedge ring_clk);
-    u_ring.wait_cycles(random_range(0, 2));
+    u_ring.wait_cycles(rng.range(0, 2));
     core_reset_pulse(2);
     for (int wait_count = 0; wait_count < 4000 && !short_done; wait_count++)
       @(posedge core_clk);
@@ -795,9 +813,9 @@ module cowbell_tb;
       join_none
       while (!u_ring.own_sent)
         @(posedge ring_clk);
-      u_ring.wait_cycles(random_range(0, 3));
+      u_ring.wait_cycles(rng.range(0, 3));
       u_ring.assert_reset();
-      u_ring.wait_cycles(random_range(2, 5));
+      u_ring.wait_cycles(rng.range(2, 5));
       u_ring.release_reset();
 
       // FIRST RING CYCLE AFTER THE RESET
@@ -888,10 +906,10 @@ module cowbell_tb;
     pages = on_cache ? '{2, 1, 1, 1} : '{1, 2, 1};
     units.delete();
     foreach (pages[page]) begin
-      plane = random_range(0, 3);
+      plane = rng.range(0, 3);
       if (pages[page] == 1)
-        units.push_back(address(channel, die, plane, block, page, random_range(0, 3)));
-      else if (chance(30))
+        units.push_back(address(channel, die, plane, block, page, rng.range(0, 3)));
+      else if (rng.chance(30))
         units = {units, address(channel, die, plane, block, page, 0),
                  address(channel, die, plane ^ 1, block, page, 0)};
       else
@@ -983,7 +1001,7 @@ module cowbell_tb;
           end
         end
       end
-      core_cycles(random_range(10, 40));
+      core_cycles(rng.range(10, 40));
     end
     if ({expected[1], expected[0]} & ~seen)
       bench_error($sformatf("held dies 0x%016h never timed out",
@@ -1003,8 +1021,8 @@ module cowbell_tb;
     // Each is a command of its own, so that its completion's err bit stands for that unit alone.
     if (round < 4) begin
       foreach (held[i])
-        send_command(80 + i, '{address(held[i] / 8, held[i] % 8, random_range(0, 3),
-                                        12'h600 + round * 64 + held[i], 20, random_range(0, 3))});
+        send_command(80 + i, '{address(held[i] / 8, held[i] % 8, rng.range(0, 3),
+                                        12'h600 + round * 64 + held[i], 20, rng.range(0, 3))});
       wait_done();
     end
 
@@ -1022,8 +1040,8 @@ module cowbell_tb;
     reg_expect(REG_DIE_FAILED_HI, 32'h0);
     if (round >= 4) begin
       foreach (held[i])
-        good_units.push_back(address(held[i] / 8, held[i] % 8, random_range(0, 3),
-                                     12'h700 + round * 64 + held[i], 21, random_range(0, 3)));
+        good_units.push_back(address(held[i] / 8, held[i] % 8, rng.range(0, 3),
+                                     12'h700 + round * 64 + held[i], 21, rng.range(0, 3)));
       send_command(98, good_units);
     end
   endtask
@@ -1038,16 +1056,23 @@ module cowbell_tb;
     bit on_cache[$];
     reg_write(REG_READY_TIMEOUT, SWEEP_TIMEOUT);
     foreach (offset[c]) begin
-      offset[c] = random_range(0, 3);
-      flip[c] = chance(50);
+      offset[c] = rng.range(0, 3);
+      flip[c] = rng.chance(50);
     end
     for (int round = 0; round < 8; round++) begin
       int order[16];
+      int pick;
+      int kept;
       held.delete();
       on_cache.delete();
       foreach (order[i])
         order[i] = i;
-      order.shuffle();
+      for (int i = 15; i > 0; i--) begin
+        pick = rng.range(0, i);
+        kept = order[i];
+        order[i] = order[pick];
+        order[pick] = kept;
+      end
       foreach (order[i]) begin
         int c = order[i] / 2;
         int die = 2 * ((round + offset[c]) % 4) + order[i] % 2;
@@ -1068,15 +1093,15 @@ module cowbell_tb;
     cfg.read_min = (RESTART_TIMEOUT - 1) * 256 - 100;
     cfg.read_max = cfg.read_min;
     foreach (offset[c])
-      offset[c] = random_range(0, 3);
+      offset[c] = rng.range(0, 3);
     for (int round = 0; round < 4; round++) begin
       for (int c = 0; c < 8; c++)
         for (int k = 0; k < 2; k++) begin
           int die = 2 * ((round + offset[c]) % 4) + k;
           units.delete();
           for (int page = 0; page < 2; page++)
-            units.push_back(address(c, die, random_range(0, 3), 12'h500 + c * 8 + die, 40 + page,
-                                    random_range(0, 3)));
+            units.push_back(address(c, die, rng.range(0, 3), 12'h500 + c * 8 + die, 40 + page,
+                                    rng.range(0, 3)));
           send_command(120 + c * 2 + k, units);
         end
       wait_done();
@@ -1094,8 +1119,8 @@ module cowbell_tb;
     for (int c = 0; c < 8; c++) begin
       units.delete();
       for (int die = 0; die < 8; die++)
-        units.push_back(address(c, die, random_range(0, 3), 12'h580 + c * 8 + die, 50,
-                                random_range(0, 3)));
+        units.push_back(address(c, die, rng.range(0, 3), 12'h580 + c * 8 + die, 50,
+                                rng.range(0, 3)));
       send_command(140 + c, units);
     end
     wait_done();
@@ -1189,7 +1214,7 @@ module cowbell_tb;
       if (!failed && sent > held_from + 5 * 256)
         bench_error($sformatf("die not failed %0d cycles into a timeout of 4 ticks",
                               sent - held_from));
-      core_cycles(random_range(20, 60));
+      core_cycles(rng.range(20, 60));
     end
     if (!failed)
       bench_error("held die never timed out");
@@ -1453,9 +1478,9 @@ module cowbell_tb;
       merge_idle = 32;
     reg_write(REG_CTRL, 32'(ctrl));
     reg_write(REG_MERGE_IDLE, 32'(merge_idle));
-    cfg.read_min = random_range(20, 80);
-    cfg.read_max = cfg.read_min + random_range(20, 300);
-    cfg.strm_ready_mode = chance(50) ? READY_ALWAYS : READY_RANDOM;
+    cfg.read_min = rng.range(20, 80);
+    cfg.read_max = cfg.read_min + rng.range(20, 300);
+    cfg.strm_ready_mode = rng.chance(50) ? READY_ALWAYS : READY_RANDOM;
     cfg.strm_ready_percent = 70;
     cfg.cpl_ready_percent = 70;
     cfg.cmd_ready_percent = 80;
@@ -1480,15 +1505,17 @@ module cowbell_tb;
     polling = 1;
     fork
       begin
-        logic [31:0] value;
-        int          streamed_before;
+        logic [31:0]  value;
+        int           streamed_before;
+        random_stream poll_rng;
+        poll_rng = new(800);
         while (polling) begin
           streamed_before = model.units_streamed;
           reg_read(REG_UNITS, value);
           if (int'(value) < streamed_before || int'(value) > model.units_streamed)
             bench_error($sformatf("UNITS reads %0d while %0d to %0d units had streamed", value,
                                   streamed_before, model.units_streamed));
-          u_ring.wait_cycles(random_range(10, 60));
+          u_ring.wait_cycles(poll_rng.range(10, 60));
         end
       end
     join_none
@@ -1502,7 +1529,7 @@ module cowbell_tb;
   initial begin : main
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    seed_process(700);
+    rng = new(700);
 `ifdef COWBELL_DIES
     $display("cowbell_tb: test %s, COWBELL_DIES %0d", test, `COWBELL_DIES);
 `else

@@ -72,24 +72,39 @@ package cowbell_tb_pkg;
   endfunction
 
   // RANDOM NUMBERS
-  // Every process seeds its own generator, because simulators differ in whether one seed call
-  // reaches the other processes.
-  function automatic void seed_process(int salt);
-    int seed;
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed * 7919 + salt * 104729 + 17));
-  endfunction
+  // Every process draws from a generator of its own. A simulator may serve all of $urandom from
+  // one generator, in an order among the processes of an edge that follows the netlist.
+  class random_stream;
+    local longint unsigned state;
 
-  function automatic int random_range(int low, int high);
-    if (high <= low)
-      return low;
-    return low + int'($urandom % (high - low + 1));
-  endfunction
+    function new(int salt);
+      int seed;
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      state = 64'(seed) * 64'd7919 + 64'(salt) * 64'd104729 + 64'd17;
+    endfunction
 
-  function automatic bit chance(int percent);
-    return int'($urandom % 100) < percent;
-  endfunction
+    // splitmix64
+    function logic [31:0] word();
+      longint unsigned value;
+      state = state + 64'h9E3779B97F4A7C15;
+      value = state;
+      value = (value ^ (value >> 30)) * 64'hBF58476D1CE4E5B9;
+      value = (value ^ (value >> 27)) * 64'h94D049BB133111EB;
+      value = value ^ (value >> 31);
+      return value[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(word() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(word() % 32'd100) < percent;
+    endfunction
+  endclass
 
   // DATA PATTERN
   function automatic logic [63:0] mix64(logic [63:0] value);

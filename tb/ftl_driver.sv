@@ -2,12 +2,13 @@
 module ftl_driver
   import cowbell_tb_pkg::*;
 (
-  input  logic         clk,
   input  logic         rst_n,
   output logic         desc_valid,
   input  logic         desc_ready,
   output logic [127:0] desc_data
 );
+
+  random_stream rng = new(300);
 
   // Commands being sent, interleaved unit by unit
   int            sending_tag[$];
@@ -23,16 +24,16 @@ module ftl_driver
     int            channel;
     int            tries = 0;
     do begin
-      channel = random_range(0, 7);
+      channel = rng.range(0, 7);
       address.channel = 3'(channel);
-      address.die = 3'($urandom);
+      address.die = 3'(rng.word());
       tries++;
     end while ((!cfg.channel_enable[channel] || cfg.die_excluded[channel][address.die]) &&
                tries < 1000);
-    address.plane = 2'($urandom);
-    address.block = 12'(random_range(0, cfg.block_span - 1));
-    address.page = 9'($urandom);
-    address.upos = 2'($urandom);
+    address.plane = 2'(rng.word());
+    address.block = 12'(rng.range(0, cfg.block_span - 1));
+    address.page = 9'(rng.word());
+    address.upos = 2'(rng.word());
     return address;
   endfunction
 
@@ -42,21 +43,21 @@ module ftl_driver
     unit_address_t next;
     next = address;
     next.upos = 0;
-    if (address.upos < 3 && chance(cfg.percent_next_upos)) begin
+    if (address.upos < 3 && rng.chance(cfg.percent_next_upos)) begin
       next.upos = address.upos + 1;
       return next;
     end
-    if (chance(cfg.percent_other_plane)) begin
-      next.plane = address.plane + 2'(random_range(1, 3));
-      if (chance(30))
-        next.upos = 2'($urandom);
+    if (rng.chance(cfg.percent_other_plane)) begin
+      next.plane = address.plane + 2'(rng.range(1, 3));
+      if (rng.chance(30))
+        next.upos = 2'(rng.word());
       return next;
     end
-    if (chance(cfg.percent_next_page)) begin
+    if (rng.chance(cfg.percent_next_page)) begin
       next.page = address.page + 1;
       return next;
     end
-    if (chance(cfg.percent_next_channel)) begin
+    if (rng.chance(cfg.percent_next_channel)) begin
       next.channel = address.channel + 1;
       next.upos = address.upos;
       if (next.channel == 0)
@@ -64,7 +65,7 @@ module ftl_driver
       if (usable(next))
         return next;
     end
-    if (chance(cfg.percent_next_die)) begin
+    if (rng.chance(cfg.percent_next_die)) begin
       next.die = address.die + 1;
       if (usable(next))
         return next;
@@ -79,7 +80,7 @@ module ftl_driver
   function automatic int pick_tag();
     int start;
     int tag;
-    start = random_range(0, cfg.tag_count - 1);
+    start = rng.range(0, cfg.tag_count - 1);
     for (int i = 0; i < cfg.tag_count; i++) begin
       tag = cfg.tag_base + (start + i) % cfg.tag_count;
       if (model.tag_free(tag) && sending_units[tag].size() == 0)
@@ -108,9 +109,9 @@ module ftl_driver
     tag = pick_tag();
     if (tag < 0)
       return 0;
-    count = chance(cfg.percent_single) ? 1 : random_range(2, cfg.max_units);
-    if (chance(cfg.percent_repeat) && recent.size() > 0)
-      address = recent[random_range(0, recent.size() - 1)];
+    count = rng.chance(cfg.percent_single) ? 1 : rng.range(2, cfg.max_units);
+    if (rng.chance(cfg.percent_repeat) && recent.size() > 0)
+      address = recent[rng.range(0, recent.size() - 1)];
     else
       address = random_address();
     if (!usable(address))
@@ -118,9 +119,9 @@ module ftl_driver
     used[address] = 1;
     for (int i = 0; i < count; i++) begin
       unit = address;
-      if (chance(cfg.percent_decode_error))
+      if (rng.chance(cfg.percent_decode_error))
         unit = inject(address, UNIT_DECODE_ERROR);
-      else if (chance(cfg.percent_short))
+      else if (rng.chance(cfg.percent_short))
         unit = inject(address, UNIT_SHORT);
       sending_units[tag].push_back(unit);
       if (address.block < INJECT_BLOCK_BASE) begin
@@ -153,12 +154,12 @@ module ftl_driver
       return;
 
     index = -1;
-    if (chance(cfg.percent_continue))
+    if (rng.chance(cfg.percent_continue))
       for (int i = 0; i < sending_tag.size(); i++)
         if (sending_tag[i] == last_tag)
           index = i;
     if (index < 0)
-      index = random_range(0, sending_tag.size() - 1);
+      index = rng.range(0, sending_tag.size() - 1);
     tag = sending_tag[index];
     unit = sending_next[index];
     descriptor_queue.push_back(make_descriptor(tag, unit, sending_units[tag].size() - 1,
@@ -185,6 +186,7 @@ module ftl_driver
     return sending_tag.size() > 0 || descriptor_queue.size() > 0 || desc_valid;
   endfunction
 
+  // One core clock edge, stepped by the testbench
   task automatic step();
     bit taken;
     taken = 0;
@@ -203,13 +205,13 @@ module ftl_driver
     feed();
 
     if (!desc_valid || taken) begin
-      if (descriptor_queue.size() > 0 && !chance(cfg.desc_gap_percent)) begin
+      if (descriptor_queue.size() > 0 && !rng.chance(cfg.desc_gap_percent)) begin
         desc_valid <= 1;
         desc_data <= descriptor_queue[0];
       end else begin
         desc_valid <= 0;
         if (cfg.idle_noise)
-          desc_data <= {$urandom, $urandom, $urandom, $urandom};
+          desc_data <= {rng.word(), rng.word(), rng.word(), rng.word()};
       end
     end
   endtask
@@ -217,16 +219,6 @@ module ftl_driver
   initial begin
     desc_valid = 0;
     desc_data = '0;
-  end
-
-  bit seeded = 0;
-
-  always @(posedge clk) begin
-    if (!seeded) begin
-      seed_process(300);
-      seeded = 1;
-    end
-    step();
   end
 
 endmodule

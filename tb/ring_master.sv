@@ -10,6 +10,8 @@ module ring_master
   input  logic [31:0] out_data
 );
 
+  random_stream rng = new(500);
+
   longint cycle = 0;
   int     low_edges = 0;
   int     pulse_edges = 0;
@@ -55,17 +57,17 @@ module ring_master
     logic [1:0] kind;
     logic [5:0] node;
     logic [9:0] addr;
-    kind = 2'($urandom);
-    node = 6'($urandom);
-    addr = 10'($urandom);
+    kind = 2'(rng.word());
+    node = 6'(rng.word());
+    addr = 10'(rng.word());
     if (kind < 2 && node == RING_NODE)
       node = RING_NODE + 6'd1;
     // Responses addressed to this node use word addresses that own requests never use.
     if (kind >= 2 && node == RING_NODE)
       addr = 10'h200 | addr[7:0];
     // Reserved bits of passing packets are set now and then, and must pass unchanged.
-    send_header.push_back(header(kind, node, addr) | (chance(20) ? $urandom & 32'h00FFF003 : 32'h0));
-    send_data.push_back($urandom);
+    send_header.push_back(header(kind, node, addr) | (rng.chance(20) ? rng.word() & 32'h00FFF003 : 32'h0));
+    send_data.push_back(rng.word());
     send_own.push_back(0);
   endfunction
 
@@ -151,9 +153,9 @@ module ring_master
       second_word = 0;
       return;
     end
-    if (cfg.ring_foreign_percent > 0 && send_header.size() < 2 && chance(cfg.ring_foreign_percent))
+    if (cfg.ring_foreign_percent > 0 && send_header.size() < 2 && rng.chance(cfg.ring_foreign_percent))
       foreign_packet();
-    if (send_header.size() > 0 && (send_own[0] || chance(60))) begin
+    if (send_header.size() > 0 && (send_own[0] || rng.chance(60))) begin
       in_valid <= 1;
       in_data <= send_header[0];
       second_word = 1;
@@ -171,7 +173,7 @@ module ring_master
       void'(send_own.pop_front());
     end else begin
       in_valid <= 0;
-      in_data <= cfg.ring_foreign_percent > 0 ? $urandom : 32'h0;
+      in_data <= cfg.ring_foreign_percent > 0 ? rng.word() : 32'h0;
     end
   endtask
 
@@ -196,13 +198,7 @@ module ring_master
     in_data = '0;
   end
 
-  bit seeded = 0;
-
   always @(posedge clk) begin
-    if (!seeded) begin
-      seed_process(500);
-      seeded = 1;
-    end
     cycle++;
     if (!rst_n) begin
       low_edges++;

@@ -2,7 +2,6 @@
 module stream_monitor
   import cowbell_tb_pkg::*;
 (
-  input  logic         clk,
   input  logic         rst_n,
   input  logic         strm_tvalid,
   output logic         strm_tready,
@@ -14,9 +13,12 @@ module stream_monitor
   input  logic [31:0]  cpl_data
 );
 
+  random_stream rng = new(400);
+
   longint first_valid = -1;
   int     cpl_stretch = 0;        // cycles left in the current stretch of cpl_ready
 
+  // One core clock edge, stepped by the testbench
   task automatic step();
     longint now;
     now = core_cycle;
@@ -40,13 +42,13 @@ module stream_monitor
 
     case (cfg.strm_ready_mode)
       READY_ALWAYS: strm_tready <= 1;
-      READY_RANDOM: strm_tready <= chance(cfg.strm_ready_percent);
+      READY_RANDOM: strm_tready <= rng.chance(cfg.strm_ready_percent);
       default:      strm_tready <= !strm_tready;
     endcase
     if (cfg.cpl_low_max > 0)
       cpl_ready <= stretch(cpl_ready, cpl_stretch);
     else
-      cpl_ready <= chance(cfg.cpl_ready_percent);
+      cpl_ready <= rng.chance(cfg.cpl_ready_percent);
   endtask
 
   // Next value of a ready that alternates between low and high stretches of random length
@@ -55,24 +57,14 @@ module stream_monitor
       left--;
       return ready;
     end
-    left = ready ? random_range(cfg.cpl_low_min, cfg.cpl_low_max) :
-                   random_range(cfg.cpl_high_min, cfg.cpl_high_max);
+    left = ready ? rng.range(cfg.cpl_low_min, cfg.cpl_low_max) :
+                   rng.range(cfg.cpl_high_min, cfg.cpl_high_max);
     return !ready;
   endfunction
 
   initial begin
     strm_tready = 0;
     cpl_ready = 0;
-  end
-
-  bit seeded = 0;
-
-  always @(posedge clk) begin
-    if (!seeded) begin
-      seed_process(400);
-      seeded = 1;
-    end
-    step();
   end
 
 endmodule
