@@ -40,3 +40,4 @@ route_run14,cowbell (85784 cells),GDS and hand-off views,68.6,0.0,4.0,60 (none s
 rtl_freeze,cowbell (85784 cells),"RTL freeze at commit 865e04d: standard cells with scan flip-flops and clock gates 14730 um2, macros 25855 um2; core 318.65 x 265.68 um (84660 um2), die 322.97 x 270.00 um (87203 um2)",,,,,,14730,first_signoff.rst
 route_run16,cowbell (85784 cells),GDS and hand-off views,71.9,0.0,4.0,93 (none short of tracks),0,18173.0,first_signoff.rst
 signoff_run16,cowbell (85784 cells) routed,whole sign-off (FAIL: gatesim errors run on the routed netlist),69.2,0.0,4.7,not read,0,18184.1,first_signoff.rst
+gatesim_errors,cowbell (85784 cells) routed,"sign-off gatesim on the layout of run 16: 23 of 24 with the old testbench (errors run on the routed netlist), 24 of 24 with the fixed testbench",,,,not read,not read,,gatesim_errors.rst

@@ -20,15 +20,17 @@ the placed design (`doc/images/layout_place.png`).
 The block is **not signed off**. The whole sign-off run in both modes and at every corner, on the
 routed and filled layout of commit 232de95, gives **SIGNOFF FAIL** on one item of one check: in
 gatesim, the bench run `errors` on the routed netlist finds one landing slot with one short unit
-where the run asks for two, while all its data, order and completion checks pass
-(`signoff/pending`). Its other checks pass, static IR drop, DRC and LVS among them, and so do the
-project's own checks of the same layout. The run also flagged the pending row of the static drop,
+where the run asks for two, while all its data, order and completion checks pass. Its other checks
+pass, static IR drop, DRC and LVS among them, and so do the project's own checks of the same layout.
+The gatesim miss came from the testbench, whose random draws followed the netlist, and not from the
+design (`runs/gatesim_errors.rst`). With the testbench fixed, gatesim alone passes 24 of 24 on the
+same layout and netlist. The whole run has not been repeated. The run also flagged the pending row of the static drop,
 which it no longer needs, and the row is gone. The RTL is frozen and the outline is declared below.
 HEAD rebuilds this layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: `gatesim` 23 of 24 (run `errors` on the routed netlist); all other checks pass | sign-off |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: `gatesim` 23 of 24 (run `errors` on the routed netlist); all other checks pass. `gatesim` alone with the fixed testbench: 24 of 24 | sign-off |
 | Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +69.2 ps (func), +4,906 ps (shift, 10 ns) | sign-off |
 | Hold WNS at SS / TT / FF, 5 ps uncertainty | >= 0 | +10.5 / +11.7 / +4.7 ps (func and shift) | sign-off |
 | Max transition, capacitance | 120 ps (A0) | `electrical` passes (13 of 13); 1 pin over 90 ps (B0) in the flow's report | sign-off, flow |
@@ -121,11 +123,8 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 
 ## Open items
 
-- The bench run `errors` asks every landing slot for two decode errors and two short units. On the
-  routed netlist it finds one short unit in slot 1 from all four of gatesim's starts, while the
-  synthesized netlist passes and the run's data, order and completion checks pass on both. The routed
-  netlist's run takes another course from its first timeout on (cycle 10,006 against 10,051); the
-  cause has not been traced.
+- No whole sign-off run has been made with the fixed testbench (`runs/gatesim_errors.rst`). Its
+  random draws are new, and the mutant figures in the table come from the old draws.
 - B0 ECO. Fast-corner hold is +4.7 ps at A0, so B0's 10 ps hold uncertainty leaves the worst
   endpoint about 0.3 ps short; how many endpoints fall short, and B0 timing of the A0 database as a
   whole, have not been run.
