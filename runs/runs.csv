@@ -45,3 +45,4 @@ bench_cut,cowbell RTL (DIES = 8),"sign-off bench PASS, runs 30.3 s after the tra
 bench_dies4,cowbell RTL (DIES = 4),"sign-off bench PASS, runs 22.4 s; read_units_per_us 1.143 (mix seed 1)",,,,,,,read_rate.rst
 bench_bcm,cowbell RTL (DIES = 4),"sign-off bench PASS (runs 17.0 s), coverage PASS 99.61/99.46%, mutants FAIL 76.7% (23 of 30), control 100%",,,,,,,bench_time.rst
 read_rate,cowbell RTL (DIES = 4 and 8),"mix seeds 1 to 6: 1.02 units/us at DIES = 4, 1.00 at DIES = 8",,,,,,,read_rate.rst
+gatesim_errors,cowbell (85784 cells) routed,"sign-off gatesim on the layout of run 16: 23 of 24 with the old testbench (errors run on the routed netlist), 24 of 24 with the fixed testbench",,,,not read,not read,,gatesim_errors.rst
