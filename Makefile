@@ -17,6 +17,17 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# B0 CONSTRAINTS
+# The B0 constraints are the A0 ones with B0's hold uncertainty and transition limit. They are committed
+# and rebuilt here whenever the A0 file changes.
+B0_CONSTRAINTS := constraints/b0/func.sdc constraints/b0/shift.sdc
+
+constraints/b0/%.sdc: constraints/%.sdc eco/b0_constraints.tcl
+	tclsh eco/b0_constraints.tcl $< $@
+
+.PHONY: b0-constraints
+b0-constraints: $(B0_CONSTRAINTS)
+
 include tools/flow.mk
 include scripts/checks.mk
 include tb/bench.mk
@@ -26,6 +37,7 @@ include tools/power.mk
 include model/model.mk
 include tools/route.mk
 include tools/eqcheck.mk
+include tools/eco.mk
 
 # LAYOUT PICTURE
 .PHONY: picture picture-routed
