@@ -30,7 +30,7 @@ BAD_CASES := utilization:tests/cases/utilization_low.def \
   hold_buffers:tests/cases/hold_heavy.def
 
 .PHONY: check-bad-inputs
-check-bad-inputs:
+check-bad-inputs: check-eco-bad
 	@mkdir -p $(BUILD)/bad_inputs
 	@for case in $(BAD_CASES); do \
 	  script=$${case%%:*}; rest=$${case#*:}; design=$${rest%%:*}; sdc=$${rest#*:}; \
@@ -72,3 +72,31 @@ check-final: $(BUILD)/route/final/cowbell.gds
 	$(call CHECK,$(BUILD)/route/final/cowbell.odb,hold_buffers) > $(BUILD)/route/final/hold_buffers.log 2>&1 \
 	  || { grep -E '^Hold|^(PASS|FAIL)|Error' $(BUILD)/route/final/hold_buffers.log; exit 1; }
 	@grep -E '^Hold|^(PASS|FAIL)' $(BUILD)/route/final/hold_buffers.log
+
+# CHANGE LIMITS
+# Cells added, resized and swapped against A0's count, and the largest move of an A0 cell, between the
+# two DEFs. Fill is left out, since it is laid again around the changes.
+ECO_CHECK = python3 scripts/eco_check.py $(1) $(2) --ignore 'FILLER*' --ignore 'DECAP*' \
+  --most-changed-pct 3 --most-move-um 2
+
+.PHONY: check-eco check-eco-bad
+check-eco: $(ECO)/cowbell.gds
+	$(call ECO_CHECK,$(ROUTE)/final/cowbell.def,$(ECO)/cowbell.def) > $(ECO)/eco_check.log 2>&1 \
+	  || { cat $(ECO)/eco_check.log; exit 1; }
+	@cat $(ECO)/eco_check.log
+
+# Each bad case must fail: one cell moved 3 um, and 2 of 40 cells resized.
+ECO_BAD_CASES := tests/cases/eco_moved.def tests/cases/eco_resized.def
+
+check-eco-bad:
+	@mkdir -p $(BUILD)/bad_inputs
+	@for case in $(ECO_BAD_CASES); do \
+	  log=$(BUILD)/bad_inputs/$$(basename $$case .def).log; \
+	  if $(call ECO_CHECK,tests/cases/eco_start.def,$$case) > $$log 2>&1; then \
+	    echo "eco_check passed $$case, which it must fail"; exit 1; \
+	  elif grep -q '^FAIL   eco_\(changed_cells\|largest_move\)' $$log && ! grep -q '^FAIL   eco_read' $$log; then \
+	    grep '^FAIL' $$log; \
+	  else \
+	    echo "eco_check stopped on $$case without a verdict"; tail -5 $$log; exit 1; \
+	  fi; \
+	done
