@@ -1,4 +1,5 @@
 BUILD := build/cowbell
+ECO := $(BUILD)/b0
 THREADS := 8
 RTL := rtl/cowbell_pkg.sv $(filter-out rtl/cowbell_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 

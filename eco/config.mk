@@ -1,0 +1,19 @@
+ECO_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(ECO_FLOW_DIR)/../flow/route_config.mk
+
+# B0 CONSTRAINTS
+export FLOW_VARIANT = b0
+export FUNC_CONSTRAINTS = $(PROJECT_DIR)/constraints/b0/func.sdc
+export SHIFT_CONSTRAINTS = $(PROJECT_DIR)/constraints/b0/shift.sdc
+export ECO_FLOW_DIR
+
+# REPAIR
+# The ECO repairs on its own extraction of the routed wires, which read the A0 layout's fast hold within
+# a picosecond of sign-off's. Hold is repaired to 3 ps beyond B0's 10 ps uncertainty, and slew to 5%
+# under the 90 ps limit, so that the figures of another extraction still meet the limits.
+export ECO_HOLD_MARGIN = 3
+export ECO_SLEW_MARGIN = 5
+
+# PLACEMENT
+# New and resized cells are legalized within the 2 um that B0 allows any cell to move.
+export ECO_MOST_MOVE = 2
