@@ -13,6 +13,13 @@ export ECO_FLOW_DIR
 # under the 90 ps limit, so that the figures of another extraction still meet the limits.
 export ECO_HOLD_MARGIN = 3
 export ECO_SLEW_MARGIN = 5
+export ECO_SLEW_LIMIT = 90
+
+# CLOCK DRIVERS
+# The router's extraction read the two worst pins of the tree 7% and 17% under sign-off's, at 86.6 and
+# 77.6 ps against 92.8 and 91.1 ps. A tree net whose pins read within 20% of the limit here gets a
+# faster driver.
+export ECO_CLOCK_SLEW_MARGIN = 20
 
 # PLACEMENT
 # New and resized cells are legalized within the 2 um that B0 allows any cell to move.

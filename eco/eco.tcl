@@ -44,7 +44,37 @@ puts "ECO: $clock_nets clock nets kept"
 
 # B0 TIMING OF A0
 extract_to $::env(ECO_DIR)/a0.spef
-report_b0 "B0 timing of the A0 layout"
+report_b0 "timing of the A0 layout"
+
+# CLOCK DRIVERS
+# The tree keeps its cells, sizes, places and wires. Where a pin of one of its nets comes within the
+# margin of the slew limit, the net's driver takes the fastest threshold of its cell, which fits the
+# same sites and wires.
+set clock_slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (100 - $::env(ECO_CLOCK_SLEW_MARGIN)) / 100.0}]
+set swapped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set worst 0.0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  if {$worst <= $clock_slew_limit || $driver eq "NULL"} continue
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base]} continue
+  set kept [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
+  replace_cell [$driver getName] ${base}SL
+  $driver setDoNotTouch $kept
+  puts [format "ECO: %s drives %s, %.1f ps at its worst pin, now %sSL" [$driver getName] [$net getName] $worst $base]
+  incr swapped
+}
+puts "ECO: $swapped clock drivers swapped"
 
 # REPAIR
 source $::env(FASTROUTE_TCL)
@@ -55,12 +85,19 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS
 
 # PLACEMENT OF THE CHANGES
 # New cells stand where repair put them, and a resized A0 cell may overlap its neighbour. Both are
-# legalized within the move limit while the other A0 cells stay locked.
+# legalized within the move limit while the other A0 cells stay locked. A cell that only changed its
+# threshold keeps its place and wires.
 set changed_nets {}
 set placed_at {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $a0_cells $name] && [lindex [dict get $a0_cells $name] 1] eq [[$inst getMaster] getName]} continue
+  if {[dict exists $a0_cells $name]} {
+    set old_master [lindex [dict get $a0_cells $name] 1]
+    set new_master [[$inst getMaster] getName]
+    regsub {_(R|L|SL)$} $old_master {} old_base
+    regsub {_(R|L|SL)$} $new_master {} new_base
+    if {$old_base eq $new_base} continue
+  }
   $inst setPlacementStatus PLACED
   dict set placed_at $name [$inst getLocation]
   foreach iterm [$inst getITerms] {
@@ -119,6 +156,13 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(ECO_DIR)/antennas.rpt
 
+set file [open $::env(ECO_DIR)/route_drc.rpt]
+set markers [regexp -all -line {^violation} [read $file]]
+close $file
+if {$markers} {
+  error "ECO: the router left $markers violations"
+}
+
 # FILL
 # The A0 cells go back to the placement status that they had, and fill takes the free sites again.
 dict for {name record} $a0_cells {
@@ -130,7 +174,7 @@ check_placement -verbose
 
 # B0 TIMING AFTER THE ECO
 extract_to $::env(ECO_DIR)/eco.spef
-report_b0 "B0 timing after the ECO"
+report_b0 "timing after the ECO"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -22,7 +22,7 @@ proc report_b0 {title} {
         -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)]
       puts [format "B0 %-10s %-5s worst %8.1f ps, %5d endpoints below 0, %5d below %s ps" \
         $scene $name $worst [llength $failing] [llength $short] $::env(ECO_HOLD_MARGIN)]
-      foreach path [lrange $failing 0 9] {
+      foreach path [lrange $short 0 9] {
         puts [format "B0     %7.1f  %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
       }
     }
