@@ -17,9 +17,10 @@ export ECO_SLEW_LIMIT = 90
 
 # CLOCK DRIVERS
 # The router's extraction read the two worst pins of the tree 7% and 17% under sign-off's, at 86.6 and
-# 77.6 ps against 92.8 and 91.1 ps. A tree net whose pins read within 20% of the limit here gets a
-# faster driver.
-export ECO_CLOCK_SLEW_MARGIN = 20
+# 77.6 ps against 92.8 and 91.1 ps. A tree net whose pins read within 15% of the limit here gets a
+# faster driver: with SLVT drivers sign-off read 85.6 and 84.5 ps, and the next nets, at 74.3 and
+# 72.9 ps here, read 74.1 and 76.9 ps there with their A0 drivers.
+export ECO_CLOCK_SLEW_MARGIN = 15
 
 # PLACEMENT
 # New and resized cells are legalized within the 2 um that B0 allows any cell to move.
