@@ -8,10 +8,10 @@ export SHIFT_CONSTRAINTS = $(PROJECT_DIR)/constraints/b0/shift.sdc
 export ECO_FLOW_DIR
 
 # REPAIR
-# The ECO repairs on its own extraction of the routed wires, which read the A0 layout's fast hold within
-# a picosecond of sign-off's. Hold is repaired to 3 ps beyond B0's 10 ps uncertainty, and slew to 5%
-# under the 90 ps limit, so that the figures of another extraction still meet the limits.
-export ECO_HOLD_MARGIN = 3
+# The ECO repairs on its own extraction of the routed wires. Hold is repaired at the endpoints that come
+# within 5 ps of B0's 10 ps uncertainty: with 3 ps, sign-off read SS hold at +0.9 ps where this
+# extraction read +3.5 ps. Slew is repaired to 5% under the 90 ps limit.
+export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 5
 export ECO_SLEW_LIMIT = 90
 
