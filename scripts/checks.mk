@@ -63,15 +63,21 @@ check-bad-flow: $(BUILD)/place/cowbell.odb
 	  HOOK=$(CURDIR)/flow/floorplan_check.tcl $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/run_hook.tcl,PSM-)
 
 # FIGURES OF THE FINAL LAYOUT
-# The threshold mix and the hold buffers that repair added, on the routed and filled design.
-.PHONY: check-final
+# The threshold mix and the hold buffers that repair added, on the routed and filled design of each
+# stepping.
+FINAL_FIGURES = $(call CHECK,$(1)/cowbell.odb,vt_share) > $(1)/vt_share.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|Error' $(1)/vt_share.log; exit 1; }; \
+	grep -E 'VT|^(PASS|FAIL)' $(1)/vt_share.log; \
+	$(call CHECK,$(1)/cowbell.odb,hold_buffers) > $(1)/hold_buffers.log 2>&1 \
+	  || { grep -E '^Hold|^(PASS|FAIL)|Error' $(1)/hold_buffers.log; exit 1; }; \
+	grep -E '^Hold|^(PASS|FAIL)' $(1)/hold_buffers.log
+
+.PHONY: check-final check-final-b0
 check-final: $(BUILD)/route/final/cowbell.gds
-	$(call CHECK,$(BUILD)/route/final/cowbell.odb,vt_share) > $(BUILD)/route/final/vt_share.log 2>&1 \
-	  || { grep -E '^(PASS|FAIL)|Error' $(BUILD)/route/final/vt_share.log; exit 1; }
-	@grep -E 'VT|^(PASS|FAIL)' $(BUILD)/route/final/vt_share.log
-	$(call CHECK,$(BUILD)/route/final/cowbell.odb,hold_buffers) > $(BUILD)/route/final/hold_buffers.log 2>&1 \
-	  || { grep -E '^Hold|^(PASS|FAIL)|Error' $(BUILD)/route/final/hold_buffers.log; exit 1; }
-	@grep -E '^Hold|^(PASS|FAIL)' $(BUILD)/route/final/hold_buffers.log
+	@$(call FINAL_FIGURES,$(BUILD)/route/final)
+
+check-final-b0: $(ECO)/cowbell.gds
+	@$(call FINAL_FIGURES,$(ECO))
 
 # CHANGE LIMITS
 # Cells added, resized and swapped against A0's count, and the largest move of an A0 cell, between the
