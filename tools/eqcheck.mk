@@ -44,6 +44,15 @@ $(EQCHECK_INPUTS)/flipped.v: $(BUILD)/place/cowbell.odb
 	mkdir -p $(dir $@)
 	tclsh tools/eqcheck_netlist.tcl $(BUILD)/place/cowbell.v $@ "$(SCAN_OUTPUTS)" $(FLIPPED_OUTPUT)
 
+# The routed netlists of both steppings, with the tree, the hold buffers and the ECO's cells.
+$(EQCHECK_INPUTS)/routed_a0.v: $(ROUTE)/final/cowbell.gds
+	mkdir -p $(dir $@)
+	tclsh tools/eqcheck_netlist.tcl $(ROUTE)/final/cowbell.v $@ "$(SCAN_OUTPUTS)"
+
+$(EQCHECK_INPUTS)/routed_b0.v: $(ECO)/cowbell.gds
+	mkdir -p $(dir $@)
+	tclsh tools/eqcheck_netlist.tcl $(ECO)/cowbell.v $@ "$(SCAN_OUTPUTS)"
+
 # JOBS
 # eqcheck refuses a path through a link, and build/ may be one, so it runs in the resolved folder
 # with its inputs one level below.
@@ -66,3 +75,9 @@ equivalence-bad: $(EQCHECK_COMMON) $(EQCHECK_INPUTS)/flipped.v
 	  status=$$?; grep -E 'Found difference|Verdict' flipped.out; \
 	  test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' flipped.out \
 	  || { echo "the netlist with $(FLIPPED_OUTPUT) inverted was not found different"; exit 1; }; }
+
+.PHONY: equivalence-a0 equivalence-b0
+equivalence-a0 equivalence-b0: equivalence-%: $(EQCHECK_COMMON) $(EQCHECK_INPUTS)/routed_%.v
+	$(call eqcheck_job,routed_$*)
+	cd "$$(readlink -f $(EQCHECK_WORK))" && { $(EQCHECK) --config routed_$*.yaml > routed_$*.out 2>&1; \
+	  status=$$?; grep -E 'Found difference|Verdict' routed_$*.out; exit $$status; }
