@@ -124,3 +124,9 @@ $(GATESIM_DIR)/bad/ring_unreset.v: $(GATESIM_NETLIST) | $(GATESIM_DIR)/bad
 reset-x-bad: $(GATESIM_DIR)/bad/ring_unreset.v $(GATESIM_MODELS)
 	$(call gatesim_bad_run,$(GATESIM_DIR)/bad/reset.log,RESET X, \
 	  $(call GATESIM_RESET,$(GATESIM_DIR)/bad/ring_unreset.v),^ring_out_valid unknown)
+
+# B0
+# The same runs on the ECO's netlist, in a folder of its own.
+.PHONY: scan-shift-b0 reset-x-b0
+scan-shift-b0 reset-x-b0: %-b0: $(ECO)/cowbell.gds
+	$(MAKE) --no-print-directory $* GATESIM_NETLIST=$(ECO)/cowbell.v GATESIM_DIR=$(ECO)/gatesim
