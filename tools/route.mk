@@ -169,21 +169,41 @@ check-route: $(ROUTE)/final/cowbell.gds
 	@grep -E '^(PASS|FAIL)' $(ROUTE)/final/route_check.log
 
 # HAND-OFF
-# Each timing view is written in a session of its own corner, from the constraints without their
-# driving cells, which a view would count into every arc.
+# Each stepping's views go to a folder of its own. Each timing view is written in a session of its own
+# corner, from the constraints without their driving cells, which a view would count into every arc.
+# $(1): stepping, $(2): layout folder, $(3): constraints folder
 HANDOFF := $(BUILD)/handoff
-VIEW = DB=$(CURDIR)/$(ROUTE)/final/cowbell.odb SPEF=$(CURDIR)/$(ROUTE)/final/cowbell.spef \
-  VIEW_CONSTRAINTS=$(CURDIR)/$(HANDOFF)/view_constraints.sdc VIEW_CORNER=$(1) VIEW=$(CURDIR)/$(HANDOFF)/cowbell_$(1).lib \
-  $(call ROUTE_RUN,flow/views.tcl) > $(HANDOFF)/view_$(1).log 2>&1 || { tail -20 $(HANDOFF)/view_$(1).log; exit 1; }
+HANDOFF_LOGS := $(BUILD)/handoff_logs
+VIEW = DB=$(CURDIR)/$(2)/cowbell.odb SPEF=$(CURDIR)/$(2)/cowbell.spef \
+  VIEW_CONSTRAINTS=$(CURDIR)/$(HANDOFF)/$(1)/view_constraints.sdc VIEW_CORNER=$(4) \
+  VIEW=$(CURDIR)/$(HANDOFF)/$(1)/cowbell_$(4).lib \
+  $(call ROUTE_RUN,flow/views.tcl) > $(HANDOFF_LOGS)/$(1)/view_$(4).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1)/view_$(4).log; exit 1; }
+MODE_SDC = DB=$(CURDIR)/$(2)/cowbell.odb SPEF=$(CURDIR)/$(2)/cowbell.spef \
+  MODE_CONSTRAINTS=$(CURDIR)/$(3)/$(4).sdc MODE_SDC=$(CURDIR)/$(HANDOFF)/$(1)/cowbell_$(4).sdc \
+  $(call ROUTE_RUN,flow/mode_sdc.tcl) > $(HANDOFF_LOGS)/$(1)/sdc_$(4).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1)/sdc_$(4).log; exit 1; }
 
-.PHONY: handoff
-handoff: $(ROUTE)/final/cowbell.gds
-	mkdir -p $(HANDOFF)
-	sed '/set_driving_cell/d' constraints/func.sdc > $(HANDOFF)/view_constraints.sdc
-	$(call VIEW,slow)
-	$(call VIEW,fast)
-	ABSTRACT=$(CURDIR)/$(HANDOFF)/cowbell.lef $(call VIEW,typical)
-	cp $(ROUTE)/final/cowbell.gds $(ROUTE)/final/cowbell.v $(ROUTE)/final/cowbell.spef $(HANDOFF)/
-	cp $(ROUTE_RESULTS)/6_final.sdc $(HANDOFF)/cowbell.sdc
-	rm $(HANDOFF)/view_constraints.sdc
-	@ls $(HANDOFF)
+define handoff_views
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOGS)/$(1)
+	sed '/set_driving_cell/d' $(3)/func.sdc > $(HANDOFF)/$(1)/view_constraints.sdc
+	$(call VIEW,$(1),$(2),$(3),slow)
+	$(call VIEW,$(1),$(2),$(3),fast)
+	ABSTRACT=$(CURDIR)/$(HANDOFF)/$(1)/cowbell.lef $(call VIEW,$(1),$(2),$(3),typical)
+	$(call MODE_SDC,$(1),$(2),$(3),func)
+	$(call MODE_SDC,$(1),$(2),$(3),shift)
+	cp $(2)/cowbell.gds $(2)/cowbell.v $(HANDOFF)/$(1)/
+	for corner in slow typical fast; do cp $(2)/cowbell.spef $(HANDOFF)/$(1)/cowbell_$$corner.spef; done
+	sed -e 's|@STEPPING@|$(shell echo $(1) | tr a-z A-Z)|g' -e 's|@LAYOUT@|$(2)|g' doc/handoff_readme.rst \
+	  > $(HANDOFF)/$(1)/README.rst
+	rm $(HANDOFF)/$(1)/view_constraints.sdc
+	@ls $(HANDOFF)/$(1)
+endef
+
+.PHONY: handoff handoff-a0 handoff-b0
+handoff: handoff-a0 handoff-b0
+
+handoff-a0: $(ROUTE)/final/cowbell.gds
+	$(call handoff_views,a0,$(ROUTE)/final,constraints)
+
+handoff-b0: $(ECO)/cowbell.gds
+	$(call handoff_views,b0,$(ECO),constraints/b0)
