@@ -30,7 +30,8 @@ foreach inst [$block getInsts] {
 puts "ECO: [dict size $a0_cells] A0 cells locked"
 
 # CLOCK TREE
-# The tree is frozen: its nets and the cells that drive them are kept from every repair.
+# The tree is frozen: repair leaves its nets and drivers alone. Only the step below may change the
+# threshold of a driver.
 set clock_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
