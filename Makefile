@@ -65,8 +65,11 @@ ci: ci-signoff place-report check-place check-bad-inputs check-bad-flow equivale
 # Every level from the checkout to GDS and the hand-off views, the project's own checks of the final
 # layout and netlist with their bad inputs, then the sign-off command. Run with -k to see every miss.
 OWN_CHECKS := check-place check-final check-route scan-shift reset-x idle-power \
-  check-bad-inputs check-bad-route scan-shift-bad reset-x-bad idle-power-bad
+  check-bad-inputs check-bad-route scan-shift-bad reset-x-bad idle-power-bad \
+  check-eco check-final-b0 scan-shift-b0 reset-x-b0 idle-power-b0 equivalence-b0
 
+# The B0 run follows A0's, since only one whole run may go at a time.
 .PHONY: signoff
 signoff: handoff $(OWN_CHECKS)
 	signoff run signoff/cowbell.toml -j 4 --out $(SIGNOFF_OUT)/cowbell
+	signoff run signoff/cowbell_b0.toml -j 4 --out $(SIGNOFF_OUT)/cowbell_b0
