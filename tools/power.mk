@@ -4,9 +4,10 @@ ifndef BENCH_TB
 include tb/bench.mk
 endif
 
-POWER           := $(BUILD)/power
+POWER           ?= $(BUILD)/power
 POWER_NETLIST   ?= $(BUILD)/route/final/cowbell.v
 POWER_SPEF      ?= $(BUILD)/route/final/cowbell.spef
+POWER_CONSTRAINTS ?= constraints/func.sdc
 POWER_THREADS   ?= 3
 POPPY           ?= poppy
 YOSYS           ?= yosys
@@ -160,10 +161,10 @@ $(POWER)/open_gates/idle/activity.saif: $(POWER)/open_gates/poppy/power_bench $(
 
 # POWER
 POWER_CHECK = LIBERTY="$(POWER_LIBS)" NETLIST=$(POWER)/cowbell.v SPEF=$(POWER)/cowbell.spef \
-  CONSTRAINTS=constraints/func.sdc SCOPE=power_bench/cowbell_tb/dut \
+  CONSTRAINTS=$(POWER_CONSTRAINTS) SCOPE=power_bench/cowbell_tb/dut \
   LOAD_ACTIVITY=$(1) IDLE_ACTIVITY=$(2) REPORTS=$(3) $(STA) -no_init -no_splash -exit scripts/idle_power.tcl
 
-POWER_INPUTS := $(POWER)/cowbell.v $(POWER)/cowbell.spef constraints/func.sdc scripts/idle_power.tcl
+POWER_INPUTS := $(POWER)/cowbell.v $(POWER)/cowbell.spef $(POWER_CONSTRAINTS) scripts/idle_power.tcl
 POWER_LOAD := $(POWER)/workload/activity.saif
 POWER_IDLE := $(POWER)/idle/activity.saif
 POWER_IDLE_OPEN := $(POWER)/open_gates/idle/activity.saif
@@ -184,3 +185,10 @@ idle-power-bad: $(POWER_INPUTS) $(POWER_LOAD) $(POWER_IDLE_OPEN)
 	  echo "idle_power stopped on the open clock gates without the ratio failing"; \
 	  grep -E '^(PASS|FAIL)|Error' $(POWER)/open_gates/idle_power.log | tail -5; exit 1; \
 	fi
+
+# B0
+# The same check on the ECO's netlist and extraction, with the B0 constraints, in a folder of its own.
+.PHONY: idle-power-b0
+idle-power-b0: $(ECO)/cowbell.gds
+	$(MAKE) --no-print-directory idle-power POWER=$(ECO)/power POWER_NETLIST=$(ECO)/cowbell.v \
+	  POWER_SPEF=$(ECO)/cowbell.spef POWER_CONSTRAINTS=constraints/b0/func.sdc
