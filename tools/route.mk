@@ -162,11 +162,16 @@ final: $(ROUTE)/final/cowbell.gds
 # The router's check on the final layout, macros and their neighbours included.
 ROUTE_CHECK = DESIGN=$(CURDIR)/$(1) REPORT=$(CURDIR)/$(2) $(call ROUTE_RUN,scripts/route_check.tcl)
 
-.PHONY: check-route
+.PHONY: check-route check-route-b0
 check-route: $(ROUTE)/final/cowbell.gds
 	$(call ROUTE_CHECK,$(ROUTE)/final/cowbell.odb,$(ROUTE)/final/drc.rpt) > $(ROUTE)/final/route_check.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL)|Error' $(ROUTE)/final/route_check.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(ROUTE)/final/route_check.log
+
+check-route-b0: $(ECO)/cowbell.gds
+	$(call ROUTE_CHECK,$(ECO)/cowbell.odb,$(ECO)/drc.rpt) > $(ECO)/route_check.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|Error' $(ECO)/route_check.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(ECO)/route_check.log
 
 # HAND-OFF
 # Each stepping's views go to a folder of its own. Each timing view is written in a session of its own
