@@ -66,7 +66,7 @@ ci: ci-signoff place-report check-place check-bad-inputs check-bad-flow equivale
 # layout and netlist with their bad inputs, then the sign-off command. Run with -k to see every miss.
 OWN_CHECKS := check-place check-final check-route scan-shift reset-x idle-power \
   check-bad-inputs check-bad-route scan-shift-bad reset-x-bad idle-power-bad \
-  check-eco check-final-b0 scan-shift-b0 reset-x-b0 idle-power-b0 equivalence-b0
+  check-eco check-final-b0 check-route-b0 scan-shift-b0 reset-x-b0 idle-power-b0 equivalence-b0
 
 # The B0 run follows A0's, since only one whole run may go at a time.
 .PHONY: signoff
