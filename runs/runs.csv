@@ -40,3 +40,9 @@ route_run14,cowbell (85784 cells),GDS and hand-off views,68.6,0.0,4.0,60 (none s
 rtl_freeze,cowbell (85784 cells),"RTL freeze at commit 865e04d: standard cells with scan flip-flops and clock gates 14730 um2, macros 25855 um2; core 318.65 x 265.68 um (84660 um2), die 322.97 x 270.00 um (87203 um2)",,,,,,14730,first_signoff.rst
 route_run16,cowbell (85784 cells),GDS and hand-off views,71.9,0.0,4.0,93 (none short of tracks),0,18173.0,first_signoff.rst
 signoff_run16,cowbell (85784 cells) routed,whole sign-off (FAIL: gatesim errors run on the routed netlist),69.2,0.0,4.7,not read,0,18184.1,first_signoff.rst
+b0_before,cowbell (85784 cells) A0 layout under B0 rules,A0 GDS (flow's B0 report),71.9,0.0,-1.0,93 (none short of tracks),0,18173.0,b0_eco.rst
+b0_before_signoff,cowbell (85784 cells) A0 layout under B0 rules,sign-off slack and electrical (FAIL: one FF hold endpoint and two clock pins),69.2,0.0,-0.3,,0,,b0_eco.rst
+b0_eco_1,cowbell (85784 cells) B0 with 13 cells added,B0 GDS (sign-off: electrical fails),69.2,0.0,2.5,,0,,b0_eco.rst
+b0_eco_2,cowbell (85784 cells) B0 with 43 added and 4 swapped,B0 GDS (sign-off: frozen fails),44.9,0.0,0.9,,0,,b0_eco.rst
+b0_eco_3,cowbell (85784 cells) B0 with 33 added and 2 swapped,B0 GDS (sign-off: frozen open),60.8,0.0,0.9,,0,,b0_eco.rst
+b0_eco_4,cowbell (85784 cells) B0 with 184 added and 2 swapped,B0 GDS and hand-off views (sign-off: frozen open),59.7,0.0,1.6,1 edge over the adjusted capacity (none short of tracks),0,18186.4,b0_eco.rst
