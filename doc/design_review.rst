@@ -77,13 +77,13 @@ that covers it and its result at the commit given in the README.
      - The B0 rules (10 ps hold, 90 ps transition) needed more edits than the 3% an ECO may make.
      - serious
      - A0 repair aims at a 90 ps transition and a hold margin that covers 10 ps.
-     - whole sign-off run on the routed layout of commit 232de95: hold +4.7 ps at FF with 5 ps of uncertainty, so B0's 10 ps leaves the worst endpoint about 0.3 ps short; one pin over 90 ps in the flow's report; B0 timing not run yet: open
+     - B0 ECO on the A0 layout (``runs/b0_eco.rst``): one endpoint short at FF under B0 and one pin over 90 ps before it; 186 of 137,725 cells changed (0.135%); sign-off's ``slack`` and ``electrical`` pass on B0: pass
    * - R11
      - A tree built to 90 ps at SS reads about 66 ps at TT, above the 60 ps clock-pin limit, and the tree
        is frozen for B0.
      - serious
      - Build to 55 ps at TT and 90 ps at SS, checked after the tree.
-     - clock-pin slew at TT: 43.1 ps (own check after the tree), 39.4 ps in sign-off's clock check on the routed layout of commit 232de95: pass
+     - clock-pin slew at TT: 43.1 ps (own check after the tree), 39.4 ps in sign-off's clock check on the routed layout of commit 232de95: pass. Routed, two trunk nets read 92.8 and 91.1 ps at SS, so the B0 ECO gives their drivers SLVT, a change of the frozen tree (``runs/b0_eco.rst``): open
    * - R12
      - Rails in the pin channels had no supply path with straps on M8 and M9 only.
      - serious

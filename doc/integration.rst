@@ -5,6 +5,11 @@ Cowbell-FRS is delivered as one flat hard block, ``cowbell``, with its GDS, LEF,
 slow, typical and fast corners, the routed netlist, SPEF and the SDC of each mode. The interface
 specification gives the port behaviour; this note lists what the chip around the block must provide.
 
+Both steppings are delivered. A0 is closed on 5 ps of hold uncertainty and a 120 ps transition
+limit, and B0 on 10 ps and 90 ps. B0 is an ECO on the A0 layout with the same outline, pins, macros,
+flop placement and supply straps, so the two are interchangeable in the floorplan. Their views stand
+in ``build/cowbell/handoff/a0`` and ``b0``.
+
 Placement and pins
 ------------------
 

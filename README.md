@@ -31,7 +31,7 @@ HEAD rebuilds this layout.
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: `gatesim` 23 of 24 (run `errors` on the routed netlist); all other checks pass | sign-off |
 | Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +69.2 ps (func), +4,906 ps (shift, 10 ns) | sign-off |
 | Hold WNS at SS / TT / FF, 5 ps uncertainty | >= 0 | +10.5 / +11.7 / +4.7 ps (func and shift) | sign-off |
-| Max transition, capacitance | 120 ps (A0) | `electrical` passes (13 of 13); 1 pin over 90 ps (B0) in the flow's report | sign-off, flow |
+| Max transition, capacitance | 120 ps (A0) | `electrical` passes (13 of 13) | sign-off |
 | Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 39.4 ps (sign-off); 43.1 ps (own tree check) | sign-off, `check-tree` |
 | Skew at port registers; gated subtrees | sign-off's clock checks; subtree means within 30 ps | port skew 26.8 ps, `clocks` 16 of 16 pass; subtree means 12.2 ps apart | sign-off, `check-tree` |
 | Static IR drop per rail | <= 3% | 1.91% on VSS (13.4 mV), 1.82% on VDD, fed at the 20 M9 strap pins of each net | sign-off |
@@ -57,6 +57,36 @@ routed layout of commit 232de95 (run record `runs/first_signoff.rst`, excerpt in
 views are typical only, so every timing figure through a macro, and the macros' share of power and IR
 drop, are estimates.
 
+## B0 stepping
+
+B0 is the same block signed off against the rules issued after A0: 10 ps of hold uncertainty at SS
+and FF and a 90 ps transition limit. It is made by an ECO (`make eco`) on the A0 routed layout, with
+RTL, macros, pins, flop placement, clock tree and power grid frozen. B0 is **not signed off**: only
+the sign-off command's `slack`, `electrical` and logic checks have been run on it, and the frozen
+clock tree is open (`signoff/pending`). The ECO gives two clock-tree drivers the SLVT threshold,
+because their trunk nets read 92.8 and 91.1 ps at SS with the A0 drivers, and sign-off counts that
+as a change of the frozen tree. The record is `runs/b0_eco.rst`.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +59.7 ps (func), +4,894 ps (shift) | sign-off |
+| Hold WNS at SS / TT / FF, 10 ps uncertainty | >= 0 | +3.1 / +5.5 / +1.6 ps (func and shift) | sign-off |
+| Max transition, capacitance | 90 ps | `electrical` passes (13 of 13), worst pin 88.1 ps | sign-off |
+| Cells added, resized or swapped | <= 3% of A0's | 186 of 137,725 (0.135%): 184 buffers added, 2 clock drivers swapped | `check-eco` |
+| Largest move of an A0 cell | <= 2 um | 0 um | `check-eco` |
+| Routing | no router violation | 0 violations | `check-route-b0` |
+| Frozen ports, pins, outline, logic, M8 and M9 | unchanged | pass; clock tree open (2 drivers swapped) | sign-off |
+| Equivalence with the RTL | proved | `equiv` and `rtl` pass; eqcheck proves the routed netlist | sign-off, `equivalence-b0` |
+| SLVT share of cells | <= 35% | 1.7% | `check-final-b0` |
+| Hold buffers, share of cell area | <= 10% | 6.92% | `check-final-b0` |
+| Scan chains, control outputs after reset | 16 chains; never unknown | 30,256 bits shifted without error; none unknown | `scan-shift-b0`, `reset-x-b0` |
+| Idle standard-cell power against full load | <= 15% | 3.1% (0.85 of 27.2 mW at TT) | `idle-power-b0` |
+
+Figures marked "sign-off" come from `signoff run signoff/cowbell_b0.toml --only
+slack,electrical,logic` on the B0 layout of this commit; the others from the project's own checks of
+the same layout. Sign-off's placement, routing, antenna, IR drop, DRC, LVS, clock, power and bench
+checks have not been run on B0.
+
 ## RTL freeze
 
 The RTL is frozen at commit 865e04d, the last commit that changes `rtl/`. Later RTL changes need a
@@ -79,9 +109,9 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutant
 and the flow through detailed placement, the floorplan and scan checks, the own checks on their bad
 inputs, the equivalence check of the placed netlist (and the same check failing on an altered copy)
 and the sign-off command's early run on the placed DEF. The stages after placement run outside CI.
-`make signoff` builds every stage from the checkout to GDS and the hand-off views, runs the own checks
-of the final layout and netlist with their bad inputs, and then the whole sign-off run; use `make -k
-signoff` to see every miss. Other targets:
+`make signoff` builds every stage from the checkout to GDS, the B0 ECO and the hand-off views of both
+steppings, runs the own checks of the final layouts and netlists with their bad inputs, and then the
+whole sign-off runs of A0 and B0; use `make -k signoff` to see every miss. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -96,7 +126,10 @@ signoff` to see every miss. Other targets:
 | `make scan-shift`, `make reset-x` | a pattern through all 16 chains of the routed netlist; the four-state reset run of the routed netlist |
 | `make idle-power` | idle against full-load standard-cell power of the routed netlist |
 | `make check-bad-inputs`, `make check-bad-route`, `make scan-shift-bad`, `make reset-x-bad`, `make idle-power-bad` | each own check failing on its bad input |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in `build/cowbell/handoff` |
+| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC for each mode, of A0 and B0, in `build/cowbell/handoff/a0` and `b0` |
+| `make eco-before`, `make eco` | B0 timing of the A0 layout; the B0 ECO on the A0 layout, with its outputs in `build/cowbell/b0` |
+| `make check-eco`, `make check-eco-bad` | cells added, resized and swapped and the largest move of an A0 cell, between the A0 and B0 DEFs; the same check failing on its bad cases |
+| `make check-final-b0`, `make check-route-b0`, `make scan-shift-b0`, `make reset-x-b0`, `make idle-power-b0`, `make equivalence-b0` | the own checks of the final layout and netlist, and the equivalence check, on B0 (`equivalence-a0` on the routed A0 netlist) |
 | `make equivalence` | the equivalence check of the placed netlist against the RTL |
 | `make picture`, `make picture-routed`, `make congestion-picture` | the layout pictures and the global route's overflow map |
 
@@ -126,9 +159,12 @@ the tools named in `tools/README.rst`, which also gives their versions and which
   synthesized netlist passes and the run's data, order and completion checks pass on both. The routed
   netlist's run takes another course from its first timeout on (cycle 10,006 against 10,051); the
   cause has not been traced.
-- B0 ECO. Fast-corner hold is +4.7 ps at A0, so B0's 10 ps hold uncertainty leaves the worst
-  endpoint about 0.3 ps short; how many endpoints fall short, and B0 timing of the A0 database as a
-  whole, have not been run.
+- B0 clock tree. Two trunk nets of the A0 tree read 92.8 and 91.1 ps at SS, over B0's 90 ps, though
+  the tree was built to 62 ps there. The ECO swaps their drivers to SLVT, which sign-off's frozen check
+  counts as a change of the tree. Either that change is accepted for B0, or B0 keeps A0's drivers and
+  misses the slew limit by 2.8 ps.
+- B0 has had only the `slack`, `electrical` and logic checks of the sign-off command. Its whole run
+  is still to come.
 - Synthesis of the final RTL gives a netlist whose placement reads -121 ps with ideal clocks, where
   the netlist before the last RTL change read +13 ps; repair recovers it.
 - The datapath placement that the plan asks for (read multiplexer north, write paths south) is not
