@@ -1,4 +1,5 @@
 BUILD := build/cowbell
+ECO := $(BUILD)/b0
 THREADS := 8
 RTL := rtl/cowbell_pkg.sv $(filter-out rtl/cowbell_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -17,6 +18,17 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# B0 CONSTRAINTS
+# The B0 constraints are the A0 ones with B0's hold uncertainty and transition limit. They are committed
+# and rebuilt here whenever the A0 file changes.
+B0_CONSTRAINTS := constraints/b0/func.sdc constraints/b0/shift.sdc
+
+constraints/b0/%.sdc: constraints/%.sdc eco/b0_constraints.tcl
+	tclsh eco/b0_constraints.tcl $< $@
+
+.PHONY: b0-constraints
+b0-constraints: $(B0_CONSTRAINTS)
+
 include tools/flow.mk
 include scripts/checks.mk
 include tb/bench.mk
@@ -26,6 +38,7 @@ include tools/power.mk
 include model/model.mk
 include tools/route.mk
 include tools/eqcheck.mk
+include tools/eco.mk
 
 # LAYOUT PICTURES
 .PHONY: picture picture-routed picture-units
@@ -65,8 +78,11 @@ ci: ci-signoff place-report check-place check-bad-inputs check-bad-flow equivale
 # Every level from the checkout to GDS and the hand-off views, the project's own checks of the final
 # layout and netlist with their bad inputs, then the sign-off command. Run with -k to see every miss.
 OWN_CHECKS := check-place check-final check-route scan-shift reset-x idle-power \
-  check-bad-inputs check-bad-route scan-shift-bad reset-x-bad idle-power-bad
+  check-bad-inputs check-bad-route scan-shift-bad reset-x-bad idle-power-bad \
+  check-eco check-final-b0 check-route-b0 scan-shift-b0 reset-x-b0 idle-power-b0 equivalence-b0
 
+# The B0 run follows A0's, since only one whole run may go at a time.
 .PHONY: signoff
 signoff: handoff $(OWN_CHECKS)
 	signoff run signoff/cowbell.toml -j 4 --out $(SIGNOFF_OUT)/cowbell
+	signoff run signoff/cowbell_b0.toml -j 4 --out $(SIGNOFF_OUT)/cowbell_b0

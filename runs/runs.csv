@@ -46,3 +46,9 @@ bench_dies4,cowbell RTL (DIES = 4),"sign-off bench PASS, runs 22.4 s; read_units
 bench_bcm,cowbell RTL (DIES = 4),"sign-off bench PASS (runs 17.0 s), coverage PASS 99.61/99.46%, mutants FAIL 76.7% (23 of 30), control 100%",,,,,,,bench_time.rst
 read_rate,cowbell RTL (DIES = 4 and 8),"mix seeds 1 to 6: 1.02 units/us at DIES = 4, 1.00 at DIES = 8",,,,,,,read_rate.rst
 gatesim_errors,cowbell (85784 cells) routed,"sign-off gatesim on the layout of run 16: 23 of 24 with the old testbench (errors run on the routed netlist), 24 of 24 with the fixed testbench",,,,not read,not read,,gatesim_errors.rst
+b0_before,cowbell (85784 cells) A0 layout under B0 rules,A0 GDS (flow's B0 report),71.9,0.0,-1.0,93 (none short of tracks),0,18173.0,b0_eco.rst
+b0_before_signoff,cowbell (85784 cells) A0 layout under B0 rules,sign-off slack and electrical (FAIL: one FF hold endpoint and two clock pins),69.2,0.0,-0.3,,0,,b0_eco.rst
+b0_eco_1,cowbell (85784 cells) B0 with 13 cells added,B0 GDS (sign-off: electrical fails),69.2,0.0,2.5,,0,,b0_eco.rst
+b0_eco_2,cowbell (85784 cells) B0 with 43 added and 4 swapped,B0 GDS (sign-off: frozen fails),44.9,0.0,0.9,,0,,b0_eco.rst
+b0_eco_3,cowbell (85784 cells) B0 with 33 added and 2 swapped,B0 GDS (sign-off: frozen open),60.8,0.0,0.9,,0,,b0_eco.rst
+b0_eco_4,cowbell (85784 cells) B0 with 184 added and 2 swapped,B0 GDS and hand-off views (sign-off: frozen open),59.7,0.0,1.6,1 edge over the adjusted capacity (none short of tracks),0,18186.4,b0_eco.rst
