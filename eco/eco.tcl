@@ -30,8 +30,7 @@ foreach inst [$block getInsts] {
 puts "ECO: [dict size $a0_cells] A0 cells locked"
 
 # CLOCK TREE
-# The tree is frozen: repair leaves its nets and drivers alone. Only the step below may change the
-# threshold of a driver.
+# The tree is frozen: repair leaves its nets and drivers alone.
 set clock_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -46,36 +45,6 @@ puts "ECO: $clock_nets clock nets kept"
 # B0 TIMING OF A0
 extract_to $::env(ECO_DIR)/a0.spef
 report_b0 "timing of the A0 layout"
-
-# CLOCK DRIVERS
-# The tree keeps its cells, sizes, places and wires. Where a pin of one of its nets comes within the
-# margin of the slew limit, the net's driver takes the fastest threshold of its cell, which fits the
-# same sites and wires.
-set clock_slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (100 - $::env(ECO_CLOCK_SLEW_MARGIN)) / 100.0}]
-set swapped 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set worst 0.0
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      continue
-    }
-    set pin [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]]
-    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  }
-  if {$worst <= $clock_slew_limit || $driver eq "NULL"} continue
-  set master [[$driver getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base]} continue
-  set kept [$driver isDoNotTouch]
-  $driver setDoNotTouch 0
-  replace_cell [$driver getName] ${base}SL
-  $driver setDoNotTouch $kept
-  puts [format "ECO: %s drives %s, %.1f ps at its worst pin, now %sSL" [$driver getName] [$net getName] $worst $base]
-  incr swapped
-}
-puts "ECO: $swapped clock drivers swapped"
 
 # REPAIR
 source $::env(FASTROUTE_TCL)
