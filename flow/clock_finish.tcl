@@ -111,6 +111,36 @@ foreach {name old_net} $::sram_clocks {
   puts [format "Clock: %s on its own %s from %s, beside %s (%d of its launching registers' nets)" $name \
     $cell [[$leaf_input getNet] getName] [$leaf getName] [lindex $best_key 0]]
 }
+
+# STRONGER DRIVERS FOR SLOW TREE NETS
+# The tree is frozen for B0, whose transition limit is 90 ps at the slow corner, and routed tree nets
+# read up to 20% slower than this estimate: one leaf net with a BUFx5 read 101 ps once routed. A tree
+# buffer whose net reads over 70 ps here takes the next stronger buffer, in two rounds.
+set_wire_rc -clock -layer M5
+set stronger {BUFx2 BUFx4 BUFx3 BUFx5 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx10
+  BUFx8 BUFx12 BUFx10 BUFx12 BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_.*)$} [[$cell getMaster] getName] -> size kit]} continue
+    if {![dict exists $stronger $size]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= 70.0} continue
+    replace_cell [get_cells [string map {[ \\[ ] \\]} [$cell getName]]] [dict get $stronger $size]_$kit
+    incr resized
+  }
+  puts "Clock: $resized tree buffers take a stronger cell (round [expr {$round + 1}])"
+}
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE

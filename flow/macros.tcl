@@ -97,9 +97,16 @@ foreach queue $queues q {0 1 2 3} {
 
 # COMPLETION TABLE
 # Upright in the north-east corner, pins west towards the delivery logic.
+# The placer puts the pins on tracks, which can lift the SRAM a few nanometres over the core's top edge:
+# it is then lowered a track at a time.
 set x [expr {$core_right - $small_width}]
 set y [expr {$core_top - $small_height}]
 place_macro -macro_name [$table getName] -location [list $x $y] -orientation R0
+while {[[$table getBBox] yMax] > [$core yMax]} {
+  set y [expr {$y - 0.048}]
+  $table setPlacementStatus PLACED
+  place_macro -macro_name [$table getName] -location [list $x $y] -orientation R0
+}
 
 foreach inst [concat $banks $queues $table] {
   $inst setPlacementStatus FIRM
