@@ -121,7 +121,7 @@ files = ["tb/cowbell_tb_pkg.sv", "tb/handshake_checker.sv", "tb/channel_sequence
 inc = ["tb"]
 defines = ["COWBELL_DIES=4"]
 timescale = "1ns/1ps"
-plusargs = ["+test=mix +seed=3", "+test=mix +seed=4", "+test=backpressure +seed=2", "+test=heldback", "+test=agehold", "+test=ageopen"]
+plusargs = ["+test=mix +seed=3", "+test=mix +seed=4", "+test=backpressure +seed=2"]
 
 [[extra_bench]]
 top = "cowbell_tb"

@@ -123,10 +123,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by placement"
 
+# Both ends of the DIES range are built whatever the RTL default is. With the main bench at 4, the
+# bench at 4 takes other seeds of the random runs instead of repeating its deadlock and merge runs.
 [[extra_bench]]
 top = "cowbell_tb"
 files = ["tb/cowbell_tb_pkg.sv", "tb/handshake_checker.sv", "tb/channel_sequencer.sv", "tb/channel_decoder.sv", "tb/ftl_driver.sv", "tb/stream_monitor.sv", "tb/ring_master.sv", "tb/cowbell_tb.sv"]
 inc = ["tb"]
 defines = ["COWBELL_DIES=4"]
 timescale = "1ns/1ps"
-plusargs = ["+test=deadlock", "+test=merge", "+test=mix +seed=3", "+test=heldback", "+test=agehold", "+test=ageopen"]
+plusargs = ["+test=mix +seed=3", "+test=mix +seed=4", "+test=backpressure +seed=2"]
+
+[[extra_bench]]
+top = "cowbell_tb"
+files = ["tb/cowbell_tb_pkg.sv", "tb/handshake_checker.sv", "tb/channel_sequencer.sv", "tb/channel_decoder.sv", "tb/ftl_driver.sv", "tb/stream_monitor.sv", "tb/ring_master.sv", "tb/cowbell_tb.sv"]
+inc = ["tb"]
+defines = ["COWBELL_DIES=8"]
+timescale = "1ns/1ps"
+plusargs = ["+test=deadlock", "+test=merge", "+test=mix +seed=3"]

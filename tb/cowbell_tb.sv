@@ -278,13 +278,13 @@ module cowbell_tb;
   // HELD-BACK HEAD
   // With four trackers, each tracked die of channel 0 holds two operations of its command when an
   // untracked die gets a new command, and each tracked die's third operation comes after it.
-  task automatic run_heldback();
+  task automatic run_heldback(int channel = 0);
     unit_address_t units [4][3];
     cfg.read_min = 200;
     cfg.read_max = 400;
     for (int d = 0; d < 4; d++) begin
       for (int u = 0; u < 3; u++)
-        units[d][u] = address(0, d, 0, 12'h40 + d, 1 + u, 0);
+        units[d][u] = address(channel, d, 0, 12'h40 + d, 1 + u, 0);
       wait_tag(d);
       model.reserve(d);
     end
@@ -293,7 +293,7 @@ module cowbell_tb;
     for (int d = 0; d < 4; d++)
       for (int u = 0; u < 2; u++)
         descriptor_queue.push_back(make_descriptor(d, u, 2, units[d][u]));
-    descriptor_queue.push_back(make_descriptor(4, 0, 0, address(0, 4, 0, 12'h50, 1, 0)));
+    descriptor_queue.push_back(make_descriptor(4, 0, 0, address(channel, 4, 0, 12'h50, 1, 0)));
     for (int d = 0; d < 4; d++)
       descriptor_queue.push_back(make_descriptor(d, 2, 2, units[d][2]));
     wait_done();
@@ -303,18 +303,18 @@ module cowbell_tb;
   // AGE HOLD
   // With fewer trackers than dies, a die held in a long read keeps its queued operations waiting
   // while many later operations open on the same channel, so the splitter must hold new openings.
-  task automatic run_agehold();
+  task automatic run_agehold(int channel = 0);
     cfg.read_min = 30;
     cfg.read_max = 100;
-    cfg.read_once[0][0] = 30000;
-    send_command(0, '{address(0, 0, 0, 12'h100, 1, 0)});
-    send_command(1, '{address(0, 0, 0, 12'h101, 1, 0)});
-    send_command(2, '{address(0, 0, 0, 12'h102, 1, 0)});
-    send_command(3, '{address(0, 0, 0, 12'h103, 1, 0)});
+    cfg.read_once[channel][0] = 30000;
+    send_command(0, '{address(channel, 0, 0, 12'h100, 1, 0)});
+    send_command(1, '{address(channel, 0, 0, 12'h101, 1, 0)});
+    send_command(2, '{address(channel, 0, 0, 12'h102, 1, 0)});
+    send_command(3, '{address(channel, 0, 0, 12'h103, 1, 0)});
     for (int i = 0; i < 90; i++) begin
-      send_command(4 + i, '{address(0, 1 + i % 7, i % 4, 12'h200 + i, 2, 0)});
+      send_command(4 + i, '{address(channel, 1 + i % 7, i % 4, 12'h200 + i, 2, 0)});
       if (i % 8 == 0)
-        send_command(100 + i, '{address(1 + i % 7, i % 8, 0, 12'h300 + i, 3, 0)});
+        send_command(100 + i, '{address((channel + 1 + i % 7) % 8, i % 8, 0, 12'h300 + i, 3, 0)});
     end
     wait_done();
     end_checks();
@@ -322,15 +322,15 @@ module cowbell_tb;
 
   // AGE HOLD WITH THE OLDEST OPERATION OPEN
   // The oldest operation stays open in the splitter while 64 others open on its channel.
-  task automatic run_ageopen();
+  task automatic run_ageopen(int channel = 0);
     cfg.read_min = 30;
     cfg.read_max = 100;
     reg_write(REG_MERGE_IDLE, 32'd3000);
-    send_command(0, '{address(0, 0, 0, 12'h100, 1, 0)});
+    send_command(0, '{address(channel, 0, 0, 12'h100, 1, 0)});
     for (int i = 0; i < 64; i++)
-      send_command(4 + i, '{address(0, 1 + i % 3, 0, 12'h200 + i, 2, 0)});
-    send_command(90, '{address(0, 0, 1, 12'h180, 4, 0)});
-    send_command(91, '{address(2, 5, 1, 12'h181, 4, 0)});
+      send_command(4 + i, '{address(channel, 1 + i % 3, 0, 12'h200 + i, 2, 0)});
+    send_command(90, '{address(channel, 0, 1, 12'h180, 4, 0)});
+    send_command(91, '{address((channel + 2) % 8, 5, 1, 12'h181, 4, 0)});
     wait_done();
     end_checks();
   endtask
@@ -1439,6 +1439,15 @@ module cowbell_tb;
     cfg.interleave = 2;
     random_traffic(8);
     end_checks();
+
+    // FEWER TRACKERS THAN DIES
+    // The arrival-order cases run on the first and the last channel, so that two arbiters' bindings
+    // are exercised. With eight trackers they are plain traffic.
+    run_heldback(0);
+    run_heldback(7);
+    run_agehold(0);
+    run_agehold(7);
+    run_ageopen(0);
   endtask
 
   // GATED RESET
