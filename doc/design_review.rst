@@ -124,8 +124,8 @@ that covers it and its result at the commit given in the README.
        tracker whose head is held back ends its cache reads with a cache end. ``DIES`` = 8 is
        unchanged.
      - ordering model with one tracker per channel and age binding, scenario 3 included: no error;
-       extra bench at ``DIES`` = 4 (``mix``, ``deadlock``, ``merge``, and ``agehold`` and ``ageopen``,
-       which drive the age hold): pass. Runs outside the bench at ``DIES`` = 4 and 6 (``mix`` seeds 1
+       main bench at ``DIES`` = 4 (every run, with the held-back head and the age hold on channels 0
+       and 7 in ``deadlock``): pass. Runs outside the bench at ``DIES`` = 4 and 6 (``mix`` seeds 1
        to 20, ``deadlock`` and ``merge``, some with a random initial state) passed once.
    * - S4
      - After a core reset alone, the remaining beats of an old data-out were taken as the first new
@@ -178,6 +178,7 @@ Three changes to the plan came from later work and were worked through the same 
        descriptor port for all channels.
      - minor
      - Two runs at ``DIES`` = 4 drive the hold (a die in a 30,000-cycle read behind 90 later commands,
-       and an operation left open while 64 open behind it); the plan states the stall and that the
-       hold's one-cycle path is untimed below ``DIES`` = 8.
-     - extra bench at ``DIES`` = 4: ``agehold`` and ``ageopen`` pass
+       and an operation left open while 64 open behind it); the plan states the stall. The layout is
+       made at ``DIES`` = 4, so the hold's one-cycle path is timed.
+     - main bench at ``DIES`` = 4, run ``deadlock`` (age hold on channels 0 and 7, open age hold on
+       channel 0): pass

@@ -7,8 +7,10 @@ specification gives the port behaviour; this note lists what the chip around the
 
 Both steppings are delivered. A0 is closed on 5 ps of hold uncertainty and a 120 ps transition
 limit, and B0 on 10 ps and 90 ps. B0 is an ECO on the A0 layout with the same outline, pins, macros,
-flop placement and supply straps, so the two are interchangeable in the floorplan. Their views stand
-in ``build/cowbell/handoff/a0`` and ``b0``.
+flop placement, clock tree and supply straps, so the two are interchangeable in the floorplan. The B0
+ECO adds two buffers on data nets with slow edges and changes nothing else. Their views stand in
+``build/cowbell/handoff/a0`` and ``b0``. The SRAM views are typical only, so every timing figure
+through a macro, in both steppings' Liberty views, is an estimate.
 
 Placement and pins
 ------------------
@@ -25,12 +27,17 @@ Clocks and resets
 -----------------
 
 - ``core_clk`` is 900 MHz. The block's clock tree is built inside, so the chip delivers the clock to
-  the pin only. ``ring_clk`` is 100 MHz and asynchronous to ``core_clk``.
+  the pin only. ``ring_clk`` is 100 MHz and asynchronous to ``core_clk``. Every path between the two
+  goes through the block's own synchronizers.
+- ``core_rst_n`` is asynchronous at the pin and synchronized inside. The block stretches it by 40
+  core cycles, so that the ring, sampling every 10 ns, sees it. It resets the scheduler, the landing
+  slots, delivery and the registers' core side.
 - ``core_rst_n`` must also reset the eight channel sequencers and their decoders. They drop every
   pending command and beat, and hold ``ch<c>_cmd_ready`` low until their dies are idle. A reset pulse
   lasts at least two cycles of its clock.
-- Resetting the ring alone leaves the core running. Resetting the core alone keeps the ring node
-  answering, with error responses until the core is out of reset.
+- ``ring_rst_n`` resets the ring node only. Resetting the ring alone leaves the core running.
+  Resetting the core alone keeps the ring node answering, with error responses until the core is out
+  of reset.
 
 Sequencer obligations
 ---------------------
@@ -44,15 +51,18 @@ Sequencer obligations
 Test
 ----
 
-- Sixteen scan chains: ``scan_in[14:0]`` to ``scan_out[14:0]`` on ``core_clk`` and chain 15 on
-  ``ring_clk``. Shift at 100 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` opens the
-  coarse clock gates and ``scan_en`` the gates that synthesis inferred.
+- Sixteen scan chains: ``scan_in[14:0]`` to ``scan_out[14:0]`` on ``core_clk`` (14 chains of 1,368
+  flip-flops and one of 1,354) and chain 15 on ``ring_clk`` (188). No chain inverts. Shift at 100 MHz
+  with ``scan_en`` and ``test_mode`` high. ``test_mode`` opens the coarse clock gates and ``scan_en``
+  the gates that synthesis inferred.
 - Hold ``scan_en`` and ``test_mode`` low in functional operation.
 
 Power
 -----
 
-- One supply pair, VDD and VSS, at 0.63 V at the slow corner. The block's static drop figure in the
-  README is its own share; the chip's grid adds its own.
+- One supply pair, VDD and VSS, at 0.63 V at the slow corner. The block's grid ends in VDD and VSS
+  strap pairs on M9, at most 24 um apart, and every M9 strap is a pin (19 of VDD and 20 of VSS),
+  which the chip grid must join along its length. The block's static drop at those pins is its own share (the
+  README gives the figure of the last whole run, under 3%); the chip's grid adds its own.
 - The block stops whole clock subtrees when idle (``CTRL.gate_en``), so its idle power is a small
   fraction of full load with the clock running.

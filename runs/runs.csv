@@ -13,7 +13,7 @@ rtl_place_7,cowbell (86504 cells),detailed placement,-158.0,-211.2,4.4,not route
 link_regions,cowbell (86504 cells),detailed placement,-126.9,-1823.4,11.5,not routed,not routed,,channel_regions.rst
 early_constraints_1,cowbell placed DEF,early sign-off,,,,,,,early_constraints.rst
 early_constraints_2,cowbell placed DEF,early sign-off,,,,,,,early_constraints.rst
-early_constraints_3,cowbell placed DEF,early sign-off (PARTIAL, all judged checks pass),,,,,,,early_constraints.rst
+early_constraints_3,cowbell placed DEF,"early sign-off (PARTIAL, all judged checks pass)",,,,,,,early_constraints.rst
 rtl_place_8,cowbell (85815 cells),detailed placement,67.0,0.0,9.2,not routed,not routed,16145,rtl_place.rst
 route_turned_srams,cowbell (85837 cells),global route (no pin access to the turned SRAMs),,,,not routed,not routed,17503,clock_tree_route.rst
 route_upright_srams,cowbell (85837 cells),global route,23.3,0.0,8.3,755 (1185 after repair),not routed,17914,clock_tree_route.rst
@@ -52,3 +52,13 @@ b0_eco_1,cowbell (85784 cells) B0 with 13 cells added,B0 GDS (sign-off: electric
 b0_eco_2,cowbell (85784 cells) B0 with 43 added and 4 swapped,B0 GDS (sign-off: frozen fails),44.9,0.0,0.9,,0,,b0_eco.rst
 b0_eco_3,cowbell (85784 cells) B0 with 33 added and 2 swapped,B0 GDS (sign-off: frozen open),60.8,0.0,0.9,,0,,b0_eco.rst
 b0_eco_4,cowbell (85784 cells) B0 with 184 added and 2 swapped,B0 GDS and hand-off views (sign-off: frozen open),59.7,0.0,1.6,1 edge over the adjusted capacity (none short of tracks),0,18186.4,b0_eco.rst
+dies_sweep,cowbell RTL (DIES = 4 to 8),"synthesis: 81,232 / 86,725 / 92,324 / 98,567 / 86,185 cells at DIES = 4 / 5 / 6 / 7 / 8; DIES = 4 taken",,,,,,,dies_choice.rst
+place_d4_1,cowbell (81100 cells),detailed placement (-137.5 ps before the wake-up change; -34.2 ps after),-34.2,-98.9,8.0,not routed,not routed,,a0_closure.rst
+route_d4_1,cowbell (81100 cells),GDS,26.3,0.0,6.8,117 (none short of tracks),0,16577.8,a0_closure.rst
+slack_d4_1,cowbell (81100 cells) routed,sign-off slack only (hold +7.1 ps against the flow's +6.8 ps),28.5,0.0,7.1,,,,a0_closure.rst
+route_d4_2,cowbell (81232 cells),GDS (pair read words and band split),82.6,0.0,2.9,61 (none short of tracks),0,16367.5,a0_closure.rst
+slack_d4_2,cowbell (81232 cells) routed,sign-off slack and electrical (hold +3.5 ps; the repair had read +14.2 ps),101.7,0.0,3.5,,,,a0_closure.rst
+route_d4_3,cowbell (81232 cells),GDS (routed repair in its own session),82.6,0.0,12.0,61 (none short of tracks),0,16494.7,a0_closure.rst
+signoff_d4_3,cowbell (81232 cells) routed,"whole sign-off (FAIL: gatesim and mutants of the testbench then, record); every layout check passes",,,,,0,,a0_closure.rst
+route_d4_4,cowbell (81232 cells),GDS (table lowered; 10 tree pins over 90 ps),78.9,0.0,11.9,75 (none short of tracks),0,16469.2,a0_closure.rst
+route_d4_5,cowbell (81232 cells),GDS (stronger tree buffers; no pin over 90 ps),116.6,0.0,12.2,76 (none short of tracks),0,16467.2,a0_closure.rst
