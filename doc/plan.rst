@@ -444,6 +444,10 @@ Sizes
   against eight channels of 2.4 GB/s.
 - Landing rate: each port can move one 64-bit beat a cycle, four cycles a word; eight banks take eight
   words in four cycles less one stream read in eight.
+- Random-read rate: under the bench's random mix with every die busy, the block streams 1.02 units
+  of 4 KiB per microsecond at ``DIES`` = 4 and 1.00 at ``DIES`` = 8 (mean of the mix runs with seeds 1
+  to 6), against 7.0 at the stream's peak. The rate follows ``DIES`` less than the landing slots,
+  which landed units that are not next in their command hold (``runs/read_rate.rst``).
 
 Floorplan
 ---------
