@@ -113,6 +113,12 @@ tree is built (``flow/clock_finish.tcl``) wherever their net reads over 70 ps at
 wires, in two rounds: 21 buffers changed, and the routed layout has no pin over 90 ps in the flow's
 report.
 
+Sign-off still reads one trunk pin of that tree at 99.1 ps at SS on the final layout, where the
+flow's extraction reads the net under 90 ps (``runs/signoff_whole.rst``). A trial that buffered every
+tree wire over 60 um after the tree (77 buffers on 38 tree nets) lost 89 ps of setup (+27.4 ps at SS),
+raised the hold buffers to 9.25% of the cell area and left 40 data pins over 90 ps in the flow's
+report; it is not in the flow.
+
 The same rebuild lowered the table SRAM by one track: its pins had gone onto tracks 12 nm above the
 core's top edge, which the floorplan check failed (``macros_fixed_in_core``).
 

@@ -62,3 +62,5 @@ route_d4_3,cowbell (81232 cells),GDS (routed repair in its own session),82.6,0.0
 signoff_d4_3,cowbell (81232 cells) routed,"whole sign-off (FAIL: gatesim and mutants of the testbench then, record); every layout check passes",,,,,0,,a0_closure.rst
 route_d4_4,cowbell (81232 cells),GDS (table lowered; 10 tree pins over 90 ps),78.9,0.0,11.9,75 (none short of tracks),0,16469.2,a0_closure.rst
 route_d4_5,cowbell (81232 cells),GDS (stronger tree buffers; no pin over 90 ps),116.6,0.0,12.2,76 (none short of tracks),0,16467.2,a0_closure.rst
+signoff_a0_final,cowbell (81232 cells) routed,"whole sign-off (OPEN: mutants 25 of 30, pending); 27 checks pass",112.1,0.0,11.1,76 (none short of tracks),0,16477.3,signoff_whole.rst
+trunk_trial,cowbell (81232 cells),"GDS with tree wires over 60 um buffered (77 buffers); not taken",27.4,0.0,11.0,,0,17004.9,a0_closure.rst
