@@ -75,4 +75,59 @@ What the ECO changed
 Figures before and after
 ------------------------
 
-@B0TABLE@
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 layout under A0's rules
+     - B0 layout under B0's rules
+     - Source
+   * - Setup WNS at SS (func)
+     - +112.1 ps
+     - +112.1 ps
+     - sign-off
+   * - Hold WNS at SS / TT / FF
+     - +16.4 / +15.5 / +11.1 ps (5 ps uncertainty)
+     - +11.4 / +10.5 / +6.1 ps (10 ps uncertainty)
+     - sign-off
+   * - Pins over the transition limit
+     - none over 120 ps
+     - one tree pin over 90 ps (99.1 ps at SS)
+     - sign-off
+   * - Hold endpoints under 0 / under 5 ps at SS and FF (B0 rules)
+     - 0 / 0 (flow, on the A0 layout)
+     - 0 / 0 (flow)
+     - ``eco-before``, ECO report
+   * - Cells added, resized, swapped
+     - 
+     - 2, 0, 0 (0.002% of 131,856)
+     - ``check-eco``
+   * - Largest move of an A0 cell
+     - 
+     - 0 um
+     - ``check-eco``
+   * - Nets routed again
+     - 
+     - 4
+     - ECO log
+   * - Router violations
+     - 0
+     - 0
+     - ``check-route``, ``check-route-b0``
+   * - Static IR drop
+     - 1.66%
+     - 1.66%
+     - sign-off
+   * - SLVT share, hold-buffer area
+     - 5.3%, 6.99%
+     - 5.3%, 6.99%
+     - ``check-final``, ``check-final-b0``
+   * - Idle power against full load
+     - 4.2%
+     - 4.2%
+     - ``idle-power``, ``idle-power-b0``
+   * - Equivalence with the RTL
+     - proved
+     - proved
+     - ``equivalence-a0``, ``equivalence-b0``, sign-off
+

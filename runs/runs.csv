@@ -64,3 +64,4 @@ route_d4_4,cowbell (81232 cells),GDS (table lowered; 10 tree pins over 90 ps),78
 route_d4_5,cowbell (81232 cells),GDS (stronger tree buffers; no pin over 90 ps),116.6,0.0,12.2,76 (none short of tracks),0,16467.2,a0_closure.rst
 signoff_a0_final,cowbell (81232 cells) routed,"whole sign-off (OPEN: mutants 25 of 30, pending); 27 checks pass",112.1,0.0,11.1,76 (none short of tracks),0,16477.3,signoff_whole.rst
 trunk_trial,cowbell (81232 cells),"GDS with tree wires over 60 um buffered (77 buffers); not taken",27.4,0.0,11.0,,0,17004.9,a0_closure.rst
+signoff_b0_final,cowbell B0 (2 buffers added) routed,"whole sign-off (OPEN: mutants 25 of 30 and one frozen tree pin at 99.1 ps, pending); 27 checks pass",112.1,0.0,6.1,,0,16477.3,signoff_whole.rst

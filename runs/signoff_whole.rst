@@ -47,7 +47,22 @@ all eight arbiters passed every run. The check is open in both steppings.
 B0
 --
 
-@B0SECTION@
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 418 s
+   OPEN  electrical   9 of 13 items passed, 827 s
+   PASS  slack        36 of 36 items passed, 835 s
+   PASS  drc          3 of 3 items passed, 3116 s
+   OPEN  mutants      1 of 2 items passed, 3258 s
+   SIGNOFF OPEN cowbell_b0 (not signed off): 27 passed; open: mutants, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check passes but ``mutants`` (the same bench and RTL as A0) and ``electrical``, both listed in
+``signoff/pending``. The frozen-layout check passes on ports, pins, pin order, outline, clock tree,
+logic and the M8 and M9 supply layers. Setup at SS is +112.1 ps; hold at SS, TT and FF is +11.4,
++10.5 and +6.1 ps under B0's 10 ps uncertainty. One pin of the frozen tree, on the landing region's
+trunk net, reads 99.1 ps at SS and 91.2 ps at TT against 90 ps; the flow's extraction reads that net
+under 90 ps, and the ECO may not change the tree (``runs/a0_closure.rst``).
+
 
 Not run
 -------

@@ -5,75 +5,94 @@ controller. It takes 4 KiB read descriptors from the FTL, merges them into page 
 issues array reads, cache reads, cache ends and data-outs to eight channel sequencers, lands the
 decoded units in eight 256x256 SRAM banks and streams every command's units in order on a 256-bit
 AXI4-Stream. It is one flat block in ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), with 13
-SRAM macros and about 85,800 cells at `DIES` = 8.
+SRAM macros and 81,232 cells after synthesis at `DIES` = 4. It is delivered as two steppings: A0, and
+B0, an ECO on A0's routed layout under the sign-off rules issued after A0.
 
 ![Layout by unit](doc/images/layout_units.png)
 
-The picture is the routed layout of commit 232de95 (layout run 16), drawn from its final DEF by
-`make picture-units` without the signal layers: the eight landing banks in two rows of four with 24
-um pin channels between mirrored pairs, the four die-queue SRAMs under the lower row, the table SRAM
-at the north-east corner, the VDD and VSS strap pairs on M9, and the standard cells shaded by the
-unit that holds them. Buffers added by repair and the clock tree carry no unit in their names and
-take the unit of the named cells on their nets. `make picture-routed` draws the same layout with its
-wiring (`doc/images/layout_routed.png`), and `make picture` the placed design
-(`doc/images/layout_place.png`).
+The picture is the routed A0 layout of commit 1900acf, drawn from its final DEF by `make picture-units`
+without the signal layers: the eight landing banks in two rows of four with a 24 um pin channel in
+each mirrored pair, the four die-queue SRAMs under the lower row, the table SRAM at the north-east
+corner, the VDD and VSS strap pairs on M9, and the standard cells shaded by the unit that holds them.
+`make picture-routed` draws the same layout with its wiring (`doc/images/layout_routed.png`), and
+`make picture` the placed design (`doc/images/layout_place.png`).
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run in both modes and at every corner, on the
-routed and filled layout of commit 232de95, gives **SIGNOFF FAIL** on one item of one check: in
-gatesim, the bench run `errors` on the routed netlist finds one landing slot with one short unit
-where the run asks for two, while all its data, order and completion checks pass. Its other checks
-pass, static IR drop, DRC and LVS among them, and so do the project's own checks of the same layout.
-The gatesim miss came from the testbench, whose random draws followed the netlist, and not from the
-design (`runs/gatesim_errors.rst`). With the testbench fixed, gatesim alone passes 24 of 24 on the
-same layout and netlist. The whole run has not been repeated. The run also flagged the pending row of the static drop,
-which it no longer needs, and the row is gone. The RTL is frozen and the outline is declared below.
-HEAD rebuilds this layout.
+Neither stepping is signed off. The whole sign-off runs in both modes and at every corner end
+**SIGNOFF OPEN** for both: 27 checks pass in each, with one open item in A0 and two in B0. The open
+items are listed in `signoff/pending` with their figures:
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: `gatesim` 23 of 24 (run `errors` on the routed netlist); all other checks pass. `gatesim` alone with the fixed testbench: 24 of 24 | sign-off |
-| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +69.2 ps (func), +4,906 ps (shift, 10 ns) | sign-off |
-| Hold WNS at SS / TT / FF, 5 ps uncertainty | >= 0 | +10.5 / +11.7 / +4.7 ps (func and shift) | sign-off |
-| Max transition, capacitance | 120 ps (A0) | `electrical` passes (13 of 13); 1 pin over 90 ps (B0) in the flow's report | sign-off, flow |
-| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 39.4 ps (sign-off); 43.1 ps (own tree check) | sign-off, `check-tree` |
-| Skew at port registers; gated subtrees | sign-off's clock checks; subtree means within 30 ps | port skew 26.8 ps, `clocks` 16 of 16 pass; subtree means 12.2 ps apart | sign-off, `check-tree` |
-| Static IR drop per rail | <= 3% | 1.91% on VSS (13.4 mV), 1.82% on VDD, fed at the 20 M9 strap pins of each net | sign-off |
-| DRC, LVS | no class beyond a stock block's | pass (0 markers beyond the stock classes); LVS 7 of 7 | sign-off |
-| Routing | no router violation, open or short | pass, 0 violations | sign-off, `check-route` |
-| Idle standard-cell power against full load | <= 15% | 3.1% (0.85 of 27.2 mW at TT) | `idle-power` |
-| Power on the workload | no limit | 108.3 mW at TT, 82.1 mW of it the SRAMs' stated power | sign-off |
-| SLVT share of cells | <= 35% | 1.7% | `check-final` |
-| Hold buffers, share of cell area | <= 10% | 6.85% | `check-final` |
-| Utilization at floorplan | 48% | 47.9% | `check-floorplan` |
-| Scan chains | 16 | 16, holding all 24,706 registers; 30,256 bits shifted through them without error | `scan-shift` |
-| Control outputs after reset | never unknown | none unknown in the four-state run | `reset-x` |
-| Coverage, lines / branches | >= 90% / 90% | 99.6% / 99.4% | sign-off |
-| Mutants caught, all / control | >= 85% / 70% | 86.7% / 100% | sign-off |
-| Stream rate, backlogged | <= 128 cycles a unit | 128 | sign-off (bench run `workload`) |
-| Last landing beat to first stream beat | <= 10 cycles | 9 | sign-off (bench run `latency`) |
-| Random-read rate, backlogged | no limit | 1.14 units per us at `DIES` = 4 | sign-off (bench run `mix`, seed 1) |
-| Setup WNS after placement, ideal clocks | for the record | -120.6 ps (the splitter's decision path), recovered by repair | `place-report` |
-| Cells after synthesis | 100,000 planned (1.5x allowed) | 85,784 (sign-off counts 85,771) | `make synth`, sign-off |
+- Mutants, both steppings: 25 of 30 drawn mutants caught (83.3%) where 85% is asked. Control
+  mutants: 100%.
+- B0 only: one pin of A0's clock tree, which B0 freezes, reads 99.1 ps at SS (91.2 ps at TT) against
+  B0's 90 ps limit, on a trunk net that the flow's extraction reads under the limit.
 
-Figures marked "sign-off" come from the whole sign-off run `signoff run signoff/cowbell.toml` on the
-routed layout of commit 232de95 (run record `runs/first_signoff.rst`, excerpt in
-`runs/signoff_excerpt.txt`); the others from the project's own checks on the same layout. The SRAM
-views are typical only, so every timing figure through a macro, and the macros' share of power and IR
-drop, are estimates.
+Release 1.0 is therefore not made. Everything else passes in both runs, timing, DRC, LVS, static IR
+drop and the frozen-layout check among them, and so do the project's own checks of both layouts.
+HEAD rebuilds both layouts.
+
+| Target | Limit | A0 | B0 | Source |
+|---|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | OPEN: 27 passed, `mutants` open | OPEN: 27 passed, `mutants` and `electrical` open | sign-off |
+| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +112.1 ps (func), +4,946 ps (shift) | +112.1 ps (func), +4,946 ps (shift) | sign-off |
+| Hold WNS at SS / TT / FF | uncertainty 5 ps (A0), 10 ps (B0) | +16.4 / +15.5 / +11.1 ps | +11.4 / +10.5 / +6.1 ps | sign-off |
+| Max transition | 120 ps (A0), 90 ps (B0) | `electrical` 13 of 13 | open: 1 tree pin at 99.1 ps (SS), 91.2 ps (TT) | sign-off |
+| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 42.9 ps (sign-off); 41.4 ps (own tree check) | 42.9 ps (sign-off) | sign-off, `check-tree` |
+| Skew at port registers; gated subtrees | sign-off's clock checks; subtree means within 30 ps | port skew 21.9 ps, `clocks` 16 of 16; subtree means 12.7 ps apart | port skew 21.9 ps, `clocks` 16 of 16 | sign-off, `check-tree` |
+| Static IR drop per rail | <= 3% | 1.66% (11.6 mV), fed at the 19 VDD and 20 VSS M9 strap pins | 1.66% (11.6 mV) | sign-off |
+| DRC, LVS | no class beyond a stock block's | pass (0 markers beyond the stock classes); LVS 7 of 7 | pass; LVS 7 of 7 | sign-off |
+| Routing | no router violation, open or short | 0 violations | 0 violations | sign-off, `check-route` |
+| Frozen layout against A0 | ports, pins, outline, clock tree, logic, M8 and M9 unchanged |  | pass (8 of 8) | sign-off |
+| Cells added, resized or swapped; largest move | <= 3% of A0's; <= 2 um |  | 2 buffers of 131,856 cells (0.002%); 0 um | `check-eco` |
+| Equivalence with the RTL | proved | `equiv`, `rtl` pass; routed netlist proved | `equiv`, `rtl` pass; routed netlist proved | sign-off, `equivalence-a0`, `equivalence-b0` |
+| Idle standard-cell power against full load | <= 15% | 4.2% (0.89 of 21.4 mW at TT) | 4.2% | `idle-power`, `idle-power-b0` |
+| Power on the workload | no limit | 102.2 mW at TT, 81.3 mW of it the SRAMs' stated power | 102.2 mW at TT | sign-off |
+| SLVT share of cells | <= 35% | 5.3% | 5.3% | `check-final`, `check-final-b0` |
+| Hold buffers, share of cell area | <= 10% | 6.99% | 6.99% | `check-final`, `check-final-b0` |
+| Utilization at floorplan | 48% | 48.0% | same outline | `check-floorplan` |
+| Die area | <= 87,210 um2 (goal) | 84,144 um2 | same outline | sign-off |
+| Scan chains | 16 | 16 holding all 20,694 registers; 25,984 bits shifted without error | the same | `scan-shift`, `scan-shift-b0` |
+| Control outputs after reset | never unknown | none unknown in the four-state run | the same | `reset-x`, `reset-x-b0` |
+| Coverage, lines / branches | >= 90% / 90% | 99.7% / 99.5% | 99.7% / 99.5% | sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 83.3% (25 of 30) / 100% (open) | 83.3% / 100% (open) | sign-off |
+| Bench run time | under 40 s | 16.9 s | 14.8 s | sign-off |
+| Stream rate, backlogged | <= 128 cycles a unit | 128 | the same | sign-off (bench run `workload`) |
+| Last landing beat to first stream beat | <= 10 cycles | 9 | the same | sign-off (bench run `latency`) |
+| Random-read rate, all dies busy | no limit | 1.13 units per us (mix, seed 1); 1.02 at `DIES` = 4 and 1.00 at 8 over seeds 1 to 6 | the same | sign-off, `runs/read_rate.rst` |
+| Setup WNS after placement, ideal clocks | within 5% of the period (-55.6 ps) | +25.2 ps | the same | `place-report` |
+| Global route overflow | none (plan) | 76 edges over the adjusted capacity by 1 to 3 tracks, all with free tracks | the same | `runs/congestion_a0_final.png` |
+| Cells after synthesis | plan: 81,232; locked ceiling 100,000 (1.5x allowed) | 81,232 (sign-off counts 81,219) | the same | `make synth`, sign-off |
+
+Figures marked "sign-off" come from the whole sign-off runs `signoff run signoff/cowbell.toml` (A0)
+and `signoff run signoff/cowbell_b0.toml` (B0) on the layouts that commit 1900acf rebuilds (run
+records `runs/a0_closure.rst`, `runs/b0_eco.rst` and `runs/signoff_whole.rst`, excerpts in
+`runs/signoff_excerpt.txt`, figures in `runs/signoff.csv`); the others from the project's own checks
+of the same layouts. The SRAM views are typical only, so every timing figure through a macro, and the
+macros' share of power and IR drop, are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit 865e04d, the last commit that changes `rtl/`. Later RTL changes need a
-reason from a report, a review or a failing test.
+The RTL is frozen at commit aa3b528, the last commit that changes `rtl/`, at `DIES` = 4. Later RTL
+changes need a reason from a report, a review or a failing test. The outline follows from the
+measured areas at 48% utilization and about 1.2:1.
 
 | Figure | Value |
 |---|---|
-| Standard-cell area with scan flip-flops and clock gates, at the floorplan | 14,730 um2 |
+| Cells after synthesis | 81,232 (the plan's size; the specification's first estimate was about 50,000) |
+| Standard-cell area with scan flip-flops and clock gates, at the floorplan | 13,316 um2 |
 | Macro area (13 SRAMs) | 25,855 um2 |
-| Core at 48% utilization and about 1.2:1 | 318.65 x 265.68 um, 84,660 um2 (47.9%) |
-| Die | 322.97 x 270.00 um, 87,203 um2 |
+| Core | 313.04 x 260.82 um, 81,647 um2 (48.0%) |
+| Die | 317.36 x 265.14 um, 84,145 um2 |
+
+## Hand-off
+
+`make handoff` builds the views of both steppings in `build/cowbell/handoff/a0` and `.../b0`: GDS,
+LEF, Liberty for SS, TT and FF (each written in a session of its own), the routed netlist, SPEF for
+each corner and the SDC of each mode. The kit has one set of extraction rules, so the three SPEF
+files hold the same extraction. Views that time through an SRAM rest on its typical-only model, which
+the README in each folder says. `doc/integration.rst` gives what the chip must provide and what
+differs between A0 and B0.
 
 ## Building and testing
 
@@ -85,9 +104,9 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutant
 and the flow through detailed placement, the floorplan and scan checks, the own checks on their bad
 inputs, the equivalence check of the placed netlist (and the same check failing on an altered copy)
 and the sign-off command's early run on the placed DEF. The stages after placement run outside CI.
-`make signoff` builds every stage from the checkout to GDS and the hand-off views, runs the own checks
-of the final layout and netlist with their bad inputs, and then the whole sign-off run; use `make -k
-signoff` to see every miss. Other targets:
+`make signoff` builds every stage from the checkout to GDS, the B0 ECO and the hand-off views of both
+steppings, runs the own checks of both layouts and netlists with their bad inputs, and then the whole
+sign-off runs of A0 and B0; use `make -k signoff` to see every miss. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -102,10 +121,12 @@ signoff` to see every miss. Other targets:
 | `make scan-shift`, `make reset-x` | a pattern through all 16 chains of the routed netlist; the four-state reset run of the routed netlist |
 | `make idle-power` | idle against full-load standard-cell power of the routed netlist |
 | `make check-bad-inputs`, `make check-bad-route`, `make scan-shift-bad`, `make reset-x-bad`, `make idle-power-bad` | each own check failing on its bad input |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in `build/cowbell/handoff` |
-| `make equivalence` | the equivalence check of the placed netlist against the RTL |
+| `make eco`, `make eco-before` | the B0 ECO on the A0 routed layout; B0 timing of the unchanged A0 layout |
+| `make check-eco`, `make check-final-b0`, `make check-route-b0`, `make scan-shift-b0`, `make reset-x-b0`, `make idle-power-b0` | the own checks of the B0 layout |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and SDC for each mode of A0 and B0 in `build/cowbell/handoff/a0` and `b0` |
+| `make equivalence`, `make equivalence-a0`, `make equivalence-b0` | the equivalence check of the placed netlist, and of A0's and B0's routed netlists, against the RTL |
 | `make picture`, `make picture-routed`, `make picture-units` | the layout pictures |
-| `make congestion-picture` | the global route's overflow map; with `RUN_NAME=run16` it is written as `runs/congestion_run16.png` |
+| `make congestion-picture` | the global route's overflow map; with `RUN_NAME=a0_final` it is written as `runs/congestion_a0_final.png` |
 
 Each stage reruns only when the content of its inputs changes. Results go to `build/`.
 
@@ -128,19 +149,21 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 
 ## Open items
 
-- No whole sign-off run has been made with the fixed testbench (`runs/gatesim_errors.rst`). Its
-  random draws are new, and the mutant figures in the table come from the old draws.
-- B0 ECO. Fast-corner hold is +4.7 ps at A0, so B0's 10 ps hold uncertainty leaves the worst
-  endpoint about 0.3 ps short; how many endpoints fall short, and B0 timing of the A0 database as a
-  whole, have not been run.
-- Synthesis of the final RTL gives a netlist whose placement reads -121 ps with ideal clocks, where
-  the netlist before the last RTL change read +13 ps; repair recovers it.
-- The datapath placement that the plan asks for (read multiplexer north, write paths south) is not
-  enforced; global route leaves edges over the adjusted capacity, with free tracks, in a column along
-  the second bank from the west (`runs/congestion_run16.png`).
-- With `DIES` below 8 only the RTL and its benches exist; that logic has never been laid out or timed
-  (review case L3).
+- Mutants: 25 of 30 caught (83.3%, 85% asked), in both steppings' runs. The survivors are a landing
+  bank pointer's encoder constant, which only changes fairness; die queue 3's SRAM enable held at 1;
+  the front region's clock gate held open; and two arrival-order terms of single arbiters (channels
+  5 and 7). A check of the readies in the idle run, the arrival-order cases on channels 0 and 7 in
+  the main bench, and new seeds of the random runs caught three others.
+- B0: one trunk pin of A0's clock tree reads 99.1 ps at SS against 90 ps; the ECO may not change the
+  tree. The flow's extraction reads long tree nets well under sign-off's, and the tree's buffers are
+  sized up after the tree only by placement wires. The fix belongs in A0: buffer the long trunk nets.
+- Global route leaves 76 gcell edges over the adjusted capacity by one to three tracks, all with
+  free tracks, under die queues 1 and 2 and at bank 5's pin edge; detailed routing is clean
+  (`runs/a0_closure.rst`). No region holds the plan's datapath placement (read multiplexer north,
+  write paths south).
 - Under the bench's random mix the block streams about one unit per microsecond at `DIES` = 4 and at
   8, against seven at the stream's peak. The landing beat counts point to landed units that are not
   next in their command holding the landing slots; the slots themselves were not traced
   (`runs/read_rate.rst`). The specification sets no random-read rate.
+- A flat synthesis saves 2,800 cells at `DIES` = 4 but renames every instance; it is not taken
+  (`runs/dies_choice.rst`).
