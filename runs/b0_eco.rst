@@ -60,11 +60,11 @@ pins lie within the repair's 5% slew margin.
 What the ECO changed
 --------------------
 
+The slew repair found two data nets within its 5% margin and buffered them; the hold repair found
+no endpoint that misses.
+
 .. code-block:: text
 
-   [INFO RSZ-0034] Found 2 slew violations.
-   [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
-   [INFO RSZ-0033] No hold violations found.
    ECO: 2 cells placed, the largest move in legalization 0.00 um
    ECO: 4 nets to route again
 

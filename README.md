@@ -80,7 +80,7 @@ measured areas at 48% utilization and about 1.2:1.
 | Figure | Value |
 |---|---|
 | Cells after synthesis | 81,232 (the plan's size; the specification's first estimate was about 50,000) |
-| Standard-cell area with scan flip-flops and clock gates, at the floorplan | 13,316 um2 |
+| Standard-cell area with scan flip-flops and clock gates, at the floorplan | 13,332 um2 |
 | Macro area (13 SRAMs) | 25,855 um2 |
 | Core | 313.04 x 260.82 um, 81,647 um2 (48.0%) |
 | Die | 317.36 x 265.14 um, 84,145 um2 |
