@@ -86,8 +86,12 @@ OWN_CHECKS := check-place check-tree check-final check-route scan-shift reset-x 
   check-bad-inputs check-bad-route scan-shift-bad reset-x-bad idle-power-bad \
   check-eco check-final-b0 check-route-b0 scan-shift-b0 reset-x-b0 idle-power-b0 equivalence-b0
 
-# The B0 run follows A0's, since only one whole run may go at a time.
+# The B0 run follows A0's, since only one whole run may go at a time. SIGNOFF_JOBS sets the sign-off
+# command's parallel checks, and SIGNOFF_FLAGS passes it --record (to add the figures to
+# runs/signoff.csv) or --release (to apply the release bars and compare with those records).
+SIGNOFF_JOBS := 14
+SIGNOFF_FLAGS :=
 .PHONY: signoff
 signoff: handoff $(OWN_CHECKS)
-	signoff run signoff/cowbell.toml -j 4 --out $(SIGNOFF_OUT)/cowbell
-	signoff run signoff/cowbell_b0.toml -j 4 --out $(SIGNOFF_OUT)/cowbell_b0
+	signoff run signoff/cowbell.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cowbell
+	signoff run signoff/cowbell_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cowbell_b0
