@@ -72,3 +72,5 @@ route_d4_7,cowbell (81232 cells),"GDS (landing trunk split in two rounds; no pin
 signoff_a0_d4_7,cowbell (81232 cells) routed,"whole sign-off (PASS, 28 checks; mutants 26 of 30)",112.3,0.0,10.6,80 (none short of tracks),0,16577.2,signoff_whole.rst
 signoff_b0_d4_7,cowbell B0 (6 buffers added) routed,"whole sign-off (PASS, 29 checks; frozen 8 of 8; worst transition 88.2 ps)",112.3,0.0,5.6,80 (none short of tracks),0,,signoff_whole.rst
 release_a0_d4_7,cowbell (81232 cells) routed,"release run (--release: PASS, 29 checks, record compared)",112.3,0.0,10.6,80 (none short of tracks),0,16577.2,signoff_whole.rst
+release_a0_clean,cowbell (81232 cells) routed,"release run from make signoff on a clean clone of 71919d5 (--release: PASS, 28 checks, record compared)",112.3,0.0,10.6,80 (none short of tracks),0,16577.2,signoff_whole.rst
+release_b0_clean,cowbell B0 (6 buffers added) routed,"release run from the same make signoff (--release: PASS, 30 checks, frozen 8 of 8, record compared)",112.3,0.0,5.6,80 (none short of tracks),0,,signoff_whole.rst

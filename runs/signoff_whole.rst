@@ -95,4 +95,29 @@ recorded in ``runs/signoff.csv``:
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS cowbell: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-B0's release run was started after it and had not ended when this record was written.
+Release 1.0 comes from one ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean clone of
+commit 71919d5, with an empty build folder. It built synthesis, the flow to GDS, the B0 ECO and the
+hand-off views of both steppings, ran every own check of both layouts with its bad input, and then the
+release runs of A0 and B0 on what it had built, in 169 minutes (63 of them before the first sign-off
+run). The layouts it built are those of the recorded runs: A0's final DEF and B0's DEF have the same
+MD5 sums as the saved copies that the recorded runs read (33fed333... and b2f8d27c...).
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1950 s
+   PASS  clocks       16 of 16 items passed, 3386 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cowbell: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 518 s
+   PASS  electrical   13 of 13 items passed, 577 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cowbell_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both release runs pass with the release bars, and each one's figures equal the recorded ones (setup
++112.3 ps at SS; hold +22.7, +17.4 and +10.6 ps for A0 and +17.7, +12.4 and +5.6 ps for B0; worst
+transition 88.2 ps; IR drop 1.47%; power 102.3 mW; mutants 86.7%). The control draws of these runs
+differ from the recorded ones, and both are caught in full (20 of 20). In A0's run the lock check
+found no locked limits beside the clone's folder and was not applicable; the lock check run alone in
+the same checkout afterwards, with them in place, passed (2 of 2). B0's release run compared them.
