@@ -19,20 +19,17 @@ by the unit that holds them. `make picture-routed` draws the same layout with it
 
 ## Status
 
-Both steppings are signed off. The whole sign-off runs, in both modes and at every corner, end
-**SIGNOFF PASS** for A0 (28 checks passed) and for B0 (29 checks passed, the frozen-layout check
-among them), and `signoff/pending` is empty. The project's own checks of both layouts pass, and each
-fails on its bad input.
-
-Release 1.0 is not complete. It needs a release run (`signoff run ... --release`, which applies the
-release bars and compares the figures with `runs/signoff.csv`) of each configuration after the
-recorded runs. A0's release run on layout d4-7 ends **SIGNOFF PASS** with 29 checks passed, the
-record comparison among them. B0's release run was started after it and had not ended when this
-README was written, so release 1.0 is not named yet.
+This is **release 1.0**. Both steppings are signed off, and `signoff/pending` is empty. One `make
+signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 71919d5 rebuilt A0 and B0 from the
+checkout to GDS, the ECO included, passed the project's own checks of both layouts (each also failing
+on its bad input), and ended with the release runs of both configurations, which apply the release
+bars and compare the figures with those recorded in `runs/signoff.csv`: **SIGNOFF PASS** for A0 (28
+checks passed) and for B0 (30 checks passed, the frozen-layout check among them). The layouts that it
+built are bit for bit those of the recorded runs (`runs/signoff_whole.rst`).
 
 | Target | Limit | A0 | B0 | Source |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks passed | PASS: 29 checks passed | sign-off |
+| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks passed (recorded run); release run PASS, record 22 of 22 | PASS: 29 checks passed (recorded run); release run PASS, 30 checks, record 22 of 22 | sign-off |
 | Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +112.3 ps (func), +4,951 ps (shift) | +112.3 ps (func), +4,951 ps (shift) | sign-off |
 | Hold WNS at SS / TT / FF | uncertainty 5 ps (A0), 10 ps (B0) | +22.7 / +17.4 / +10.6 ps | +17.7 / +12.4 / +5.6 ps | sign-off |
 | Max transition | 120 ps (A0), 90 ps (B0) | 88.2 ps at SS (a data pin); `electrical` 13 of 13 | 88.2 ps at SS (the same data pin); `electrical` 13 of 13 | sign-off |
@@ -65,7 +62,9 @@ README was written, so release 1.0 is not named yet.
 Figures marked "sign-off" come from the whole sign-off runs `signoff run signoff/cowbell.toml
 --record` (A0) and `signoff run signoff/cowbell_b0.toml --record` (B0) on layout d4-7, which commit
 ff828dc and every later commit rebuild; the runs were made from the checkouts of commits ff828dc to
-8c831a2, which change records and documents only (run records `runs/a0_closure.rst`,
+8c831a2, which change records and documents only. The release runs from the checkout of commit
+71919d5 gave the same figures, except that their control-mutant draws were caught in full (run
+records `runs/a0_closure.rst`,
 `runs/b0_eco.rst` and `runs/signoff_whole.rst`, excerpts in `runs/signoff_excerpt.txt`, figures in
 `runs/signoff.csv`). The others come from the project's own checks of the same layouts. The SRAM views
 are typical only, so every timing figure through a macro, and the macros' share of power and IR drop,
@@ -106,7 +105,10 @@ inputs, the equivalence check of the placed netlist (and the same check failing 
 and the sign-off command's early run on the placed DEF. The stages after placement run outside CI.
 `make signoff` builds every stage from the checkout to GDS, the B0 ECO and the hand-off views of both
 steppings, runs the own checks of both layouts and netlists with their bad inputs, and then the whole
-sign-off runs of A0 and B0; use `make -k signoff` to see every miss. Other targets:
+sign-off runs of A0 and B0; use `make -k signoff` to see every miss. `SIGNOFF_JOBS` (14) sets the
+sign-off command's parallel checks, and `SIGNOFF_FLAGS` passes it `--record` or `--release`. On this
+machine, with `THREADS=8`, it took 169 minutes, 63 of them before the first sign-off run. Other
+targets:
 
 | Target | What it does |
 |---|---|
@@ -149,16 +151,18 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 
 ## Open items
 
-- Release 1.0: B0's release run (`signoff run signoff/cowbell_b0.toml --release`); A0's passed.
-- `make signoff` was not run as one command from a clean checkout. Its parts were, on this machine:
-  the flow from the CTS stage to GDS and the ECO from the committed scripts, every own check of both
-  layouts with its bad input, and both whole runs; CI's `make ci` passed on a clean clone with an
-  empty environment at commit 9122306.
-- Mutants that the bench does not catch, though the bars are met: a landing bank pointer's encoder
-  constant (which port wins a bank next), die queue 3's SRAM enable held at 1 (the SRAM repeats its
-  last access while idle), the front region's clock gate held open, channel 5's `write_hit` term for
-  die 6 inverted, and in A0's control draw channel 0's `win_command` held at 1 in the page-command
-  term (`runs/signoff_whole.rst`).
+- Mutants that the bench does not catch, though the bars are met. Reading the RTL, none of them
+  changes what `doc/interface.rst` specifies at the ports, and none was proved equivalent. A landing
+  bank pointer's encoder constant changes which of two landing ports on one bank moves its word
+  first, which the specification leaves free. Die queue 3's SRAM enable held at 1 makes the SRAM
+  repeat its last access, with the same address and data, while idle. The front region's clock gate
+  held open clocks that region while idle, and the bench's idle checks see no change at the ports.
+  Both cost power. Channel 5's `write_hit` term for die 6
+  inverted makes die 6 look live while another die's operation waits for its queue write, which can
+  bind a tracker to die 6 for a few cycles; a copy with that change in every channel and write slot
+  passed all seventeen main-bench runs. In the recorded A0 run's control draw, channel 0's
+  `win_command` held at 1 reloads the command's page field while `ch0_cmd_valid` is low
+  (`runs/signoff_whole.rst`).
 - The worst transition in both steppings is a data pin at 88.2 ps at SS, 1.8 ps under B0's 90 ps.
   B0's ECO repairs slew to 5% under the limit on the flow's extraction and left that pin alone.
 - Global route leaves 80 gcell edges over the adjusted capacity by one track, all with free tracks;
