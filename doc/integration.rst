@@ -39,6 +39,18 @@ Clocks and resets
   Resetting the core alone keeps the ring node answering, with error responses until the core is out
   of reset.
 
+Timing views
+------------
+
+- Each Liberty view is written in a session with only its own corner loaded, from the functional SDC
+  without its driving cells, so no arc carries another corner's delays or the port's driving cell.
+  The arcs include the block's own clock insertion from ``core_clk`` and ``ring_clk``, with no source
+  latency.
+- The smallest hold slack inside the block is +10.6 ps in A0 and +5.6 ps in B0, at FF with each
+  stepping's hold uncertainty. We recommend timing the block flat, with its netlist and SPEF, at the
+  chip's sign-off as well as through the views, because the hold of the links to the sequencers
+  depends on where the chip's clock arrives against the block's insertion.
+
 Sequencer obligations
 ---------------------
 
