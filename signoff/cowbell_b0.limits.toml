@@ -81,7 +81,8 @@ figure = "bench_land_to_stream_cycles"
 max = 10
 
 # OUTLINE
-# Die of the RTL freeze: 48% starting utilization at about 1.2:1 (322.97 x 270.00 um).
+# Die of the RTL freeze at DIES = 4: 48% starting utilization at about 1.2:1 (317.36 x 265.14 um).
 [[goal]]
 figure = "die_area_um2"
-max = 87210
+min = 83300
+max = 85000
