@@ -1,6 +1,16 @@
 include = "signoff/cowbell_b0.limits.toml"
 design = "design.json"
 
+# TIME-OUTS
+# The timing audit of each mode at SS runs in one single-threaded timer session. Release 1.0's run
+# here, with no other work on the machine, ended it after 59 minutes (3,550 s) in both modes. On
+# another machine of the same kind, also with nothing else running, the shift mode's audit took 66
+# minutes and the functional one was stopped at the 60-minute time-out. A third of it goes into one
+# search from each of the 723 inputs, before and after the exceptions, at 0.8 to 1.1 s each with or
+# without reference pins, exceptions or a common period of the two clocks (runs/audit_time.rst).
+# Four times the time-outs leaves 240 minutes, over twice the longest audit seen.
+patience = 4
+
 # The B0 layout is the ECO's, on the A0 routed layout, and the netlist is A0's synthesized one, since the
 # ECO changes no function.
 [vars]
