@@ -32,9 +32,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DL
 unset_dont_use ICGx1_ASAP7_75t_R
 
 # Registers stay in LVT so that clock-to-output is the same everywhere. Logic takes RVT, LVT and SLVT,
-# with the leakiest twin priced up to keep SLVT well under the specification's share of cells.
+# with the leakiest twin priced up to keep SLVT well under the specification's share of cells. A level
+# may set its own price (SYNTH_LEAK_PRICE).
 set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
-set_layout_estimate -figures {leak_price 0.08}
+set leak_price 0.08
+if {[info exists ::env(SYNTH_LEAK_PRICE)]} {
+  set leak_price $::env(SYNTH_LEAK_PRICE)
+}
+set_layout_estimate -figures [list leak_price $leak_price]
 
 # DESIGN
 set_thread_count $threads
