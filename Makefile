@@ -1,4 +1,19 @@
-BUILD := build/cowbell
+# LEVELS
+# A0, and B0 as its ECO, build by default. The 1.0 GHz grade is the same RTL with its own constraints,
+# flow settings and design description, in a folder of its own: make LEVEL=cowbell_1g place.
+LEVEL := cowbell
+BUILD := build/$(LEVEL)
+ifeq ($(LEVEL),cowbell)
+SDC_DIR := constraints
+FLOW_CONFIG := flow/config.mk
+LEVEL_FLOW_FILES :=
+else ifeq ($(LEVEL),cowbell_1g)
+SDC_DIR := constraints/1g
+FLOW_CONFIG := flow/1g/config.mk
+LEVEL_FLOW_FILES := flow/1g/config.mk flow/1g/outline.tcl flow/1g/macros.tcl flow/1g/pins.tcl flow/1g/a0_coordinates.tcl
+else
+$(error LEVEL is cowbell or cowbell_1g, not $(LEVEL))
+endif
 ECO := $(BUILD)/b0
 THREADS := 8
 
@@ -33,6 +48,23 @@ constraints/b0/%.sdc: constraints/%.sdc eco/b0_constraints.tcl
 
 .PHONY: b0-constraints
 b0-constraints: $(B0_CONSTRAINTS)
+
+# GRADE CONSTRAINTS
+# The 1.0 GHz grade's constraints are A0's with the grade's period, hold uncertainty and transition
+# limit, rebuilt here whenever the A0 file changes.
+GRADE_CONSTRAINTS := constraints/1g/func.sdc constraints/1g/shift.sdc
+
+constraints/1g/%.sdc: constraints/%.sdc flow/1g/constraints.tcl
+	tclsh flow/1g/constraints.tcl $< $@
+
+.PHONY: grade-constraints
+grade-constraints: $(GRADE_CONSTRAINTS)
+
+# The grade stands in A0's outline. Its die, core, macro places and pins are A0's, read from A0's
+# routed DEF into a committed file; this target writes that file again.
+.PHONY: grade-coordinates
+grade-coordinates: build/cowbell/route/final/cowbell.gds
+	python3 scripts/a0_coordinates.py build/cowbell/route/final/cowbell.def flow/1g/a0_coordinates.tcl
 
 include tools/flow.mk
 include scripts/checks.mk
@@ -70,14 +102,29 @@ congestion-picture: $(BUILD)/route/grt/cowbell.odb
 # CONTINUOUS INTEGRATION
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci ci-signoff ci-early
+EARLY_OUT := $(SIGNOFF_OUT)/$(if $(filter cowbell,$(LEVEL)),early,$(LEVEL)_early)
+
+.PHONY: ci ci-a0 ci-grade ci-signoff ci-early
 ci-signoff:
 	signoff run signoff/cowbell.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci -j $(THREADS)
 
 ci-early: $(BUILD)/place/cowbell.odb
-	signoff run signoff/cowbell.toml --early $(BUILD)/place/cowbell.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/cowbell.def --out $(EARLY_OUT) -j $(THREADS)
 
-ci: ci-signoff place-report check-place check-bad-inputs check-bad-flow equivalence equivalence-bad ci-early
+ci-a0: ci-signoff place-report check-place check-bad-inputs check-bad-flow equivalence equivalence-bad ci-early
+
+# The grade's synthesis, placement, floorplan checks and early run go side by side with A0's. Its
+# log is printed when both are done.
+ci-grade: grade-constraints
+	$(MAKE) --no-print-directory LEVEL=cowbell_1g place-report check-floorplan ci-early
+
+ci:
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory ci-grade > $(SIGNOFF_OUT)/ci_grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-a0; a0=$$?; \
+	wait $$grade; status=$$?; \
+	echo "== 1.0 GHz grade (log $(SIGNOFF_OUT)/ci_grade.log)"; tail -40 $(SIGNOFF_OUT)/ci_grade.log; \
+	test $$a0 -eq 0 && test $$status -eq 0
 
 # SIGN-OFF
 # Every level from the checkout to GDS and the hand-off views, the project's own checks of the final

@@ -17,7 +17,7 @@ check-place: check-floorplan
 	$(call CHECK,$(BUILD)/place/cowbell.odb,vt_share) > $(BUILD)/place/vt_share.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL)|Error' $(BUILD)/place/vt_share.log; exit 1; }
 	@grep -E 'VT|^(PASS|FAIL)' $(BUILD)/place/vt_share.log
-	$(call CHECK,$(BUILD)/place/cowbell.odb,hold_estimate,constraints/func.sdc) > $(BUILD)/place/hold_estimate.log 2>&1 \
+	$(call CHECK,$(BUILD)/place/cowbell.odb,hold_estimate,$(SDC_DIR)/func.sdc) > $(BUILD)/place/hold_estimate.log 2>&1 \
 	  || { grep -E '^Hold|^(PASS|FAIL)|Error' $(BUILD)/place/hold_estimate.log; exit 1; }
 	@grep -E '^Hold|^(PASS|FAIL)' $(BUILD)/place/hold_estimate.log
 
