@@ -8,7 +8,7 @@ ROUTE_THREADS := 6
 ROUTE_WORK := $(ROUTE)/orfs
 ROUTE_RESULTS := $(ROUTE_WORK)/results/asap7/cowbell/base
 ROUTE_REPORTS := $(ROUTE_WORK)/reports/asap7/cowbell/base
-ROUTE_ORFS := make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/route_config.mk \
+ROUTE_ORFS := make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(ROUTE_CONFIG) \
   WORK_HOME=$(CURDIR)/$(ROUTE_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ROUTE_THREADS) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/cowbell.v
 ROUTE_RUN = $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1)
@@ -22,8 +22,8 @@ STAGE_EXPORT = DB=$(CURDIR)/$(1) DEF=$(CURDIR)/$(1:.odb=.def) \
   $(call ROUTE_RUN,flow/export.tcl) > $(dir $(1))export.log 2>&1
 
 # CLOCK TREE
-CTS_INPUTS := $(BUILD)/place/cowbell.odb constraints/func.sdc flow/config.mk flow/route_config.mk \
-  flow/parasitics.tcl flow/route_parasitics.tcl flow/clock_prepare.tcl flow/clock_finish.tcl
+CTS_INPUTS := $(BUILD)/place/cowbell.odb $(SDC_DIR)/func.sdc flow/config.mk flow/route_config.mk \
+  flow/parasitics.tcl flow/route_parasitics.tcl flow/clock_prepare.tcl flow/clock_finish.tcl $(LEVEL_ROUTE_FILES)
 
 $(ROUTE)/cts/inputs.key: FORCE | $(BUILD)/place/cowbell.odb
 	$(call content_key,$@,$(CTS_INPUTS))
@@ -31,7 +31,7 @@ $(ROUTE)/cts/inputs.key: FORCE | $(BUILD)/place/cowbell.odb
 $(ROUTE)/cts/cowbell.odb: $(ROUTE)/cts/inputs.key
 	mkdir -p $(ROUTE_RESULTS)
 	cp $(BUILD)/place/cowbell.odb $(ROUTE_RESULTS)/3_place.odb
-	cp constraints/func.sdc $(ROUTE_RESULTS)/3_place.sdc
+	cp $(SDC_DIR)/func.sdc $(ROUTE_RESULTS)/3_place.sdc
 	$(ROUTE_ORFS) do-4_1_cts > $(ROUTE)/cts/flow.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(ROUTE)/cts/flow.log | tail -20; exit 1; }
 	@grep -E '^Clock:' $(ROUTE)/cts/flow.log
@@ -49,16 +49,16 @@ TREE_CHECK = DESIGN=$(CURDIR)/$(1) CONSTRAINTS=$(CURDIR)/$(2) $(call ROUTE_RUN,s
 
 .PHONY: check-tree
 check-tree: $(ROUTE)/repair/cowbell.odb
-	$(call TREE_CHECK,$(ROUTE)/cts/cowbell.odb,constraints/func.sdc) > $(ROUTE)/cts/tree_check.log 2>&1 \
+	$(call TREE_CHECK,$(ROUTE)/cts/cowbell.odb,$(SDC_DIR)/func.sdc) > $(ROUTE)/cts/tree_check.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL)|Error' $(ROUTE)/cts/tree_check.log; exit 1; }
 	@sed -n '/^Clock/,$$p' $(ROUTE)/cts/tree_check.log | grep -v '^\['
 
-	$(call TREE_CHECK,$(ROUTE)/repair/cowbell.odb,constraints/func.sdc) > $(ROUTE)/repair/tree_check.log 2>&1 \
+	$(call TREE_CHECK,$(ROUTE)/repair/cowbell.odb,$(SDC_DIR)/func.sdc) > $(ROUTE)/repair/tree_check.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL)|Error' $(ROUTE)/repair/tree_check.log; exit 1; }
 	@grep -E '^(PASS|FAIL)|registers:' $(ROUTE)/repair/tree_check.log
 
 # TIMING REPAIR
-REPAIR_INPUTS := $(ROUTE)/cts/inputs.key flow/repair.tcl flow/modes.tcl constraints/shift.sdc
+REPAIR_INPUTS := $(ROUTE)/cts/inputs.key flow/repair.tcl flow/modes.tcl $(SDC_DIR)/shift.sdc
 
 $(ROUTE)/repair/inputs.key: FORCE | $(ROUTE)/cts/cowbell.odb
 	$(call content_key,$@,$(REPAIR_INPUTS))
