@@ -6,11 +6,16 @@ BUILD := build/$(LEVEL)
 ifeq ($(LEVEL),cowbell)
 SDC_DIR := constraints
 FLOW_CONFIG := flow/config.mk
+ROUTE_CONFIG := flow/route_config.mk
 LEVEL_FLOW_FILES :=
+LEVEL_ROUTE_FILES :=
 else ifeq ($(LEVEL),cowbell_1g)
 SDC_DIR := constraints/1g
 FLOW_CONFIG := flow/1g/config.mk
-LEVEL_FLOW_FILES := flow/1g/config.mk flow/1g/outline.tcl flow/1g/macros.tcl flow/1g/pins.tcl flow/1g/a0_coordinates.tcl
+ROUTE_CONFIG := flow/1g/route_config.mk
+LEVEL_ROUTE_FILES := flow/1g/route_config.mk
+LEVEL_FLOW_FILES := flow/1g/config.mk flow/1g/outline.tcl flow/1g/macros.tcl flow/1g/pins.tcl flow/1g/a0_coordinates.tcl \
+  flow/1g/place_repair.tcl
 else
 $(error LEVEL is cowbell or cowbell_1g, not $(LEVEL))
 endif

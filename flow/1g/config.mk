@@ -10,3 +10,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/1g/func.sdc
 export PRE_FLOORPLAN_TCL = $(GRADE_DIR)/outline.tcl
 export MACRO_PLACEMENT_TCL = $(GRADE_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(GRADE_DIR)/pins.tcl
+
+# PLACEMENT
+# The grade repairs setup once placed, with ideal clocks, under the limits of the later repair.
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(GRADE_DIR)/place_repair.tcl
