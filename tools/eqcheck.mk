@@ -1,5 +1,5 @@
 EQCHECK := eqcheck
-EQCHECK_WORK := build/eqcheck
+EQCHECK_WORK := $(if $(filter cowbell,$(LEVEL)),build/eqcheck,$(BUILD)/eqcheck)
 EQCHECK_INPUTS := $(EQCHECK_WORK)/inputs
 
 # LIBRARIES
@@ -23,7 +23,7 @@ FLIPPED_OUTPUT := ch0_cmd_valid
 $(EQCHECK_WORK)/synth/cowbell.v: $(BUILD)/synth/cowbell.v
 	rm -rf $(EQCHECK_INPUTS)/hints
 	mkdir -p $(EQCHECK_INPUTS) $(dir $@)
-	SYNTH_HINTS=$(EQCHECK_INPUTS)/hints $(GATESYN) tools/synth.tcl $@ $(dir $@) constraints/func.sdc \
+	$(SYNTH_ENV) SYNTH_HINTS=$(EQCHECK_INPUTS)/hints $(GATESYN) tools/synth.tcl $@ $(dir $@) $(SDC_DIR)/func.sdc \
 	  $(THREADS) $(RTL) > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; rm -f $@; exit 1; }
 	cmp -s $@ $< || { echo "synthesis with hints gave another netlist"; rm -f $@; exit 1; }
 
@@ -53,6 +53,11 @@ $(EQCHECK_INPUTS)/routed_b0.v: $(ECO)/cowbell.gds
 	mkdir -p $(dir $@)
 	tclsh tools/eqcheck_netlist.tcl $(ECO)/cowbell.v $@ "$(SCAN_OUTPUTS)"
 
+# The grade's routed netlist (make LEVEL=cowbell_1g equivalence-1g).
+$(EQCHECK_INPUTS)/routed_1g.v: $(ROUTE)/final/cowbell.gds
+	mkdir -p $(dir $@)
+	tclsh tools/eqcheck_netlist.tcl $(ROUTE)/final/cowbell.v $@ "$(SCAN_OUTPUTS)"
+
 # JOBS
 # eqcheck refuses a path through a link, and build/ may be one, so it runs in the resolved folder
 # with its inputs one level below.
@@ -76,8 +81,8 @@ equivalence-bad: $(EQCHECK_COMMON) $(EQCHECK_INPUTS)/flipped.v
 	  test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' flipped.out \
 	  || { echo "the netlist with $(FLIPPED_OUTPUT) inverted was not found different"; exit 1; }; }
 
-.PHONY: equivalence-a0 equivalence-b0
-equivalence-a0 equivalence-b0: equivalence-%: $(EQCHECK_COMMON) $(EQCHECK_INPUTS)/routed_%.v
+.PHONY: equivalence-a0 equivalence-b0 equivalence-1g
+equivalence-a0 equivalence-b0 equivalence-1g: equivalence-%: $(EQCHECK_COMMON) $(EQCHECK_INPUTS)/routed_%.v
 	$(call eqcheck_job,routed_$*)
 	cd "$$(readlink -f $(EQCHECK_WORK))" && { $(EQCHECK) --config routed_$*.yaml > routed_$*.out 2>&1; \
 	  status=$$?; grep -E 'Found difference|Verdict' routed_$*.out; exit $$status; }

@@ -7,7 +7,7 @@ endif
 POWER           ?= $(BUILD)/power
 POWER_NETLIST   ?= $(BUILD)/route/final/cowbell.v
 POWER_SPEF      ?= $(BUILD)/route/final/cowbell.spef
-POWER_CONSTRAINTS ?= constraints/func.sdc
+POWER_CONSTRAINTS ?= $(SDC_DIR)/func.sdc
 POWER_THREADS   ?= 3
 POPPY           ?= poppy
 YOSYS           ?= yosys

@@ -212,3 +212,8 @@ handoff-a0: $(ROUTE)/final/cowbell.gds
 
 handoff-b0: $(ECO)/cowbell.gds
 	$(call handoff_views,b0,$(ECO),constraints/b0)
+
+# The grade's views (make LEVEL=cowbell_1g handoff-1g), in its own build folder.
+.PHONY: handoff-1g
+handoff-1g: $(ROUTE)/final/cowbell.gds
+	$(call handoff_views,1g,$(ROUTE)/final,$(SDC_DIR))
