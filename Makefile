@@ -16,6 +16,7 @@ ROUTE_CONFIG := flow/1g/route_config.mk
 LEVEL_ROUTE_FILES := flow/1g/route_config.mk
 LEVEL_FLOW_FILES := flow/1g/config.mk flow/1g/outline.tcl flow/1g/macros.tcl flow/1g/pins.tcl flow/1g/a0_coordinates.tcl \
   flow/1g/place_repair.tcl
+BENCH_PERIOD_NS := 1.0
 else
 $(error LEVEL is cowbell or cowbell_1g, not $(LEVEL))
 endif
@@ -138,12 +139,21 @@ OWN_CHECKS := check-place check-tree check-final check-route scan-shift reset-x 
   check-bad-inputs check-bad-route scan-shift-bad reset-x-bad idle-power-bad \
   check-eco check-final-b0 check-route-b0 scan-shift-b0 reset-x-b0 idle-power-b0 equivalence-b0
 
-# The B0 run follows A0's, since only one whole run may go at a time. SIGNOFF_JOBS sets the sign-off
-# command's parallel checks, and SIGNOFF_FLAGS passes it --record (to add the figures to
+# The grade's layout, views and own checks, built by a make of its own level.
+GRADE_CHECKS := check-place check-tree check-final check-route scan-shift reset-x idle-power equivalence-1g \
+  scan-shift-bad reset-x-bad idle-power-bad
+
+.PHONY: grade
+grade: grade-constraints
+	$(MAKE) --no-print-directory LEVEL=cowbell_1g handoff-1g $(GRADE_CHECKS)
+
+# The runs follow one another, since only one whole run may go at a time. SIGNOFF_JOBS sets the
+# sign-off command's parallel checks, and SIGNOFF_FLAGS passes it --record (to add the figures to
 # runs/signoff.csv) or --release (to apply the release bars and compare with those records).
 SIGNOFF_JOBS := 14
 SIGNOFF_FLAGS :=
 .PHONY: signoff
-signoff: handoff $(OWN_CHECKS)
+signoff: handoff $(OWN_CHECKS) grade
 	signoff run signoff/cowbell.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cowbell
 	signoff run signoff/cowbell_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cowbell_b0
+	signoff run signoff/cowbell_1g.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cowbell_1g

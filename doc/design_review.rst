@@ -182,3 +182,52 @@ Three changes to the plan came from later work and were worked through the same 
        made at ``DIES`` = 4, so the hold's one-cycle path is timed.
      - main bench at ``DIES`` = 4, run ``deadlock`` (age hold on channels 0 and 7, open age hold on
        channel 0): pass
+
+The 1.0 GHz speed grade
+-----------------------
+
+The plan of the grade, a full-layer layout of the frozen RTL at 1.0 GHz under B0's rules in A0's
+outline, was reviewed in one pass against the requirements and the released design. The plan and
+the grade's limits were fixed for each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Port budgets scaled with the period (40% and 50% of 1.0 ns) leave a sequencer's 445 ps path
+       to the block's port 45 ps short at the chip, and a host port 55 ps short.
+     - serious
+     - The grade keeps the specification's budgets in time (445 ps, 555 ps, ring 4.5 ns), so its
+       port paths have 111 ps less inside.
+     - the grade's early run on its placed layout, ``sdc``: 23 of 23 items pass
+   * - V2
+     - One design description cannot serve both clocks. On A0's 1.111 ns description the grade's
+       workload runs at 900 MHz against a 1.0 ns SDC, and moved to 1.0 ns it changes A0's and B0's
+       ``power`` and ``record`` figures (the bench's load time falls by 10%).
+     - serious
+     - The grade has a description of its own at 1.0 ns, and its bench and idle-power runs take
+       that period. ``design.json`` stays at 1.111 ns.
+     - the grade's ``bench`` at 1.0 ns: 16 of 16 items pass, 128 cycles a unit, 9 cycles from
+       landing to stream
+   * - V3
+     - A0's core holds 48% to 49% only up to 14,152 um2 of cells. Placed by the 48% rule instead, a
+       faster netlist that grows by more than about 3% moves the die over the outline's bound, and
+       the band split moves the macros.
+     - serious
+     - A0's die, core, macro places and pins are taken as coordinates. Speed comes from thresholds
+       and placement rather than area, and a larger netlist would be listed and the outline decided
+       from the measured figure.
+     - the grade's floorplan checks: utilization 48.0% (13,331 um2 of cells), macros, pins and
+       chains pass
+   * - V4
+     - The locked pending list of one row ``*`` was read as stopping a level's rows from being
+       listed.
+     - none
+     - No fault. Rows for the grade and for the project's own checks pass the lock check under it.
+     - ``signoff lock`` with a row of the grade and a row of an own check in the pending list: pass
