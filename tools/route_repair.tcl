@@ -13,7 +13,11 @@ source $::env(LAYER_PARASITICS_FILE)
 source $::env(ROUTE_FLOW_DIR)/modes.tcl
 time_both_modes
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+set setup_args {}
+if {[info exists ::env(ROUTED_SETUP_MARGIN)]} {
+  set setup_args [list -setup_margin $::env(ROUTED_SETUP_MARGIN)]
+}
+repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$setup_args \
   -design_args [list -slew_margin $::env(ROUTED_SLEW_MARGIN)] \
   -extract_args [list -ext_model_file $::env(RCX_RULES) -exact]
 write_db $::env(DB)
