@@ -13,7 +13,7 @@ else ifeq ($(LEVEL),cowbell_1g)
 SDC_DIR := constraints/1g
 FLOW_CONFIG := flow/1g/config.mk
 ROUTE_CONFIG := flow/1g/route_config.mk
-LEVEL_ROUTE_FILES := flow/1g/route_config.mk
+LEVEL_ROUTE_FILES := flow/1g/route_config.mk flow/1g/clock_finish.tcl flow/1g/scan_order.tcl
 LEVEL_FLOW_FILES := flow/1g/config.mk flow/1g/outline.tcl flow/1g/macros.tcl flow/1g/pins.tcl flow/1g/a0_coordinates.tcl \
   flow/1g/place_repair.tcl
 BENCH_PERIOD_NS := 1.0

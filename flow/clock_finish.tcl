@@ -151,7 +151,11 @@ for {set round 0} {$round < 2} {incr round} {
 # with the strongest buffer gets a second driver of the same cell beside the first, fed from the same
 # net, and the sinks are split between the two so that the larger of the two groups' spans is least;
 # this repeats on the new nets, in up to three rounds. Every sink keeps the same number of stages, so
-# the balance of the tree holds.
+# the balance of the tree holds. A level may set its own threshold (TREE_SPLIT_SLEW, in ps).
+set split_slew 80.0
+if {[info exists ::env(TREE_SPLIT_SLEW)]} {
+  set split_slew $::env(TREE_SPLIT_SLEW)
+}
 proc span_of {points} {
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
@@ -180,7 +184,7 @@ for {set round 0} {$round < 3} {incr round} {
       set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
     set count [llength $sinks]
-    if {$count < 2 || $count > 16 || $worst <= 80.0} continue
+    if {$count < 2 || $count > 16 || $worst <= $split_slew} continue
     set origin [location_of $driver]
     set best {}
     set best_span 0
