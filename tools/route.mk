@@ -176,7 +176,7 @@ check-route-b0: $(ECO)/cowbell.gds
 # HAND-OFF
 # Each stepping's views go to a folder of its own. Each timing view is written in a session of its own
 # corner, from the constraints without their driving cells, which a view would count into every arc.
-# $(1): stepping, $(2): layout folder, $(3): constraints folder
+# $(1): folder, $(2): layout folder, $(3): constraints folder, $(4): name, $(5): what it is, $(6): target
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
 VIEW = DB=$(CURDIR)/$(2)/cowbell.odb SPEF=$(CURDIR)/$(2)/cowbell.spef \
@@ -198,8 +198,9 @@ define handoff_views
 	$(call MODE_SDC,$(1),$(2),$(3),shift)
 	cp $(2)/cowbell.gds $(2)/cowbell.v $(HANDOFF)/$(1)/
 	for corner in slow typical fast; do cp $(2)/cowbell.spef $(HANDOFF)/$(1)/cowbell_$$corner.spef; done
-	sed -e 's|@STEPPING@|$(shell echo $(1) | tr a-z A-Z)|g' -e 's|@LAYOUT@|$(2)|g' doc/handoff_readme.rst \
-	  > $(HANDOFF)/$(1)/README.rst
+	title="Cowbell-FRS $(4) hand-off views"; rule=$$(printf '%*s' $$(( $${#title} > 30 ? $${#title} : 30 )) '' | tr ' ' =); \
+	sed -e 's|@NAME@|$(4)|g' -e "s|@RULE@|$$rule|" -e 's|@WHICH@|$(5)|g' -e 's|@TARGET@|$(6)|g' -e 's|@LAYOUT@|$(2)|g' \
+	  doc/handoff_readme.rst > $(HANDOFF)/$(1)/README.rst
 	rm $(HANDOFF)/$(1)/view_constraints.sdc
 	@ls $(HANDOFF)/$(1)
 endef
@@ -208,12 +209,12 @@ endef
 handoff: handoff-a0 handoff-b0
 
 handoff-a0: $(ROUTE)/final/cowbell.gds
-	$(call handoff_views,a0,$(ROUTE)/final,constraints)
+	$(call handoff_views,a0,$(ROUTE)/final,constraints,A0,stepping A0,make handoff)
 
 handoff-b0: $(ECO)/cowbell.gds
-	$(call handoff_views,b0,$(ECO),constraints/b0)
+	$(call handoff_views,b0,$(ECO),constraints/b0,B0,stepping B0,make handoff)
 
 # The grade's views (make LEVEL=cowbell_1g handoff-1g), in its own build folder.
 .PHONY: handoff-1g
 handoff-1g: $(ROUTE)/final/cowbell.gds
-	$(call handoff_views,1g,$(ROUTE)/final,$(SDC_DIR))
+	$(call handoff_views,1g,$(ROUTE)/final,$(SDC_DIR),1.0 GHz grade,the 1.0 GHz speed grade,make LEVEL=cowbell_1g handoff-1g)
