@@ -1,8 +1,8 @@
-Cowbell-FRS @STEPPING@ hand-off views
-==============================
+Cowbell-FRS @NAME@ hand-off views
+@RULE@
 
-These are the views of the routed and filled ``cowbell`` block of stepping @STEPPING@, built by
-``make handoff`` from the layout in ``@LAYOUT@``.
+These are the views of the routed and filled ``cowbell`` block of @WHICH@, built by
+``@TARGET@`` from the layout in ``@LAYOUT@``.
 
 .. list-table::
    :header-rows: 1
