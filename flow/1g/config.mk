@@ -12,5 +12,8 @@ export MACRO_PLACEMENT_TCL = $(GRADE_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(GRADE_DIR)/pins.tcl
 
 # PLACEMENT
-# The grade repairs setup once placed, with ideal clocks, under the limits of the later repair.
+# The grade repairs setup once placed, with ideal clocks, under the limits of the later repair. At
+# A0's density of 0.60 the global route of layout g1-2 left 56 gcell edges over the adjusted
+# capacity at the SRAM pin edges and in the south band; at 0.55 it left 32, with 5 ps more setup.
+export PLACE_DENSITY = 0.55
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(GRADE_DIR)/place_repair.tcl

@@ -1,0 +1,187 @@
+Closure of the 1.0 GHz grade
+============================
+
+The grade's layouts are built by ``make LEVEL=cowbell_1g final`` from the placement of
+``runs/grade_placement.rst``, with the stages after placement of A0 and the grade's own settings in
+``flow/1g/route_config.mk``. Each layout was timed by sign-off alone (``signoff run
+signoff/cowbell_1g.toml --only slack,electrical``) before any whole run. Figures are ps at SS unless
+named; sign-off's hold is the worst of SS, TT and FF, which is FF on every layout.
+
+Layout g1-1
+-----------
+
+The first layout took A0's settings after placement with margins for the grade's own limits (slew
+margin 10%, hold margins 5 ps after the tree and 6 ps on the routed design). The flow's final report
+read setup +0.4 ps and hold +8.0 ps at FF, and sign-off read:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst clkbuf_4_6__f__05759_/A 0.09379 ns (at most 0.09)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.015071 ns (at least 0), desc_data[52] to u_splitter/skid[52]$_DFFE_PP_/D;
+         6 of 45484 endpoints miss, by 0.03218 ns in all
+
+- The setup misses are input ports into the splitter's skid registers and a channel ready. The port
+  budget counts from the reference register at 588 ps, and the splitter's region is clocked 96 ps
+  earlier, which leaves about 300 ps inside. Two hold buffers (63 ps) sat on that path. The flow read
+  these paths 16 ps better than sign-off (+0.6 against -15.1 ps).
+- The slew miss is a BUFx24 net of the landing region's tree, 181 um across to four tree buffers. The
+  tree's estimate read it at 68.9 ps, under the 80 ps at which A0's tree script splits a net, and
+  sign-off's extraction at 93.8 ps.
+- Hold buffers took 9.77% of the cell area (23,001 buffers), just under the specification's 10%.
+
+Layout g1-2
+-----------
+
+Three changes, each at its cause:
+
+- Scan chains are ordered again once the tree stands (``flow/1g/scan_order.tcl``). Each chain keeps
+  its registers and its two ends, and its inner registers go by gated subtree, then by leaf net, each
+  group nearest to the last. Shift steps between two leaves fell from 13,166 to 2,892.
+- Tree nets that read over 65 ps on the tree's estimate get a second driver (A0 keeps 80 ps). Seven
+  nets were split instead of one.
+- Setup is repaired to a 20 ps margin after the tree and on the routed design, which covers the
+  16 ps between the flow's reading of the port paths and sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - g1-1
+     - g1-2
+   * - Setup at SS (sign-off)
+     - -15.1 (6 endpoints)
+     - +21.1
+   * - Setup at TT / FF (sign-off)
+     - +127.4 / +201.2
+     - +140.7 / +202.8
+   * - Hold at SS / TT / FF (sign-off)
+     - +24.0 / +13.9 / +6.8
+     - +25.0 / +17.6 / +10.4
+   * - Worst transition (sign-off)
+     - 93.8 (tree buffer input)
+     - 79.7 (tree buffer input)
+   * - Setup and hold in the flow's final report
+     - +0.4, +8.0
+     - +24.2, +11.0
+   * - Cells, cell area (um2)
+     - 136,284, 17,966.0
+     - 124,788, 17,145.2
+   * - Hold buffers
+     - 23,001, 9.77% of cell area
+     - 12,077, 5.61% of cell area
+   * - SLVT share
+     - 3.8%
+     - 4.1%
+   * - Gcell edges over the adjusted capacity (global route)
+     - 58
+     - 56
+   * - Router violations
+     - 0
+     - 0
+   * - Own checks (tree, final figures, router's check, scan shift, four-state reset, idle power,
+       routed equivalence)
+     - all pass, idle 3.6% of full load
+     - all pass, idle 3.6% of full load
+
+Hold buffers by class
+---------------------
+
+``scripts/hold_buffer_classes.tcl`` classed the hold buffers of both layouts in the shift mode at
+FF on sign-off's extraction, as ``runs/hold_buffers_a0.rst`` did for A0 (200 sampled endpoints a
+class for the timing columns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - A0 (d4-7)
+     - g1-1
+     - g1-2
+   * - Scan input
+     - 11,146 (816.3 um2)
+     - 13,969 (1,046.4 um2)
+     - 2,593 (188.0 um2)
+   * - Data input
+     - 2,607 (204.3 um2)
+     - 2,987 (219.1 um2)
+     - 3,724 (285.1 um2)
+   * - Logic only
+     - 1,384 (104.6 um2)
+     - 4,051 (318.6 um2)
+     - 3,805 (319.9 um2)
+   * - SRAM pin (estimate)
+     - 568 (41.6 um2)
+     - 1,599 (140.5 um2)
+     - 1,868 (161.9 um2)
+   * - Port and mixed
+     - 169 (13.6 um2)
+     - 395 (30.3 um2)
+     - 87 (7.0 um2)
+   * - All, share of cell area
+     - 15,874, 7.12%
+     - 23,001, 9.77%
+     - 12,077, 5.61%
+
+The scan class fell by 81%. Its remaining steps are those between gated subtrees, which the order
+keeps to one a group, and 17% of its sampled pairs now share a gate. The data class is mostly input
+ports, whose minimum input delay of 0 counts from an early reference register; the logic-only strings
+end at SRAM pins in three cases of four, and the SRAM class rests on the typical-only views' flat
+50 ps of hold, so both are estimates. Neither was changed.
+
+Global route overflow
+---------------------
+
+The plan asks for no gcell edge over the adjusted capacity before detailed routing. Layout g1-2 left
+56, each over by one track with free tracks beside it, and detailed routing was clean. They lie in
+three places: the west pair's pin channel where the 0.48 um seam between the bank rows meets banks 1
+and 5, die queue 1's pin edge, and the south band where channel 4 and 5's ports enter. Three
+attempts, judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Reason
+     - Edges over
+     - Setup / hold at FF at global route
+     - Taken
+   * - None (layout g1-2)
+     -
+     - 56
+     - +29.2 / +5.6
+     -
+   * - 1. A fresh global route of the whole design after the stage's repairs, with 30 and with
+       100 rip-up iterations
+     - The stage's repairs reroute their nets incrementally, and the count rose from 42 to 86 and
+       fell to 56 across them
+     - 43 with either count
+     - not timed
+     - no
+   * - 2. Global placement density 0.55 instead of A0's 0.60
+     - The edges sit where cells pile up beside the pins; the core is 48% full
+     - 32
+     - +34.1 / +7.2
+     - yes
+   * - 3. As 2, with a soft placement blockage capped at 50% over the 6 um in front of every SRAM
+       pin edge
+     - Leaves horizontal tracks for the pin access; a hard cap stopped the detailed placer on the tap
+       cells under it (DPL-0033)
+     - 33
+     - +8.4 / -9.0
+     - no
+
+The rest stays open. The edges left lie at the bank seam, the die-queue pin edge and the channels'
+port entries, whose places come from A0's outline, macro places and pins, which the grade keeps. More
+rip-up iterations gain nothing, and keeping cells away from the pin edges moves the registers that
+serve the pins away from them.
+
+Datapath placement
+------------------
+
+The plan puts the landing read multiplexer north and the write paths south, and no region holds
+them there. On layout g1-2 the worst setup paths are input ports into the channel arbiters and the
+delivery unit (+21.1 to +30 ps) and the enable paths of the central clock gates, and none runs
+through the landing unit's read or write paths. Its overflow lies at pin edges and port entries, not
+between the banks and the read multiplexer. No region or bound is set.
