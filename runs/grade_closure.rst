@@ -145,7 +145,7 @@ attempts, judged at global route:
    * - Attempt
      - Reason
      - Edges over
-     - Setup / hold at FF at global route
+     - Setup at SS / hold at FF, global route
      - Taken
    * - None (layout g1-2)
      -
