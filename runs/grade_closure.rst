@@ -85,6 +85,48 @@ Three changes, each at its cause:
      - all pass, idle 3.6% of full load
      - all pass, idle 3.6% of full load
 
+Layout g1-3
+-----------
+
+Layout g1-3 is g1-2's flow with the global placement at a density of 0.55 (attempt 2 below), and
+the layout that the committed flow builds. Its final DEF has the MD5 sum 1b104f8e....
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 448 s
+   PASS  slack        36 of 36 items passed, 450 s
+   figures: period_ns=1 setup_slack_ns=0.03265 hold_slack_ns=0.006222
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - g1-3
+   * - Setup at SS / TT / FF (sign-off)
+     - +32.6 / +147.3 / +195.4
+   * - Hold at SS / TT / FF (sign-off)
+     - +26.3 / +16.2 / +6.2
+   * - Worst transition (sign-off)
+     - 79.6 (a slew buffer's input)
+   * - Setup and hold in the flow's final report
+     - +26.7, +8.9
+   * - Cells, cell area (um2)
+     - 123,432, 16,981.8
+   * - Hold buffers
+     - 11,439, 5.20% of cell area
+   * - SLVT share
+     - 7.5%
+   * - Gcell edges over the adjusted capacity
+     - 32
+   * - Router violations
+     - 0
+   * - Own checks
+     - tree (subtree means 7.7 ps apart, clock pins 52.5 ps at TT), final figures, router's check,
+       scan shift through 16 chains, four-state reset: pass
+
+Hold at FF fell from +10.4 to +6.2 ps, still above 0 with the grade's 10 ps uncertainty. The worst
+setup paths are the channel readies into the arbiters' tracker state (+32.6 ps).
+
 Hold buffers by class
 ---------------------
 

@@ -74,3 +74,11 @@ signoff_b0_d4_7,cowbell B0 (6 buffers added) routed,"whole sign-off (PASS, 29 ch
 release_a0_d4_7,cowbell (81232 cells) routed,"release run (--release: PASS, 29 checks, record compared)",112.3,0.0,10.6,80 (none short of tracks),0,16577.2,signoff_whole.rst
 release_a0_clean,cowbell (81232 cells) routed,"release run from make signoff on a clean clone of 71919d5 (--release: PASS, 28 checks, record compared)",112.3,0.0,10.6,80 (none short of tracks),0,16577.2,signoff_whole.rst
 release_b0_clean,cowbell B0 (6 buffers added) routed,"release run from the same make signoff (--release: PASS, 30 checks, frozen 8 of 8, record compared)",112.3,0.0,5.6,80 (none short of tracks),0,,signoff_whole.rst
+grade_place_1,cowbell_1g (81233 cells),detailed placement (A0's synthesis price and placement; ideal clocks at 1.0 ns),-112.9,-4347.8,17.5,not routed,not routed,15625.3,grade_placement.rst
+grade_place_2,cowbell_1g (81325 cells),detailed placement with setup repair (scan-chain check failed),42.8,0.0,15.9,not routed,not routed,15811.7,grade_placement.rst
+grade_place_3,cowbell_1g (81325 cells),detailed placement with setup repair under the later repair's cell limits,40.0,0.0,6.8,not routed,not routed,15990.1,grade_placement.rst
+grade_g1_1,cowbell_1g routed,"final; sign-off slack and electrical FAIL (setup, one tree pin at 93.8 ps)",-15.1,-32.2,6.8,58 (none short of tracks),0,17966.0,grade_closure.rst
+grade_g1_2,cowbell_1g routed,final; sign-off slack and electrical PASS,21.1,0.0,10.4,56 (none short of tracks),0,17145.2,grade_closure.rst
+grade_density_055,cowbell_1g,global route (placement density 0.55),34.1,0.0,7.2,32 (none short of tracks),not routed,16897.2,grade_closure.rst
+grade_blockage,cowbell_1g,global route (density 0.55 and soft blockages before SRAM pin edges),8.4,0.0,-9.0,33 (none short of tracks),not routed,17072.3,grade_closure.rst
+grade_g1_3,cowbell_1g routed,final; sign-off slack and electrical PASS,32.6,0.0,6.2,32 (none short of tracks),0,16981.8,grade_closure.rst
