@@ -10,7 +10,8 @@ limit, and B0 on 10 ps and 90 ps. B0 is an ECO on the A0 layout with the same ou
 flop placement, clock tree and supply straps, so the two are interchangeable in the floorplan. The B0
 ECO adds six buffers on data nets with slow edges and changes nothing else. Their views stand in
 ``build/cowbell/handoff/a0`` and ``b0``. The SRAM views are typical only, so every timing figure
-through a macro, in both steppings' Liberty views, is an estimate.
+through a macro, in both steppings' Liberty views, is an estimate. A faster grade of the same RTL at
+1.0 GHz has a layout of its own in A0's outline; its differences are listed at the end.
 
 Placement and pins
 ------------------
@@ -26,7 +27,7 @@ Placement and pins
 Clocks and resets
 -----------------
 
-- ``core_clk`` is 900 MHz. The block's clock tree is built inside, so the chip delivers the clock to
+- ``core_clk`` is 900 MHz (1.0 GHz in the speed grade). The block's clock tree is built inside, so the chip delivers the clock to
   the pin only. ``ring_clk`` is 100 MHz and asynchronous to ``core_clk``. Every path between the two
   goes through the block's own synchronizers.
 - ``core_rst_n`` is asynchronous at the pin and synchronized inside. The block stretches it by 40
@@ -78,3 +79,24 @@ Power
   README gives the figure of the last whole run, under 3%); the chip's grid adds its own.
 - The block stops whole clock subtrees when idle (``CTRL.gate_en``), so its idle power is a small
   fraction of full load with the clock running.
+
+The 1.0 GHz speed grade
+-----------------------
+
+The grade ``cowbell_1g`` is the same RTL laid out again with ``core_clk`` at 1.0 GHz, under B0's
+rules. ``make LEVEL=cowbell_1g handoff-1g`` writes its views to ``build/cowbell_1g/handoff/1g``.
+
+- The die (317.36 x 265.14 um), the core, the SRAM places and orientations, every pin's layer and
+  place and the M8 and M9 straps are A0's, taken as coordinates from A0's routed layout, so the grade
+  takes A0's place in the floorplan with the same abutments.
+- The port budgets are A0's in time: 445 ps outside for the channel links, 555 ps for the
+  descriptor, stream and completion ports and 4.5 ns for the ring. The neighbours' paths do not
+  shrink with the block's clock, so the grade's port paths have 111 ps less inside than A0's.
+- Hold uncertainty is 10 ps at SS and FF and the transition limit 90 ps, as for B0.
+- ``ring_clk`` and the scan shift stay at 100 MHz.
+- The scan chains have A0's ports, clocks and lengths, but they are stitched from the grade's own
+  placement and each is then ordered by gated subtree and clock leaf once the tree stands. Test
+  patterns must take the chains from the grade's netlist.
+- The standard cells and the tree differ from A0's throughout, so A0's or B0's views never stand in
+  for the grade's. The smallest hold slack inside the grade is given in the README with the run that
+  measured it.
