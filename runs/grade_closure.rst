@@ -122,10 +122,61 @@ the layout that the committed flow builds. Its final DEF has the MD5 sum 1b104f8
      - 0
    * - Own checks
      - tree (subtree means 7.7 ps apart, clock pins 52.5 ps at TT), final figures, router's check,
-       scan shift through 16 chains, four-state reset: pass
+       scan shift through 16 chains, four-state reset, routed equivalence, idle power (3.9%, 1.04 of
+       26.7 mW at TT): pass; scan shift, reset and idle power each fail on their bad input
 
 Hold at FF fell from +10.4 to +6.2 ps, still above 0 with the grade's 10 ps uncertainty. The worst
 setup paths are the channel readies into the arbiters' tracker state (+32.6 ps).
+
+Enable paths of the central gates
+---------------------------------
+
+``scripts/gate_enable_paths.tcl`` traced the enable paths of the coarse gates in A0
+(``runs/gate_enable_paths.rst``) and on layout g1-3, on sign-off's SS extraction with the grade's
+constraints. The worst path into each enable register of g1-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Startpoint
+     - Slack
+     - Cells (stages)
+     - Nets
+     - Skew
+   * - ``enable[1]``
+     - ``u_chan_arb[1]`` ``age_reg[1][2]``
+     - +54.2
+     - 769.8 (21)
+     - 6.7
+     - 68.1
+   * - ``enable[3]``
+     - port ``ch3_rb_valid``
+     - +65.7
+     - 358.4 (9)
+     - 4.2
+     - 82.2
+   * - ``enable[8]``
+     - port ``desc_valid``
+     - +67.4
+     - 176.9 (10)
+     - 65.6
+     - 81.8
+   * - ``enable[7]``
+     - ``u_chan_arb[7]`` ``age_reg[4][2]``
+     - +69.6
+     - 760.1 (23)
+     - 5.8
+     - 66.9
+
+The gates' own ENA pins keep +239 ps or more. As in A0, the arbiters' paths spend their time in the
+age order's logic (743 to 770 ps of cells), and the ungated enable registers, clocked about 70 ps
+before the gated registers that launch into them, lose that skew. Wire is not a cause: the enable
+registers stand within 2 to 51 um of their sources. The class keeps +54.2 ps at 1.0 GHz and does not
+lead; the port paths into the arbiters do (+32.6 ps). The fixes that the A0 record proposes (taking
+the age order out of the enable cone, a register of its own for the port wake, a later clock at the
+channel enable registers) change the RTL or the tree and are not needed for this grade, so none was
+made.
 
 Hold buffers by class
 ---------------------
