@@ -171,8 +171,8 @@ constraints. The worst path into each enable register of g1-3:
 
 The gates' own ENA pins keep +239 ps or more. As in A0, the arbiters' paths spend their time in the
 age order's logic (743 to 770 ps of cells), and the ungated enable registers, clocked about 70 ps
-before the gated registers that launch into them, lose that skew. Wire is not a cause: the enable
-registers stand within 2 to 51 um of their sources. The class keeps +54.2 ps at 1.0 GHz and does not
+before the gated registers that launch into them, lose that skew. Wire is not a cause: the channels'
+enable registers stand 3 to 51 um from the arbiter registers that launch into them. The class keeps +54.2 ps at 1.0 GHz and does not
 lead; the port paths into the arbiters do (+32.6 ps). The fixes that the A0 record proposes (taking
 the age order out of the enable cone, a register of its own for the port wake, a later clock at the
 channel enable registers) change the RTL or the tree and are not needed for this grade, so none was
