@@ -82,3 +82,5 @@ grade_g1_2,cowbell_1g routed,final; sign-off slack and electrical PASS,21.1,0.0,
 grade_density_055,cowbell_1g,global route (placement density 0.55),34.1,0.0,7.2,32 (none short of tracks),not routed,16897.2,grade_closure.rst
 grade_blockage,cowbell_1g,global route (density 0.55 and soft blockages before SRAM pin edges),8.4,0.0,-9.0,33 (none short of tracks),not routed,17072.3,grade_closure.rst
 grade_g1_3,cowbell_1g routed,final; sign-off slack and electrical PASS,32.6,0.0,6.2,32 (none short of tracks),0,16981.8,grade_closure.rst
+release_a0_1_0_1,cowbell (81232 cells) routed,"release 1.0.1 run from make signoff on a clean clone of 844cccf, machine busy (--release: PASS, 29 checks, lock and record compared)",112.3,0.0,10.6,80 (none short of tracks),0,16577.2,signoff_whole.rst
+release_b0_1_0_1,cowbell B0 (6 buffers added) routed,"release 1.0.1 run from the same make signoff (--release: PASS, 30 checks, frozen 8 of 8, record compared)",112.3,0.0,5.6,80 (none short of tracks),0,,signoff_whole.rst

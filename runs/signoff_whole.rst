@@ -121,3 +121,74 @@ transition 88.2 ps; IR drop 1.47%; power 102.3 mW; mutants 86.7%). The control d
 differ from the recorded ones, and both are caught in full (20 of 20). In A0's run the lock check
 found no locked limits beside the clone's folder and was not applicable; the lock check run alone in
 the same checkout afterwards, with them in place, passed (2 of 2). B0's release run compared them.
+
+Release 1.0.1
+-------------
+
+Release 1.0's clean ``make signoff`` failed on another machine of the same kind when sign-off's timing
+audit ran past its 60-minute time-out (``runs/audit_time.rst``). Both configurations now set
+``patience = 4``, and nothing that A0's or B0's build reads changed. Release 1.0.1 comes from one
+``make -k signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 844cccf beside the locked
+files, with an empty HOME and the Makefile's defaults (``THREADS=8``, ``SIGNOFF_JOBS=14``). The
+machine was busy with other work throughout: the grade's flows, own checks and sign-off checks ran
+beside it, and the one-minute load average during A0's audit was 13.8 on average and 24.4 at most, on
+15 cores. The run took 176 minutes, 56 of them before the first sign-off run. A0's final DEF and B0's
+DEF have the same MD5 sums as release 1.0's (33fed333... and b2f8d27c...), every own check passed,
+and each failed on its bad input.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2147 s
+   PASS  exceptions   3 of 3 items passed, 3644 s
+   PASS  clocks       16 of 16 items passed, 3645 s
+   PASS  constrained  19 of 19 items passed, 3645 s
+   PASS  sdc          23 of 23 items passed, 3647 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cowbell: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  frozen       8 of 8 items passed, 638 s
+   PASS  exceptions   3 of 3 items passed, 3509 s
+   PASS  clocks       16 of 16 items passed, 3510 s
+   PASS  constrained  19 of 19 items passed, 3510 s
+   PASS  sdc          23 of 23 items passed, 3512 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cowbell_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both compared the lock (3 of 3) and the recorded figures (22 of 22): setup +112.3 ps at SS, hold
++22.7, +17.4 and +10.6 ps for A0 and +17.7, +12.4 and +5.6 ps for B0, IR drop 1.47%, mutants 86.7%
+with the control draws caught in full, coverage 99.7% and 99.5%.
+
+The four checks that share the audit end with it. Each audit's timer session, timed from its script's
+start to its table's last write, against the time-out of 240 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mode
+     - Audit session
+     - Four checks reported at
+     - Room left in the time-out
+   * - A0
+     - func
+     - 50.5 min (3,028 s)
+     - 3,645 s
+     - 189.5 min
+   * - A0
+     - shift
+     - 47.4 min (2,842 s)
+     - 3,645 s
+     - 192.6 min
+   * - B0
+     - func
+     - 46.4 min (2,782 s)
+     - 3,512 s
+     - 193.6 min
+   * - B0
+     - shift
+     - 43.2 min (2,590 s)
+     - 3,512 s
+     - 196.8 min
+
+A0's functional audit here came within 9.5 minutes of the old time-out, and its checks reported
+past 60 minutes of the run. The session started about 10 minutes into the run, after extraction.

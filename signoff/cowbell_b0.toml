@@ -8,7 +8,9 @@ design = "design.json"
 # minutes and the functional one was stopped at the 60-minute time-out. A third of it goes into one
 # search from each of the 723 inputs, before and after the exceptions, at 0.8 to 1.1 s each with or
 # without reference pins, exceptions or a common period of the two clocks (runs/audit_time.rst).
-# Four times the time-outs leaves 240 minutes, over twice the longest audit seen.
+# Release 1.0.1's clean run here, beside other work (load average 13.8 on 15 cores), took 50.5 and
+# 47.4 minutes for A0's audits and 46.4 and 43.2 for B0's. Four times the time-outs leaves 240
+# minutes, over twice the longest audit seen.
 patience = 4
 
 # The B0 layout is the ECO's, on the A0 routed layout, and the netlist is A0's synthesized one, since the
