@@ -214,7 +214,7 @@ the grade's limits were fixed for each case.
      - The grade has a description of its own at 1.0 ns, and its bench and idle-power runs take
        that period. ``design.json`` stays at 1.111 ns.
      - the grade's ``bench`` at 1.0 ns: 16 of 16 items pass, 128 cycles a unit, 9 cycles from
-       landing to stream
+       landing to stream; A0's and B0's ``record`` in the release 1.0.1 runs: 22 of 22
    * - V3
      - A0's core holds 48% to 49% only up to 14,152 um2 of cells. Placed by the 48% rule instead, a
        faster netlist that grows by more than about 3% moves the die over the outline's bound, and
