@@ -502,3 +502,16 @@ register-to-register path. Channel links have 445 ps outside the block, descript
 completion ports 555 ps, so 640 ps and 530 ps remain inside. The incoming readies are the tightest
 inputs: ``ch<c>_cmd_ready`` enables the command register and the tracker update, and ``strm_tready``
 enables the stream register and the read pipeline's skid buffer.
+
+Speed grade at 1.0 GHz
+----------------------
+
+The grade keeps the frozen RTL and A0's die, core, macro places and pins, and is laid out again at a
+1,000 ps period under B0's rules (10 ps of hold uncertainty, 90 ps transition). With 30 ps of setup
+uncertainty and 5% OCV about 920 ps remain for a register-to-register path. The outside budgets stay
+in time, so channel links keep 525 ps inside and the descriptor, stream and completion ports 415 ps,
+111 ps less than in A0. A0's core holds 48% to 49% up to 14,152 um2 of cells; the grade's netlist has
+13,331 um2 with scan flip-flops, so it fits without a new outline. Speed comes from thresholds and
+placement: synthesis prices SLVT lower, and setup is repaired once placed. The scan chains are
+stitched by placement as in A0 and then ordered by gated subtree and clock leaf once the tree stands,
+so that few shift steps cross between subtrees.
