@@ -205,7 +205,8 @@ the grade's limits were fixed for each case.
      - serious
      - The grade keeps the specification's budgets in time (445 ps, 555 ps, ring 4.5 ns), so its
        port paths have 111 ps less inside.
-     - the grade's early run on its placed layout, ``sdc``: 23 of 23 items pass
+     - the grade's early run on its placed layout, ``sdc``: 23 of 23 items pass; the whole run of
+       layout g1-3: ``sdc`` 23 of 23 and ``slack`` 36 of 36 pass (setup +32.6 ps)
    * - V2
      - One design description cannot serve both clocks. On A0's 1.111 ns description the grade's
        workload runs at 900 MHz against a 1.0 ns SDC, and moved to 1.0 ns it changes A0's and B0's

@@ -178,6 +178,39 @@ the age order out of the enable cone, a register of its own for the port wake, a
 channel enable registers) change the RTL or the tree and are not needed for this grade, so none was
 made.
 
+Whole run of layout g1-3
+------------------------
+
+``signoff run signoff/cowbell_1g.toml -j 14 --record`` on the build of layout g1-3, with nothing
+else running for most of it:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1088 s
+   PASS  ir           2 of 2 items passed, 1679 s
+   PASS  drc          3 of 3 items passed, 1939 s
+   FAIL  mutants      1 of 2 items passed, 2075 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+         note: survivor 6 (all): rtl/delivery.sv:506: bit 1 of 'record_write + 2'd1' stuck at 1, in the
+         logic of u_delivery.record_write (Yosys's $add, pin Y, bit 1 of 2)
+   PASS  clocks       16 of 16 items passed, 4200 s
+   PASS  sdc          23 of 23 items passed, 4202 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL cowbell_1g (not signed off): 27 passed; failed: mutants; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+Every check but ``mutants`` passes: setup +32.6 ps and hold +6.2 ps as in the checks above, IR drop
+1.90% (13.3 mV) with the SRAMs' stated power scaled to 1.0 GHz, power 116.1 mW at TT (90.1 mW of it
+the SRAMs'), port skew 32.6 ps, clock-pin slew 41.2 ps at TT, DRC with no marker beyond the stock
+classes, LVS 7 of 7, coverage 99.7% and 99.5%, and the control draw 95% (19 of 20). Its audit
+sessions took 52.0 and 48.7 minutes (functional and shift).
+
+The draw is A0's, since the RTL is the same, and four of its survivors are A0's. The fifth, mutant 6,
+breaks the delivery unit's count of units in flight. A0's and B0's runs catch it in the
+``backpressure`` run at 1.111 ns; at 1.0 ns that run passes with it. The testbench is locked during
+the grade's job, so it is listed in ``signoff/pending`` and not answered with a test, and why the run
+misses it at 1.0 ns was not traced.
+
 Hold buffers by class
 ---------------------
 

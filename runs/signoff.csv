@@ -19,6 +19,26 @@ cowbell,setup_slack_ns,0.112263
 cowbell,synth_cells,81219
 cowbell,timed_endpoints,92306
 cowbell,wire_length_um,938477
+cowbell_1g,bench_idle_from_ns,5678
+cowbell_1g,bench_idle_to_ns,9677.5
+cowbell_1g,bench_land_to_stream_cycles,9
+cowbell_1g,bench_load_from_ns,218
+cowbell_1g,bench_load_to_ns,34081.5
+cowbell_1g,bench_read_units_per_us,1.272
+cowbell_1g,bench_stream_cycles_per_unit,128
+cowbell_1g,cell_area_um2,16991.9
+cowbell_1g,core_area_um2,81646.6
+cowbell_1g,die_area_um2,84144.3
+cowbell_1g,excepted_endpoints,676
+cowbell_1g,exceptions,24
+cowbell_1g,hold_slack_ns,0.006222
+cowbell_1g,max_delays_ns,11
+cowbell_1g,period_ns,1
+cowbell_1g,power_mw,116.086
+cowbell_1g,setup_slack_ns,0.03265
+cowbell_1g,synth_cells,81312
+cowbell_1g,timed_endpoints,92306
+cowbell_1g,wire_length_um,964626
 cowbell_b0,bench_idle_from_ns,5688
 cowbell_b0,bench_idle_to_ns,10131.8
 cowbell_b0,bench_land_to_stream_cycles,9

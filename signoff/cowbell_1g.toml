@@ -4,7 +4,8 @@ design = "design_1g.json"
 # TIME-OUTS
 # The grade has A0's size, constraints and ports, so its timing audit is taken to last as long as
 # A0's, whose audit at SS ended after 59 minutes here and 66 minutes on another machine of the same
-# kind (runs/audit_time.rst). Four times the time-outs leaves 240 minutes.
+# kind (runs/audit_time.rst). The grade's own whole run here, on a quiet machine, took 52.0 and 48.7
+# minutes. Four times the time-outs leaves 240 minutes.
 patience = 4
 
 # The layout folder and the synthesized netlist can be pointed at saved copies (-D layout=FOLDER

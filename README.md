@@ -6,7 +6,8 @@ issues array reads, cache reads, cache ends and data-outs to eight channel seque
 decoded units in eight 256x256 SRAM banks and streams every command's units in order on a 256-bit
 AXI4-Stream. It is one flat block in ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), with 13
 SRAM macros and 81,232 cells after synthesis at `DIES` = 4. It is delivered as two steppings: A0, and
-B0, an ECO on A0's routed layout under the sign-off rules issued after A0.
+B0, an ECO on A0's routed layout under the sign-off rules issued after A0. A third level, the 1.0 GHz
+speed grade `cowbell_1g`, is the same RTL laid out again at 1.0 GHz under B0's rules in A0's outline.
 
 ![Layout by unit](doc/images/layout_units.png)
 
@@ -19,56 +20,77 @@ by the unit that holds them. `make picture-routed` draws the same layout with it
 
 ## Status
 
-This is **release 1.0**. Both steppings are signed off, and `signoff/pending` is empty. One `make
-signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 71919d5 rebuilt A0 and B0 from the
-checkout to GDS, the ECO included, passed the project's own checks of both layouts (each also failing
-on its bad input), and ended with the release runs of both configurations, which apply the release
-bars and compare the figures with those recorded in `runs/signoff.csv`: **SIGNOFF PASS** for A0 (28
-checks passed) and for B0 (30 checks passed, the frozen-layout check among them). The layouts that it
-built are bit for bit those of the recorded runs (`runs/signoff_whole.rst`).
+This is **release 1.0.1** of A0 and B0. Release 1.0's clean `make signoff` ended SIGNOFF FAIL on
+another machine of the same kind: sign-off's timing audit, which its `sdc`, `exceptions`, `clocks` and
+`constrained` checks share, ran past the command's 60-minute time-out of a timer session. The audit
+spends its time in searches over all 92,306 endpoints, among them one from each of the 723 inputs
+before and after the exceptions. Each such search takes as long without the constraints' reference
+pins, without their exceptions, or with a common period of the two clocks, so the constraints do not
+make it slow and stay as they are (`runs/audit_time.rst`). Both configurations now give sign-off four
+times its time-outs (`patience = 4`, 240 minutes a session), with the measured durations in a
+comment. A0's and B0's layouts and figures are those of release 1.0.
 
-| Target | Limit | A0 | B0 | Source |
-|---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks passed (recorded run); release run PASS, record 22 of 22 | PASS: 29 checks passed (recorded run); release run PASS, 30 checks, record 22 of 22 | sign-off |
-| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +112.3 ps (func), +4,951 ps (shift) | +112.3 ps (func), +4,951 ps (shift) | sign-off |
-| Hold WNS at SS / TT / FF | uncertainty 5 ps (A0), 10 ps (B0) | +22.7 / +17.4 / +10.6 ps | +17.7 / +12.4 / +5.6 ps | sign-off |
-| Max transition | 120 ps (A0), 90 ps (B0) | 88.2 ps at SS (a data pin); `electrical` 13 of 13 | 88.2 ps at SS (the same data pin); `electrical` 13 of 13 | sign-off |
-| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 40.7 ps (sign-off); 41.3 ps (own tree check) | 40.7 ps (sign-off) | sign-off, `check-tree` |
-| Skew at port registers; gated subtrees | sign-off's clock checks; subtree means within 30 ps | port skew 23.2 ps, `clocks` 16 of 16; subtree means 13.6 ps apart | port skew 23.2 ps, `clocks` 16 of 16 | sign-off, `check-tree` |
-| Static IR drop per rail | <= 3% | 1.47% (10.3 mV), fed at the 19 VDD and 20 VSS M9 strap pins | 1.47% (10.3 mV) | sign-off |
-| DRC, LVS | no class beyond a stock block's | pass (0 markers beyond the stock classes); LVS 7 of 7 | pass; LVS 7 of 7 | sign-off |
-| Routing | no router violation, open or short | 0 violations | 0 violations | sign-off, `check-route` |
-| Frozen layout against A0 | ports, pins, outline, clock tree, logic, M8 and M9 unchanged |  | pass (8 of 8) | sign-off |
-| Cells added, resized or swapped; largest move | <= 3% of A0's; <= 2 um |  | 6 buffers added of 132,514 cells (0.005%); 0 um | `check-eco` |
-| Equivalence with the RTL | proved | `equiv`, `rtl` pass; routed netlist proved | `equiv`, `rtl` pass; routed netlist proved | sign-off, `equivalence-a0`, `equivalence-b0` |
-| Idle standard-cell power against full load | <= 15% | 4.1% (0.88 of 21.5 mW at TT) | 4.1% | `idle-power`, `idle-power-b0` |
-| Power on the workload | no limit | 102.3 mW at TT, 81.3 mW of it the SRAMs' stated power | 102.3 mW at TT | sign-off |
-| SLVT share of cells | <= 35% | 4.7% | 4.7% | `check-final`, `check-final-b0` |
-| Hold buffers, share of cell area | <= 10% | 7.12% | 7.12% | `check-final`, `check-final-b0` |
-| Utilization at floorplan | 48% | 48.0% | same outline | `check-floorplan` |
-| Die area | <= 87,210 um2 (goal) | 84,144 um2 | same outline | sign-off |
-| Scan chains | 16 | 16 holding all 20,694 registers; 25,984 bits shifted without error | the same | `scan-shift`, `scan-shift-b0` |
-| Control outputs after reset | never unknown | none unknown in the four-state run | the same | `reset-x`, `reset-x-b0` |
-| Coverage, lines / branches | >= 90% / 90% | 99.7% / 99.5% | 99.7% / 99.5% | sign-off |
-| Mutants caught, all / control | >= 85% / 70% | 86.7% (26 of 30) / 95% (19 of 20), by the main bench alone | 86.7% (26 of 30) / 100% (20 of 20), by the main bench alone | sign-off |
-| Bench run time | under 40 s | 19.2 s | 17.7 s | sign-off |
-| Stream rate, backlogged | <= 128 cycles a unit | 128 | the same | sign-off (bench run `workload`) |
-| Last landing beat to first stream beat | <= 10 cycles | 9 | the same | sign-off (bench run `latency`) |
-| Random-read rate, all dies busy | no limit | 1.13 units per us (mix, seed 1); 1.02 at `DIES` = 4 and 1.00 at 8 over seeds 1 to 6 | the same | sign-off, `runs/read_rate.rst` |
-| Setup WNS after placement, ideal clocks | within 5% of the period (-55.6 ps) | +25.2 ps | the same | `place-report` |
-| Global route overflow | none (plan) | 80 edges over the adjusted capacity by one track, all with free tracks | the same | `runs/congestion_a0_final.png` |
-| Cells after synthesis | plan: 81,232; locked ceiling 100,000 (1.5x allowed) | 81,232 (sign-off counts 81,219) | the same | `make synth`, sign-off |
+One `make -k signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 844cccf, beside the locked
+files, with an empty HOME and the Makefile's defaults, ran while the machine also built and checked
+the grade (load average 13.8 on 15 cores during A0's audit). It rebuilt A0 and B0 bit for bit (final
+DEFs 33fed333... and b2f8d27c...), passed every own check and failed each on its bad input, and ended
+**SIGNOFF PASS** for A0 (29 checks, lock and record compared) and for B0 (30 checks, lock, frozen
+layout and record compared). It took 176 minutes, 56 of them before the first sign-off run. The audit
+sessions took 50.5 and 47.4 minutes (A0's functional and shift modes) and 46.4 and 43.2 minutes
+(B0's) against the 240-minute time-out; A0's functional audit came within 9.5 minutes of the old one
+(`runs/signoff_whole.rst`).
 
-Figures marked "sign-off" come from the whole sign-off runs `signoff run signoff/cowbell.toml
---record` (A0) and `signoff run signoff/cowbell_b0.toml --record` (B0) on layout d4-7, which commit
-ff828dc and every later commit rebuild; the runs were made from the checkouts of commits ff828dc to
-8c831a2, which change records and documents only. The release runs from the checkout of commit
-71919d5 gave the same figures, except that their control-mutant draws were caught in full (run
-records `runs/a0_closure.rst`,
-`runs/b0_eco.rst` and `runs/signoff_whole.rst`, excerpts in `runs/signoff_excerpt.txt`, figures in
-`runs/signoff.csv`). The others come from the project's own checks of the same layouts. The SRAM views
-are typical only, so every timing figure through a macro, and the macros' share of power and IR drop,
-are estimates.
+The **1.0 GHz grade** stands in A0's die, core, macro places and pins, taken as coordinates from
+A0's routed layout, with the specification's port budgets in time and B0's rules. Its layout g1-3,
+which the committed flow builds (final DEF 1b104f8e...), passes every check of its whole sign-off
+run but one: 27 checks pass, and `mutants` reads 83.3% (25 of 30) against 85%, because one mutant
+that the locked testbench catches at 1.111 ns survives it at 1.0 ns (listed in `signoff/pending`).
+The grade is therefore **not signed off**, and it is not part of a release yet: release 1.1 needs
+one clean `make signoff` of all three levels with the release bars, which has not been run
+(`runs/grade_placement.rst`, `runs/grade_closure.rst`).
+
+| Target | Limit | A0 | B0 | 1.0 GHz grade (g1-3) | Source |
+|---|---|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks (recorded run); release 1.0.1 run PASS, 29 checks, record 22 of 22 | PASS: 29 checks (recorded run); release 1.0.1 run PASS, 30 checks, record 22 of 22 | FAIL: 27 checks passed, `mutants` 83.3% (listed in `signoff/pending`) | sign-off |
+| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +112.3 ps (func), +4,951 ps (shift) | +112.3 ps (func), +4,951 ps (shift) | +32.6 ps (func) at 1.0 ns, +4,893 ps (shift) | sign-off |
+| Hold WNS at SS / TT / FF | uncertainty 5 ps (A0), 10 ps (B0, grade) | +22.7 / +17.4 / +10.6 ps | +17.7 / +12.4 / +5.6 ps | +26.3 / +16.2 / +6.2 ps | sign-off |
+| Max transition | 120 ps (A0), 90 ps (B0, grade) | 88.2 ps at SS (a data pin); `electrical` 13 of 13 | 88.2 ps at SS (the same data pin); `electrical` 13 of 13 | 79.6 ps at SS; `electrical` 13 of 13 | sign-off |
+| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 40.7 ps (sign-off); 41.3 ps (own tree check) | 40.7 ps (sign-off) | 52.5 ps (own tree check); 41.2 ps (sign-off) | sign-off, `check-tree` |
+| Skew at port registers; gated subtrees | sign-off's clock checks; subtree means within 30 ps | port skew 23.2 ps, `clocks` 16 of 16; subtree means 13.6 ps apart | port skew 23.2 ps, `clocks` 16 of 16 | port skew 32.6 ps, `clocks` 16 of 16; subtree means 7.7 ps apart | sign-off, `check-tree` |
+| Static IR drop per rail | <= 3% | 1.47% (10.3 mV), fed at the 19 VDD and 20 VSS M9 strap pins | 1.47% (10.3 mV) | 1.90% (13.3 mV), with the SRAMs' stated power scaled to 1.0 GHz | sign-off |
+| DRC, LVS | no class beyond a stock block's | pass (0 markers beyond the stock classes); LVS 7 of 7 | pass; LVS 7 of 7 | pass (0 markers beyond the stock classes); LVS 7 of 7 | sign-off |
+| Routing | no router violation, open or short | 0 violations | 0 violations | 0 violations | sign-off, `check-route` |
+| Frozen layout against A0 | ports, pins, outline, clock tree, logic, M8 and M9 unchanged |  | pass (8 of 8) |  | sign-off |
+| Cells added, resized or swapped; largest move | <= 3% of A0's; <= 2 um |  | 6 buffers added of 132,514 cells (0.005%); 0 um |  | `check-eco` |
+| Equivalence with the RTL | proved | `equiv`, `rtl` pass; routed netlist proved | `equiv`, `rtl` pass; routed netlist proved | routed netlist proved; `equiv`, `rtl` pass | sign-off, `equivalence-a0`, `-b0`, `-1g` |
+| Idle standard-cell power against full load | <= 15% | 4.1% (0.88 of 21.5 mW at TT) | 4.1% | 3.9% (1.04 of 26.7 mW at TT, 1.0 ns) | `idle-power`, `idle-power-b0` |
+| Power on the workload | no limit | 102.3 mW at TT, 81.3 mW of it the SRAMs' stated power | 102.3 mW at TT | 116.1 mW at TT, 90.1 mW of it the SRAMs' stated power | sign-off |
+| SLVT share of cells | <= 35% | 4.7% | 4.7% | 7.5% | `check-final`, `check-final-b0` |
+| Hold buffers, share of cell area | <= 10% | 7.12% | 7.12% | 5.20% | `check-final`, `check-final-b0` |
+| Utilization at floorplan | 48% | 48.0% | same outline | 48.0% in A0's core | `check-floorplan` |
+| Die area | 83,300 to 85,000 um2 (goal) | 84,144 um2 | same outline | A0's outline | sign-off |
+| Scan chains | 16 | 16 holding all 20,694 registers; 25,984 bits shifted without error | the same | the same, ordered by clock leaf | `scan-shift`, `scan-shift-b0` |
+| Control outputs after reset | never unknown | none unknown in the four-state run | the same | the same | `reset-x`, `reset-x-b0` |
+| Coverage, lines / branches | >= 90% / 90% | 99.7% / 99.5% | 99.7% / 99.5% | 99.7% / 99.5% | sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 86.7% (26 of 30) / 95% (19 of 20), by the main bench alone | 86.7% (26 of 30) / 100% (20 of 20), by the main bench alone | 83.3% (25 of 30), under the bar / 95% (19 of 20) | sign-off |
+| Bench run time | under 40 s | 19.2 s | 17.7 s | 18.3 s | sign-off |
+| Stream rate, backlogged | <= 128 cycles a unit | 128 | the same | 128 at 1.0 ns | sign-off (bench run `workload`) |
+| Last landing beat to first stream beat | <= 10 cycles | 9 | the same | 9 | sign-off (bench run `latency`) |
+| Random-read rate, all dies busy | no limit | 1.13 units per us (mix, seed 1); 1.02 at `DIES` = 4 and 1.00 at 8 over seeds 1 to 6 | the same | 1.27 units per us (mix, seed 1, 1.0 ns) | sign-off, `runs/read_rate.rst` |
+| Setup WNS after placement, ideal clocks | within 5% of the period (-55.6 ps; -50 ps at 1.0 ns) | +25.2 ps | the same | +35.5 ps | `place-report` |
+| Global route overflow | none (plan) | 80 edges over the adjusted capacity by one track, all with free tracks | the same | 32 edges over by one track, all with free tracks | `runs/congestion_a0_final.png`, `runs/congestion_g1_3.png` |
+| Cells after synthesis | plan: 81,232; locked ceiling 100,000 (1.5x allowed) | 81,232 (sign-off counts 81,219) | the same | 81,325 | `make synth`, sign-off |
+
+Figures of A0 and B0 marked "sign-off" come from the whole sign-off runs `signoff run
+signoff/cowbell.toml --record` (A0) and `signoff run signoff/cowbell_b0.toml --record` (B0) on layout
+d4-7, which commit ff828dc and every later commit rebuild, and the release 1.0.1 runs from the clean
+clone of commit 844cccf gave the same figures (run records `runs/a0_closure.rst`, `runs/b0_eco.rst`
+and `runs/signoff_whole.rst`, excerpts in `runs/signoff_excerpt.txt`, figures in `runs/signoff.csv`).
+The grade's figures marked "sign-off" come from its whole run `signoff run signoff/cowbell_1g.toml --record` (SIGNOFF FAIL on `mutants` alone) on layout g1-3, which commits 5978c7f and
+later build; its bench figures from `signoff run signoff/cowbell_1g.toml --only lock,design,bench`
+(16 of 16 at 1.0 ns). The others come from the project's own checks of the same layouts. The SRAM
+views are typical only, so every timing figure through a macro, and the macros' share of power and
+IR drop, are estimates.
 
 ## RTL freeze
 
@@ -90,8 +112,9 @@ measured areas at 48% utilization and about 1.2:1.
 LEF, Liberty for SS, TT and FF (each written in a session of its own), the routed netlist, SPEF for
 each corner and the SDC of each mode. The kit has one set of extraction rules, so the three SPEF
 files hold the same extraction. Views that time through an SRAM rest on its typical-only model, which
-the README in each folder says. `doc/integration.rst` gives what the chip must provide and what
-differs between A0 and B0.
+the README in each folder says. `make LEVEL=cowbell_1g handoff-1g` builds the grade's views in
+`build/cowbell_1g/handoff/1g`. `doc/integration.rst` gives what the chip must provide, what differs
+between A0 and B0, and what the grade shares with A0 and what it changes.
 
 ## Building and testing
 
@@ -102,13 +125,21 @@ The test command, which CI runs on a clean clone, is
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis
 and the flow through detailed placement, the floorplan and scan checks, the own checks on their bad
 inputs, the equivalence check of the placed netlist (and the same check failing on an altered copy)
-and the sign-off command's early run on the placed DEF. The stages after placement run outside CI.
-`make signoff` builds every stage from the checkout to GDS, the B0 ECO and the hand-off views of both
-steppings, runs the own checks of both layouts and netlists with their bad inputs, and then the whole
-sign-off runs of A0 and B0; use `make -k signoff` to see every miss. `SIGNOFF_JOBS` (14) sets the
-sign-off command's parallel checks, and `SIGNOFF_FLAGS` passes it `--record` or `--release`. On this
-machine, with `THREADS=8`, it took 169 minutes, 63 of them before the first sign-off run. Other
-targets:
+and the sign-off command's early run on the placed DEF. Beside it, in a make of its own, the grade's
+synthesis, placement, floorplan checks and early run; the grade's log is printed at the end. The
+stages after placement run outside CI. On a clean clone of commit b5f399f with an empty HOME it
+passed in 28 minutes, on a machine busy with a sign-off run.
+
+`make signoff` builds every stage from the checkout to GDS, the B0 ECO, the grade's layout and the
+hand-off views of all three, runs the own checks of the three layouts and netlists with their bad
+inputs, and then the whole sign-off runs of A0, B0 and the grade, one after the other; use `make -k
+signoff` to see every miss. `SIGNOFF_JOBS` (14) sets the sign-off command's parallel checks, and
+`SIGNOFF_FLAGS` passes it `--record` or `--release`. Release 1.0.1's run of it, before the grade was
+added, took 176 minutes with `THREADS=8`.
+
+A level is chosen with `LEVEL`: `cowbell` (A0, the default, and B0 as its ECO) or `cowbell_1g` (the
+grade, built in `build/cowbell_1g` from `constraints/1g`, `flow/1g` and `design_1g.json`). The stage
+targets below take it, as in `make LEVEL=cowbell_1g place`. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -127,6 +158,8 @@ targets:
 | `make check-eco`, `make check-final-b0`, `make check-route-b0`, `make scan-shift-b0`, `make reset-x-b0`, `make idle-power-b0` | the own checks of the B0 layout |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and SDC for each mode of A0 and B0 in `build/cowbell/handoff/a0` and `b0` |
 | `make equivalence`, `make equivalence-a0`, `make equivalence-b0` | the equivalence check of the placed netlist, and of A0's and B0's routed netlists, against the RTL |
+| `make grade`, `make grade-constraints`, `make grade-coordinates` | the grade's layout, views and own checks; its constraints from A0's; A0's coordinates from A0's routed DEF |
+| `make LEVEL=cowbell_1g handoff-1g`, `make LEVEL=cowbell_1g equivalence-1g` | the grade's views; the equivalence check of its routed netlist |
 | `make picture`, `make picture-routed`, `make picture-units` | the layout pictures |
 | `make congestion-picture` | the global route's overflow map; with `RUN_NAME=a0_final` it is written as `runs/congestion_a0_final.png` |
 
@@ -165,9 +198,24 @@ the tools named in `tools/README.rst`, which also gives their versions and which
   (`runs/signoff_whole.rst`).
 - The worst transition in both steppings is a data pin at 88.2 ps at SS, 1.8 ps under B0's 90 ps.
   B0's ECO repairs slew to 5% under the limit on the flow's extraction and left that pin alone.
-- Global route leaves 80 gcell edges over the adjusted capacity by one track, all with free tracks;
-  detailed routing is clean (`runs/a0_closure.rst`). No region holds the plan's datapath placement
-  (read multiplexer north, write paths south).
+- Global route leaves 80 gcell edges over the adjusted capacity by one track in A0, and 32 in the
+  grade, all with free tracks; detailed routing is clean (`runs/a0_closure.rst`,
+  `runs/grade_closure.rst`). Three attempts on each layout did not reach none; the rest lie at the
+  bank seam, the SRAM pin edges and the channels' port entries that A0's outline fixes. No region
+  holds the plan's datapath placement (read multiplexer north, write paths south); no worst path or
+  overflow of the grade points at it.
+- The grade is not signed off. Its whole run misses `mutants` alone (83.3% against 85%): mutant 6,
+  bit 1 of the delivery unit's `record_write + 1` stuck at 1, is caught by the `backpressure` run
+  at 1.111 ns and survives it at 1.0 ns. The testbench is locked while the grade is pushed for
+  speed, so no test was added, and why the run misses it at that period was not traced. One clean
+  `make signoff` of all three levels with the release bars, and release 1.1, are still to come.
+- Hold buffers left in the grade (5.20% of its cell area) are mostly on input ports, whose minimum
+  input delay of 0 counts from an early reference register, and in front of the SRAMs, whose
+  typical-only views ask 50 ps of hold at every pin (`runs/hold_buffers_a0.rst`). The chain order
+  that removed most of the scan class in the grade is not in A0, which is frozen.
+- The enable paths of the central clock gates keep +54.2 ps in the grade; their delay is the age
+  order's logic and the early clock of the enable registers, not wire (`runs/gate_enable_paths.rst`).
+  The RTL changes that would shorten them are proposed there and not made.
 - Under the bench's random mix the block streams about one unit per microsecond at `DIES` = 4 and at
   8, against seven at the stream's peak. The landing beat counts point to landed units that are not
   next in their command holding the landing slots; the slots themselves were not traced
