@@ -82,21 +82,23 @@ one clean `make signoff` of all three levels with the release bars, which has no
 | Cells after synthesis | plan: 81,232; locked ceiling 100,000 (1.5x allowed) | 81,232 (sign-off counts 81,219) | the same | 81,325 | `make synth`, sign-off |
 
 Figures of A0 and B0 marked "sign-off" come from the whole sign-off runs `signoff run
-signoff/cowbell.toml --record` (A0) and `signoff run signoff/cowbell_b0.toml --record` (B0) on layout
-d4-7, which commit ff828dc and every later commit rebuild, and the release 1.0.1 runs from the clean
-clone of commit 844cccf gave the same figures (run records `runs/a0_closure.rst`, `runs/b0_eco.rst`
-and `runs/signoff_whole.rst`, excerpts in `runs/signoff_excerpt.txt`, figures in `runs/signoff.csv`).
-The grade's figures marked "sign-off" come from its whole run `signoff run signoff/cowbell_1g.toml --record` (SIGNOFF FAIL on `mutants` alone) on layout g1-3, which commits 5978c7f and
-later build; its bench figures from `signoff run signoff/cowbell_1g.toml --only lock,design,bench`
-(16 of 16 at 1.0 ns). The others come from the project's own checks of the same layouts. The SRAM
-views are typical only, so every timing figure through a macro, and the macros' share of power and
-IR drop, are estimates.
+signoff/cowbell.toml --record` (A0) and `signoff run signoff/cowbell_b0.toml --record` (B0) on
+layout d4-7, which commit ff828dc and every later commit rebuild, and the release 1.0.1 runs from
+the clean clone of commit 844cccf gave the same figures (run records `runs/a0_closure.rst`,
+`runs/b0_eco.rst` and `runs/signoff_whole.rst`, excerpts in `runs/signoff_excerpt.txt`, figures in
+`runs/signoff.csv`). The grade's figures marked "sign-off" come from its whole run `signoff run
+signoff/cowbell_1g.toml --record` (SIGNOFF FAIL on `mutants` alone) on layout g1-3, which commits
+5978c7f and later build; its bench figures from `signoff run signoff/cowbell_1g.toml --only
+lock,design,bench` (16 of 16 at 1.0 ns). The others come from the project's own checks of the same
+layouts. The SRAM views are typical only, so every timing figure through a macro, and the macros'
+share of power and IR drop, are estimates.
 
 ## RTL freeze
 
 The RTL is frozen at commit aa3b528, the last commit that changes `rtl/`, at `DIES` = 4. Later RTL
 changes need a reason from a report, a review or a failing test. The outline follows from the
-measured areas at 48% utilization and about 1.2:1.
+measured areas at 48% utilization and about 1.2:1. The 1.0 GHz grade synthesizes the frozen RTL
+unchanged; no report of its layouts called for an RTL change.
 
 | Figure | Value |
 |---|---|
