@@ -150,10 +150,20 @@ grade: grade-constraints
 # The runs follow one another, since only one whole run may go at a time. SIGNOFF_JOBS sets the
 # sign-off command's parallel checks, and SIGNOFF_FLAGS passes it --record (to add the figures to
 # runs/signoff.csv) or --release (to apply the release bars and compare with those records).
+# The grade's layout and checks build beside A0's and B0's (8 threads each; no file is shared), and
+# its log is printed when both are done. Sub-makes inherit -k.
 SIGNOFF_JOBS := 14
 SIGNOFF_FLAGS :=
-.PHONY: signoff
-signoff: handoff $(OWN_CHECKS) grade
+.PHONY: signoff signoff-builds
+signoff-builds: grade-constraints
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory grade > $(SIGNOFF_OUT)/grade_build.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory handoff $(OWN_CHECKS); a0=$$?; \
+	wait $$grade; status=$$?; \
+	echo "== 1.0 GHz grade (log $(SIGNOFF_OUT)/grade_build.log)"; tail -40 $(SIGNOFF_OUT)/grade_build.log; \
+	test $$a0 -eq 0 && test $$status -eq 0
+
+signoff: signoff-builds
 	signoff run signoff/cowbell.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cowbell
 	signoff run signoff/cowbell_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cowbell_b0
 	signoff run signoff/cowbell_1g.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cowbell_1g
