@@ -208,8 +208,34 @@ sessions took 52.0 and 48.7 minutes (functional and shift).
 The draw is A0's, since the RTL is the same, and four of its survivors are A0's. The fifth, mutant 6,
 breaks the delivery unit's count of units in flight. A0's and B0's runs catch it in the
 ``backpressure`` run at 1.111 ns; at 1.0 ns that run passes with it. The testbench is locked during
-the grade's job, so it is listed in ``signoff/pending`` and not answered with a test, and why the run
-misses it at 1.0 ns was not traced.
+the grade's job, so it is listed in ``signoff/pending`` and not answered with a test.
+
+Why the run misses it at 1.0 ns was traced with ``scripts/mutant_room_trace.sh`` (run in the session
+after the whole run): a copy of the RTL with the mutation and, beside it, a shadow of the unmutated
+counter, built with Verilator and run through ``backpressure`` at both periods.
+
+.. code-block:: text
+
+   period 1.111 ns: cowbell_tb: at most 3 completions were held back at once
+     TRACE starts=135 extra=0 blocked=7494
+     BENCH FAIL only 3 completions were ever held back at once
+   period 1.0 ns: cowbell_tb: at most 4 completions were held back at once
+     TRACE starts=136 extra=0 blocked=9130
+     BENCH PASS
+
+The mutant makes the count of units in flight read two too high after every first and fourth start
+of four, so the room term (queue entries plus units in flight under four) holds back starts that
+the unmutated design makes (7,494 and 9,130 cycles), and it never lets a start through that the
+unmutated design refuses (extra = 0 at both periods). The block therefore delivers the same beats
+and completions, only later. The one check of the run that sees it is the run's own goal that the
+completion queue once holds four completions back while ``cpl_ready`` is low. At 1.111 ns the
+mutant's throttling keeps the queue at three and the goal fails; at 1.0 ns it reaches four, and the
+run passes. The bench draws its ``cpl_ready`` stretches and traffic per core cycle, but its ring
+clock stays at 10 ns, so the ring's steps fall on other core cycles (10 a ring cycle against 9) and
+the same draw plays out differently; which difference lets the queue fill was not traced further. No run checks the start rate while completions are held
+back. A test that would catch it at every period: with ``cpl_ready`` low and units deliverable,
+require that the block starts units until the completion queue and the units in flight fill all
+four entries; this goes into the bench when it is no longer locked.
 
 Hold buffers by class
 ---------------------
