@@ -205,8 +205,12 @@ define handoff_views
 	@ls $(HANDOFF)/$(1)
 endef
 
-.PHONY: handoff handoff-a0 handoff-b0
-handoff: handoff-a0 handoff-b0
+# make handoff builds A0's and B0's views, and the grade's in a make of its own level.
+.PHONY: handoff handoff-a0 handoff-b0 handoff-grade
+handoff: handoff-a0 handoff-b0 handoff-grade
+
+handoff-grade: grade-constraints
+	$(MAKE) --no-print-directory LEVEL=cowbell_1g handoff-1g
 
 handoff-a0: $(ROUTE)/final/cowbell.gds
 	$(call handoff_views,a0,$(ROUTE)/final,constraints,A0,stepping A0,make handoff)
