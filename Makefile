@@ -158,7 +158,7 @@ SIGNOFF_FLAGS :=
 signoff-builds: grade-constraints
 	@mkdir -p $(SIGNOFF_OUT)
 	@$(MAKE) --no-print-directory grade > $(SIGNOFF_OUT)/grade_build.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory handoff $(OWN_CHECKS); a0=$$?; \
+	$(MAKE) --no-print-directory handoff-a0 handoff-b0 $(OWN_CHECKS); a0=$$?; \
 	wait $$grade; status=$$?; \
 	echo "== 1.0 GHz grade (log $(SIGNOFF_OUT)/grade_build.log)"; tail -40 $(SIGNOFF_OUT)/grade_build.log; \
 	test $$a0 -eq 0 && test $$status -eq 0
