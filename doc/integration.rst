@@ -84,7 +84,10 @@ The 1.0 GHz speed grade
 -----------------------
 
 The grade ``cowbell_1g`` is the same RTL laid out again with ``core_clk`` at 1.0 GHz, under B0's
-rules. ``make LEVEL=cowbell_1g handoff-1g`` writes its views to ``build/cowbell_1g/handoff/1g``.
+rules. ``make handoff`` writes its views, beside A0's and B0's, to ``build/cowbell_1g/handoff/1g``
+(``make LEVEL=cowbell_1g handoff-1g`` builds them alone): the same set of files as A0's. In release
+1.1 the grade's layout and views are delivered but not signed off: its whole sign-off run misses the
+testbench's mutant bar alone, which the README's status gives with its figure.
 
 - The die (317.36 x 265.14 um), the core, the SRAM places and orientations, every pin's layer and
   place and the M8 and M9 straps are A0's, taken as coordinates from A0's routed layout, so the grade

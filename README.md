@@ -110,12 +110,13 @@ unchanged; no report of its layouts called for an RTL change.
 
 ## Hand-off
 
-`make handoff` builds the views of both steppings in `build/cowbell/handoff/a0` and `.../b0`: GDS,
+`make handoff` builds the views of all three levels, A0's and B0's in `build/cowbell/handoff/a0` and
+`.../b0` and the grade's in `build/cowbell_1g/handoff/1g`: GDS,
 LEF, Liberty for SS, TT and FF (each written in a session of its own), the routed netlist, SPEF for
 each corner and the SDC of each mode. The kit has one set of extraction rules, so the three SPEF
 files hold the same extraction. Views that time through an SRAM rest on its typical-only model, which
-the README in each folder says. `make LEVEL=cowbell_1g handoff-1g` builds the grade's views in
-`build/cowbell_1g/handoff/1g`. `doc/integration.rst` gives what the chip must provide, what differs
+the README in each folder says. The grade's views are built by a make of the grade's level, which
+`make LEVEL=cowbell_1g handoff-1g` runs alone. `doc/integration.rst` gives what the chip must provide, what differs
 between A0 and B0, and what the grade shares with A0 and what it changes.
 
 ## Building and testing
@@ -158,7 +159,7 @@ targets below take it, as in `make LEVEL=cowbell_1g place`. Other targets:
 | `make check-bad-inputs`, `make check-bad-route`, `make scan-shift-bad`, `make reset-x-bad`, `make idle-power-bad` | each own check failing on its bad input |
 | `make eco`, `make eco-before` | the B0 ECO on the A0 routed layout; B0 timing of the unchanged A0 layout |
 | `make check-eco`, `make check-final-b0`, `make check-route-b0`, `make scan-shift-b0`, `make reset-x-b0`, `make idle-power-b0` | the own checks of the B0 layout |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and SDC for each mode of A0 and B0 in `build/cowbell/handoff/a0` and `b0` |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and SDC for each mode of A0, B0 and the grade in `build/cowbell/handoff/a0` and `b0` and `build/cowbell_1g/handoff/1g` |
 | `make equivalence`, `make equivalence-a0`, `make equivalence-b0` | the equivalence check of the placed netlist, and of A0's and B0's routed netlists, against the RTL |
 | `make grade`, `make grade-constraints`, `make grade-coordinates` | the grade's layout, views and own checks; its constraints from A0's; A0's coordinates from A0's routed DEF |
 | `make LEVEL=cowbell_1g handoff-1g`, `make LEVEL=cowbell_1g equivalence-1g` | the grade's views; the equivalence check of its routed netlist |
@@ -208,9 +209,12 @@ the tools named in `tools/README.rst`, which also gives their versions and which
   overflow of the grade points at it.
 - The grade is not signed off. Its whole run misses `mutants` alone (83.3% against 85%): mutant 6,
   bit 1 of the delivery unit's `record_write + 1` stuck at 1, is caught by the `backpressure` run
-  at 1.111 ns and survives it at 1.0 ns. The testbench is locked while the grade is pushed for
-  speed, so no test was added, and why the run misses it at that period was not traced. One clean
-  `make signoff` of all three levels with the release bars, and release 1.1, are still to come.
+  at 1.111 ns and survives it at 1.0 ns. A trace of a mutated copy with a shadow counter
+  (`scripts/mutant_room_trace.sh`, `runs/grade_closure.rst`) shows that the mutant only holds back
+  command starts and never lets an extra one through, so every output stays correct; the run's
+  goal of four completions held back at once fails at 1.111 ns (3) and is met at 1.0 ns (4), and no
+  run checks the start rate while completions are held back. The testbench is locked while the grade
+  is pushed for speed, so the test that would catch it is proposed in the record and not added.
 - Hold buffers left in the grade (5.20% of its cell area) are mostly on input ports, whose minimum
   input delay of 0 counts from an early reference register, and in front of the SRAMs, whose
   typical-only views ask 50 ps of hold at every pin (`runs/hold_buffers_a0.rst`). The chain order
