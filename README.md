@@ -130,8 +130,10 @@ and the flow through detailed placement, the floorplan and scan checks, the own 
 inputs, the equivalence check of the placed netlist (and the same check failing on an altered copy)
 and the sign-off command's early run on the placed DEF. Beside it, in a make of its own, the grade's
 synthesis, placement, floorplan checks and early run; the grade's log is printed at the end. The
-stages after placement run outside CI. On a clean clone of commit b5f399f with an empty HOME it
-passed in 28 minutes, on a machine busy with a sign-off run.
+stages after placement run outside CI. On a clean clone of commit 7a34215 with an empty HOME,
+`.ci/run` passed in 52 minutes (3,107 s) while a release run built all three layouts beside it; on
+a clean clone of commit 91316d0 it passed in 17 minutes (998 s) while a release run used the
+machine.
 
 `make signoff` builds every stage from the checkout to GDS, the B0 ECO, the grade's layout and the
 hand-off views of all three, runs the own checks of the three layouts and netlists with their bad
