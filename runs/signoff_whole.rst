@@ -192,3 +192,84 @@ start to its table's last write, against the time-out of 240 minutes:
 
 A0's functional audit here came within 9.5 minutes of the old time-out, and its checks reported
 past 60 minutes of the run. The session started about 10 minutes into the run, after extraction.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the 1.0 GHz grade to ``make signoff``, which now builds the grade's layout, views and
+own checks in a make of the grade's level beside A0's and B0's, and then runs the whole sign-off of
+A0, B0 and the grade one after the other. Nothing that A0's or B0's build reads changed. The run
+was one ``make -k signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 7a34215 beside the
+locked files, with an empty HOME and the Makefile's defaults (``THREADS=8``, ``SIGNOFF_JOBS=14``),
+started at 12:24. CI ran on another clean clone beside it for its first 52 minutes, and the builds of
+the three levels ran side by side; the first sign-off run started 106 minutes in.
+
+The final DEFs have the MD5 sums of the recorded layouts: A0 33fed333..., B0 b2f8d27c... and the
+grade's g1-3 1b104f8e.... Every own check of the three layouts and netlists passed, each failed on its
+bad input, and the routed netlists of A0, B0 and the grade were proved equivalent to the RTL. A0 and
+B0 passed with the release bars:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 912 s
+   PASS  mutants      2 of 2 items passed, 2998 s
+   PASS  exceptions   3 of 3 items passed, 5062 s
+   PASS  constrained  19 of 19 items passed, 5064 s
+   PASS  clocks       16 of 16 items passed, 5064 s
+   PASS  sdc          23 of 23 items passed, 5067 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cowbell: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 848 s
+   PASS  slack        36 of 36 items passed, 1036 s
+   PASS  mutants      2 of 2 items passed, 3621 s
+   PASS  exceptions   3 of 3 items passed, 5779 s
+   PASS  clocks       16 of 16 items passed, 5780 s
+   PASS  constrained  19 of 19 items passed, 5781 s
+   PASS  sdc          23 of 23 items passed, 5784 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cowbell_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both compared the lock (3 of 3) and the recorded figures (22 of 22): setup +112.3 ps at SS, hold
++10.6 ps (A0) and +5.6 ps (B0) at FF, power 102.3 mW, coverage 99.7% and 99.5%, mutants 86.7% (26 of
+30) with the control draws caught in full (20 of 20). The audit sessions, timed as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mode
+     - Audit session
+     - Four checks reported at
+     - Room left in the time-out
+   * - A0
+     - func
+     - 69.4 min (4,164 s)
+     - 5,067 s
+     - 170.6 min
+   * - A0
+     - shift
+     - 62.0 min (3,722 s)
+     - 5,067 s
+     - 178.0 min
+   * - B0
+     - func
+     - 78.7 min (4,722 s)
+     - 5,784 s
+     - 161.3 min
+   * - B0
+     - shift
+     - 79.4 min (4,766 s)
+     - 5,784 s
+     - 160.6 min
+
+The audits took longer than in release 1.0.1 on the same layouts. A0's ran beside A0's other checks
+for their first 36 minutes and alone after that (load average about 1); B0's ran beside B0's other
+checks, at a load average of about 14 on 15 cores. The longest, 79.4 minutes, uses a third of the
+240-minute time-out.
+
+The grade's release run, the third sign-off run of the make, started at 17:12, 168 minutes in; its
+result is not yet recorded here. The grade's recorded whole run (``runs/grade_closure.rst``) ended
+SIGNOFF FAIL on ``mutants`` alone.
