@@ -87,3 +87,4 @@ release_b0_1_0_1,cowbell B0 (6 buffers added) routed,"release 1.0.1 run from the
 grade_whole_g1_3,cowbell_1g routed,"whole run --record: FAIL on mutants alone (83.3%), 27 checks passed",32.6,0.0,6.2,32 (none short of tracks),0,16991.9,grade_closure.rst
 release_a0_1_1,cowbell (81232 cells) routed,"release 1.1 run from make -k signoff on a clean clone of 7a34215 (--release: PASS, 29 checks, lock and record compared)",112.3,0.0,10.6,80 (none short of tracks),0,16577.2,signoff_whole.rst
 release_b0_1_1,cowbell B0 (6 buffers added) routed,"release 1.1 run from the same make signoff (--release: PASS, 30 checks, frozen 8 of 8, lock and record compared)",112.3,0.0,5.6,80 (none short of tracks),0,,signoff_whole.rst
+release_1g_1_1,cowbell_1g routed,"release 1.1 run from the same make signoff, stopped unfinished after 63 minutes (22 checks passed, mutants failed at 83.3%, audit checks not reported)",32.6,0.0,6.2,32 (none short of tracks),0,16981.8,signoff_whole.rst

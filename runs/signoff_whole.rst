@@ -270,6 +270,24 @@ for their first 36 minutes and alone after that (load average about 1); B0's ran
 checks, at a load average of about 14 on 15 cores. The longest, 79.4 minutes, uses a third of the
 240-minute time-out.
 
-The grade's release run, the third sign-off run of the make, started at 17:12, 168 minutes in; its
-result is not yet recorded here. The grade's recorded whole run (``runs/grade_closure.rst``) ended
-SIGNOFF FAIL on ``mutants`` alone.
+The grade's release run, the third sign-off run of the make, started at 17:12, 168 minutes in. It was
+stopped at 18:15, 63 minutes in, because it could not end within the session that release 1.1 had to
+land in; the make then ended with its status (143). Its audit sessions had started at 17:30 and had
+written about half of the table that A0's wrote. Every check that had reported passed but
+``mutants``, which failed as in the recorded run, with the same survivor and the pending row's text:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1108 s
+   PASS  bench        16 of 16 items passed, 1426 s
+   PASS  ir           2 of 2 items passed, 3366 s
+   PASS  drc          3 of 3 items passed, 3515 s
+   PASS  routing      6 of 6 items passed, 3644 s
+   FAIL  mutants      1 of 2 items passed, 3656 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+``exceptions``, ``clocks``, ``constrained`` and ``sdc`` did not report, and no verdict was written,
+so this run counts for nothing beyond the lines above. The grade's recorded whole run
+(``runs/grade_closure.rst``), on the same layout, reported every check and ended SIGNOFF FAIL on
+``mutants`` alone. The grade is not signed off.

@@ -32,7 +32,11 @@ while CI ran beside it for its first 52 minutes. It rebuilt A0, B0 and the grade
 DEFs 33fed333..., b2f8d27c... and 1b104f8e...), passed every own check of the three layouts and
 netlists and failed each on its bad input, and ended **SIGNOFF PASS** for A0 (29 checks, lock and
 record compared) and for B0 (30 checks, lock, frozen layout and record compared). The grade's
-release run, the third of the same make, started 168 minutes in; its result is not yet recorded.
+release run, the third of the same make, was stopped 63 minutes in, because it could not end within
+the session that the release had to land in: by then 22 of its checks had passed, with the lock
+compared, and `mutants` had failed as in its recorded run (83.3%, the same survivor, listed in
+`signoff/pending`); the four checks that share the timing audit had not reported, since the audit
+sessions were 44 minutes in. The grade's whole run that reported them all is the recorded one below.
 A0's timing audit sessions took 69.4 and 62.0 minutes (functional and shift mode) and B0's 78.7 and 79.4
 minutes, against the time-out of 240 minutes (`runs/signoff_whole.rst`).
 
@@ -46,7 +50,7 @@ stays listed in `signoff/pending` with its trace (`runs/grade_placement.rst`,
 
 | Target | Limit | A0 | B0 | 1.0 GHz grade (g1-3) | Source |
 |---|---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks (recorded run); release 1.1 run PASS, 29 checks, lock 3 of 3, record 22 of 22 | PASS: 29 checks (recorded run); release 1.1 run PASS, 30 checks, lock 3 of 3, record 22 of 22 | FAIL: 27 checks passed, `mutants` 83.3% (listed in `signoff/pending`) | sign-off |
+| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks (recorded run); release 1.1 run PASS, 29 checks, lock 3 of 3, record 22 of 22 | PASS: 29 checks (recorded run); release 1.1 run PASS, 30 checks, lock 3 of 3, record 22 of 22 | FAIL: 27 checks passed, `mutants` 83.3% (listed in `signoff/pending`); release 1.1 run stopped unfinished, 22 checks passed, `mutants` failed the same | sign-off |
 | Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +112.3 ps (func), +4,951 ps (shift) | +112.3 ps (func), +4,951 ps (shift) | +32.6 ps (func) at 1.0 ns, +4,893 ps (shift) | sign-off |
 | Hold WNS at SS / TT / FF | uncertainty 5 ps (A0), 10 ps (B0, grade) | +22.7 / +17.4 / +10.6 ps | +17.7 / +12.4 / +5.6 ps | +26.3 / +16.2 / +6.2 ps | sign-off |
 | Max transition | 120 ps (A0), 90 ps (B0, grade) | 88.2 ps at SS (a data pin); `electrical` 13 of 13 | 88.2 ps at SS (the same data pin); `electrical` 13 of 13 | 79.6 ps at SS; `electrical` 13 of 13 | sign-off |
@@ -136,7 +140,7 @@ inputs, and then the whole sign-off runs of A0, B0 and the grade, one after the 
 signoff` to see every miss. `SIGNOFF_JOBS` (14) sets the sign-off command's parallel checks, and
 `SIGNOFF_FLAGS` passes it `--record` or `--release`. In release 1.1's run of it, with `THREADS=8`
 and CI beside it for 52 minutes, the builds and own checks of the three levels took 106 minutes, and
-A0's and B0's sign-off runs 84 and 97 minutes.
+A0's and B0's sign-off runs 84 and 97 minutes; the grade's was stopped unfinished after 63.
 
 A level is chosen with `LEVEL`: `cowbell` (A0, the default, and B0 as its ECO) or `cowbell_1g` (the
 grade, built in `build/cowbell_1g` from `constraints/1g`, `flow/1g` and `design_1g.json`). The stage
