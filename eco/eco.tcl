@@ -42,6 +42,17 @@ foreach net [$block getNets] {
 }
 puts "ECO: $clock_nets clock nets kept"
 
+# REGISTERS
+# Flop placement is frozen: repair may not resize or swap a flip-flop, latch or clock gate, so each
+# keeps its master and its locked place.
+set registers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} continue
+  set_dont_touch [get_cells [$inst getName]]
+  incr registers
+}
+puts "ECO: $registers registers kept"
+
 # B0 TIMING OF A0
 extract_to $::env(ECO_DIR)/a0.spef
 report_b0 "timing of the A0 layout"

@@ -91,18 +91,21 @@ check-eco: $(ECO)/cowbell.gds
 	  || { cat $(ECO)/eco_check.log; exit 1; }
 	@cat $(ECO)/eco_check.log
 
-# Each bad case must fail: one cell moved 3 um, and 2 of 40 cells resized.
-ECO_BAD_CASES := tests/cases/eco_moved.def tests/cases/eco_resized.def
+# Each bad case must fail on its own verdict: one cell moved 3 um, 2 of 44 cells resized, one register
+# moved one site and one register resized in place.
+ECO_BAD_CASES := eco_moved:largest_move eco_resized:changed_cells eco_register_moved:registers_kept \
+  eco_register_resized:registers_kept
 
 check-eco-bad:
 	@mkdir -p $(BUILD)/bad_inputs
-	@for case in $(ECO_BAD_CASES); do \
-	  log=$(BUILD)/bad_inputs/$$(basename $$case .def).log; \
+	@for item in $(ECO_BAD_CASES); do \
+	  case=tests/cases/$${item%%:*}.def; verdict=eco_$${item#*:}; \
+	  log=$(BUILD)/bad_inputs/$${item%%:*}.log; \
 	  if $(call ECO_CHECK,tests/cases/eco_start.def,$$case) > $$log 2>&1; then \
 	    echo "eco_check passed $$case, which it must fail"; exit 1; \
-	  elif grep -q '^FAIL   eco_\(changed_cells\|largest_move\)' $$log && ! grep -q '^FAIL   eco_read' $$log; then \
+	  elif grep -q "^FAIL   $$verdict " $$log && ! grep -q '^FAIL   eco_read' $$log; then \
 	    grep '^FAIL' $$log; \
 	  else \
-	    echo "eco_check stopped on $$case without a verdict"; tail -5 $$log; exit 1; \
+	    echo "eco_check did not fail $$case on $$verdict"; tail -5 $$log; exit 1; \
 	  fi; \
 	done

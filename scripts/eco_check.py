@@ -6,6 +6,8 @@ import re
 import sys
 
 THRESHOLD = re.compile(r"^(.*_ASAP7_75t_)(SL|L|R)$")
+# Flip-flops, latches and clock gates of the ASAP7 library, by master name
+REGISTER = r"^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)"
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)(.*)$", re.S)
 LOCATION = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 
@@ -52,6 +54,7 @@ def main():
     parser.add_argument("--ignore", action="append", default=[], help="masters left out, such as fill")
     parser.add_argument("--most-changed-pct", type=float, default=3.0)
     parser.add_argument("--most-move-um", type=float, default=2.0)
+    parser.add_argument("--register", default=REGISTER, help="regular expression of register masters")
     arguments = parser.parse_args()
 
     try:
@@ -102,6 +105,22 @@ def main():
                       f"{most_move:.3f} um{where} (at most {arguments.most_move_um:g} um)")
     passed &= verdict("eco_flipped_cells", not flipped,
                       f"{len(flipped)} A0 cells turned" + (f" ({flipped[0]} ...)" if flipped else ""))
+
+    # REGISTERS
+    # Flop placement is frozen: every A0 register stays, with its master, place and orientation.
+    register = re.compile(arguments.register)
+    registers = [name for name, cell in start.items() if register.match(cell[0])]
+    changed_registers = [name for name in registers if final.get(name) != start[name]]
+    shown = ""
+    if changed_registers:
+        name = changed_registers[0]
+        old = start[name]
+        new = final.get(name)
+        now = "removed" if new is None else f"{new[0]} at ({new[1]} {new[2]}) {new[3]}"
+        shown = f" ({name}: {old[0]} at ({old[1]} {old[2]}) {old[3]}, now {now} ...)"
+    passed &= verdict("eco_registers_kept", bool(registers) and not changed_registers,
+                      f"{len(changed_registers)} of {len(registers)} A0 registers moved, turned, "
+                      f"resized or removed{shown}")
     return 0 if passed else 1
 
 

@@ -8,7 +8,7 @@ ROW ROW_0 asap7sc7p5t 1080 1080 N DO 160 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 160 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 1080 1620 N DO 160 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 1080 1890 FS DO 160 BY 1 STEP 54 0 ;
-COMPONENTS 41 ;
+COMPONENTS 45 ;
     - inv_0 INVx1_ASAP7_75t_R + PLACED ( 1080 1080 ) N ;
     - inv_1 INVx1_ASAP7_75t_R + PLACED ( 1944 1080 ) N ;
     - inv_2 INVx1_ASAP7_75t_R + PLACED ( 2808 1080 ) N ;
@@ -49,6 +49,10 @@ COMPONENTS 41 ;
     - inv_37 INVx1_ASAP7_75t_R + PLACED ( 7128 1890 ) FS ;
     - inv_38 INVx1_ASAP7_75t_R + PLACED ( 7992 1890 ) FS ;
     - inv_39 INVx1_ASAP7_75t_R + PLACED ( 8856 1890 ) FS ;
+    - reg_0 DFFHQNx1_ASAP7_75t_R + PLACED ( 9720 1080 ) N ;
+    - reg_1 SDFHx1_ASAP7_75t_R + PLACED ( 9720 1350 ) FS ;
+    - reg_2 DFFHQNx1_ASAP7_75t_R + PLACED ( 9720 1620 ) N ;
+    - reg_3 ICGx1_ASAP7_75t_R + PLACED ( 9720 1890 ) FS ;
     - fill_0 FILLER_ASAP7_75t_R + PLACED ( 1296 1080 ) N ;
 END COMPONENTS
 END DESIGN
