@@ -13,8 +13,8 @@ registered inside the block, so a link can move one transfer every cycle. Bits m
 sent as 0 and ignored on receipt.
 
 The block stops the clock of an idle region, and an input's ready is low while its region is stopped.
-An incoming valid starts the region again, and ready can rise two cycles after valid, so a sender must
-never wait for ready before raising valid.
+An incoming valid starts the region again, so its ready can be low for up to two cycles after valid
+rises, and a sender must never wait for ready before raising valid.
 
 Ports
 -----
@@ -151,7 +151,7 @@ The FTL keeps these rules, and the block does not check them:
   on the completion port. A tag reused earlier corrupts both commands' order and completion.
 
 In a build with fewer than eight trackers per channel (``DIES`` below 8), ``desc_ready`` also stays low
-while an operation of any channel waits behind 60 later operations of its channel, until that
+while an operation of any channel waits behind 60 to 63 later operations of its channel, until that
 operation is taken by a tracker. At ``DIES`` = 8 this never happens.
 
 Two commands may read the same page. Their units are read and streamed independently, because units
@@ -169,8 +169,14 @@ are issued, never which data a unit carries or the order of a command's units.
   the partner half of a two-plane operation, when the open operation has no partner yet. Further units
   join the partner half by the rule above.
 - Otherwise the unit closes the die's open operation and opens a new one.
-- An open operation also closes when the window of four open operations is full and another die needs
-  one (the oldest closes), or after ``MERGE_IDLE`` cycles without a new unit.
+- An open operation also closes when the window of four open operations, shared by all dies, is full
+  and another die needs one (the operation opened first closes), or after ``MERGE_IDLE`` cycles without
+  a new unit for it. A unit that the splitter takes up to ``MERGE_IDLE`` + 1 cycles after the
+  operation's last unit can still join. While its die's queue is full, an operation stays open, keeps
+  its place in the window and can still take units.
+
+The rules and ``CTRL.pair_en`` apply when the splitter takes a unit, which can be later than its
+transfer while intake is held.
 
 Command link
 ------------
@@ -242,8 +248,9 @@ the order sent. Its commands have these effects, in the terms of the ONFI read s
      - none
 
 The block sends a die no command between an array read, cache read or cache end and that command's
-completion message, and sends a data-out only for data that is in the cache register. A die has at
-most one array, cache or cache-end command outstanding.
+completion message or, after a timeout, the clearing of the die's ``DIE_FAILED`` bit. It sends a
+data-out only for data that is in the cache register. A die has at most one array, cache or cache-end
+command outstanding.
 
 Completion link
 ---------------
@@ -267,10 +274,15 @@ One message may report several dies. A ``done`` bit for a die with no such comma
 ignored and sets ``EVENTS.rb_unexpected``. The link carries completions, never levels, so a die that
 stays ready while the channel is busy cannot end a read that has not started.
 
-A die's read times out when no completion arrives within ``READY_TIMEOUT`` ticks of 256 cycles (the
-count is exact to within one tick). The die is then marked failed in ``DIE_FAILED`` and
-``LAST_FAIL``, and its outstanding and queued units, and every later unit for it while its bit stays
-set, are retired as error units (see Stream). Clearing the bit returns the die to idle.
+A die's array read, cache read or cache end times out when no completion arrives within
+``READY_TIMEOUT`` ticks of 256 cycles from the cycle in which the command is picked, so a wait for
+``ch<c>_cmd_ready`` counts too (the count is exact to within one tick). The die is then marked failed
+in ``DIE_FAILED`` and ``LAST_FAIL``. A unit whose data-out was sent lands and streams as usual. The
+other units read into the die's page and cache registers are retired as error units (see Stream), and
+so are its queued units and every later unit for it while its bit stays set. Clearing the bit returns
+the die to idle, and its units not yet retired are then read. Software clears the bit only after the
+sequencer has completed or dropped the command that timed out, because a later completion can end the
+die's next command.
 
 Landing link
 ------------
@@ -281,9 +293,11 @@ set on beat 511 only, and ``ch<c>_dat_err`` on that beat marks a unit that faile
 ``ch<c>_dat_ready`` is high only while the channel has a data-out whose beats have not all arrived,
 so beats that no data-out asked for are never taken.
 
-A unit ends at its 512th beat or at a beat with ``dat_last``, whichever comes first. A unit that ends
-with any other count, or with ``dat_err``, is an error unit. Beats are landed by logical offset, so a
-unit's place in the landing buffer follows from its unit index and not from arrival order.
+A unit ends at its 512th beat or at a beat with ``dat_last``, whichever comes first. Its count is
+wrong when it ends before its 512th beat, or at a 512th beat without ``dat_last``. A unit with a wrong
+count or with ``dat_err`` is an error unit. A unit with both counts as a wrong count and sets both
+``EVENTS.dat_err`` and ``EVENTS.dat_length``. Beats are landed by logical offset, so a unit's place in
+the landing buffer follows from its unit index and not from arrival order.
 
 Stream
 ------
@@ -300,8 +314,9 @@ Every unit is streamed as 128 beats of 256 bits. Beat k carries bytes 32k to 32k
 - The stream does not pause inside a unit on its own account. While units are waiting, a new unit
   starts on the cycle after the previous unit's last beat, so the peak rate is one unit per 128
   cycles.
-- Without contention, the first beat of a unit is valid at most 10 cycles after the cycle in which the
-  unit's last landing beat is transferred.
+- Without contention (no other unit streaming and no other landing port moving beats), the first beat
+  of a unit is valid at most 10 cycles after the cycle in which the unit's last landing beat is
+  transferred.
 
 Completion
 ----------
@@ -372,7 +387,8 @@ Registers
 ---------
 
 The registers are 32 bits wide and live on ``core_clk``. A write to a read-only field is ignored.
-Where a write clears a bit in the same cycle as the hardware sets it, the hardware wins.
+Bits outside the listed fields read as 0, and writes to them are ignored. Where a write clears a bit
+in the same cycle as the hardware sets it, the hardware wins.
 
 .. list-table::
    :header-rows: 1
@@ -392,17 +408,20 @@ Where a write clears a bit in the same cycle as the hardware sets it, the hardwa
      - RW
      - 0x00000007
      - bit 0 ``cache_en`` (use cache reads), bit 1 ``pair_en`` (form two-plane operations),
-       bit 2 ``gate_en`` (stop idle clock subtrees)
+       bit 2 ``gate_en`` (stop idle clock subtrees). A clear of ``cache_en`` starts no new cache read
+       sequence, and a die's running sequence goes on while the die has queued operations.
    * - 0x008
      - ``MERGE_IDLE``
      - RW
      - 0x00000020
-     - bits 15:0: cycles an open operation waits for another unit (at least 1)
+     - bits 15:0: merge window in cycles, at least 1 (see Merging and pairing). A new value applies
+       to an open operation from its next unit.
    * - 0x00C
      - ``READY_TIMEOUT``
      - RW
      - 0x00000400
-     - bits 11:0: ticks of 256 cycles before a busy die times out; 0 turns the timeout off
+     - bits 11:0: ticks before a command times out (see Completion link), 0 turns the timeout off.
+       A new value applies to a die from its next command.
    * - 0x010
      - ``DIE_FAILED_LO``
      - RW1C
@@ -463,8 +482,9 @@ pulse must last at least two cycles of its clock.
        the registers hold their reset values and every die is taken as idle. A descriptor offered from
        the first cycle after ``core_rst_n`` rises is taken at most 48 cycles after the rise.
    * - ``ring_rst_n`` low
-     - The ring node stops sending and drops the words that arrive. A register access that had
-       reached the core completes there, and its response is lost. The core keeps running.
+     - The ring node stops sending within four ``ring_clk`` cycles, and from then on drops the words
+       that arrive. A register access that had reached the core completes there, and its response is
+       lost. The core keeps running.
    * - ``ring_rst_n`` rises
      - After two ``ring_clk`` cycles the node takes packets again.
 
@@ -490,7 +510,8 @@ Shared resources
    * - Units of different commands ready to stream
      - Order is free; each command stays in unit order
    * - One landing slot
-     - Holds one unit from its data-out until the unit's last stream beat
+     - Holds one unit from its data-out until the unit's last read for the stream, at most five beats
+       before its last stream beat
    * - One landing bank, stream read and landing write
      - The stream read goes first and the write waits one cycle
    * - Two landing ports on one bank

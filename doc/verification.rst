@@ -307,8 +307,8 @@ Known gaps
 
 - A register write and a hardware event on one bit in the same cycle are not provoked, so the rule
   that the hardware wins is unchecked.
-- Units that are too long (512 beats without ``dat_last``) are not sent, because the specification
-  leaves their end open. Only short units are.
+- Units of 512 beats without ``dat_last``, and short units with ``dat_err``, are not sent, so of the
+  wrong-count rules of the interface specification only the short unit is checked.
 - When an own ring response goes out is not checked beyond order, packet shape and a response within
   400 ring cycles.
 - Clock gating is checked only through function: nothing shows whether idle subtrees really stop.
