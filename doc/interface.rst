@@ -248,9 +248,8 @@ the order sent. Its commands have these effects, in the terms of the ONFI read s
      - none
 
 The block sends a die no command between an array read, cache read or cache end and that command's
-completion message or, after a timeout, the clearing of the die's ``DIE_FAILED`` bit. It sends a
-data-out only for data that is in the cache register. A die has at most one array, cache or cache-end
-command outstanding.
+completion message, and sends a data-out only for data that is in the cache register. A die has at
+most one array, cache or cache-end command outstanding.
 
 Completion link
 ---------------
@@ -414,14 +413,14 @@ in the same cycle as the hardware sets it, the hardware wins.
      - ``MERGE_IDLE``
      - RW
      - 0x00000020
-     - bits 15:0: merge window in cycles, at least 1 (see Merging and pairing). A new value applies
+     - bits 15:0: cycles an open operation waits for another unit (at least 1). A new value applies
        to an open operation from its next unit.
    * - 0x00C
      - ``READY_TIMEOUT``
      - RW
      - 0x00000400
-     - bits 11:0: ticks before a command times out (see Completion link), 0 turns the timeout off.
-       A new value applies to a die from its next command.
+     - bits 11:0: ticks of 256 cycles before a busy die times out; 0 turns the timeout off. A new
+       value applies to a die from its next command.
    * - 0x010
      - ``DIE_FAILED_LO``
      - RW1C
