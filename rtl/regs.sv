@@ -82,7 +82,7 @@ module regs (
 
   // HANDSHAKE
   // A request still high when a reset ends is never taken, because it may have been performed already.
-  assign access = armed & req_sync & !ack & !ring_reset_sync;
+  assign access = armed & req_sync & !ack & !rst & !ring_reset_sync;
   assign write_access = access & write;
 
   always_ff @(posedge clk) begin
@@ -93,21 +93,19 @@ module regs (
     end
   end
 
+  // A core reset leaves ack, rdata and error as they are, because the ring node may be taking them.
+  // ack falls only once req is seen low, and the ring node answers with an error when its own
+  // synchronizer shows the core reset before that fall.
   always_ff @(posedge clk) begin
-    if (rst || ring_reset_sync) begin
+    if (ring_reset_sync || !req_sync) begin
       ack <= 1'b0;
     end else if (access) begin
       ack <= 1'b1;
-    end else if (!req_sync) begin
-      ack <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      rdata <= '0;
-      error <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       rdata <= read_value;
       error <= !mapped;
     end

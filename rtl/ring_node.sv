@@ -26,6 +26,7 @@ module ring_node #(
     IDLE,
     START,
     WAIT_ACK,
+    WAIT_RELEASE,
     RESPOND,
     SEND_DATA
   } state_t;
@@ -139,10 +140,22 @@ module ring_node #(
             req <= 1'b0;
             response_error <= 1'b1;
           end else if (ack_sync) begin
-            state <= RESPOND;
+            state <= WAIT_RELEASE;
             req <= 1'b0;
             response_error <= error;
             read_data <= rdata;
+          end
+        end
+        // The response's type is settled only once ack has fallen. ack falls two core cycles or more
+        // after req, and the core reset reaches its synchronizer within one, so a core reset that came
+        // before the response word was taken is seen here by then.
+        WAIT_RELEASE: begin
+          if (core_reset_sync) begin
+            response_error <= 1'b1;
+            read_data <= '0;
+          end
+          if (!ack_sync) begin
+            state <= RESPOND;
           end
         end
         RESPOND: begin
