@@ -102,7 +102,7 @@ reason = "held stable while req is high; the register block uses them only after
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata", "u_regs.error"]
-reason = "held stable while ack is high; the ring node takes them only after ack's synchronizer"
+reason = "loaded as ack rises and kept through a core reset until the next access, which starts only after ack has fallen; the ring node takes them only after ack's synchronizer"
 
 # MACROS
 [[macro]]

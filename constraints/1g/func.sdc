@@ -96,8 +96,9 @@ set_false_path -hold \
   -from [get_cells {u_ring_node/req$* u_ring_node/write$* u_ring_node/addr* u_ring_node/wdata*}] -to [get_clocks core_clk]
 
 # RESPONSE INTO THE RING DOMAIN
-# ack reaches the ring node through a two-stage synchronizer, and rdata and error are held stable while
-# ack is high, so they are bounded like the request.
+# ack reaches the ring node through a two-stage synchronizer. rdata and error are loaded as ack rises and
+# then kept, through a core reset too, until the next access, which starts only after ack has fallen. They
+# are stable whenever the ring node takes them after ack's synchronizer, so they are bounded like the request.
 set_max_delay $core_period -ignore_clock_latency \
   -from [get_cells {u_regs/ack$* u_regs/rdata* u_regs/error$*}] -to [get_clocks ring_clk]
 # The response signals have no hold relation to the unrelated ring clock.
@@ -105,6 +106,8 @@ set_false_path -hold -from [get_cells {u_regs/ack$* u_regs/rdata* u_regs/error$*
 
 # RESETS ACROSS THE DOMAINS
 # The stretched core reset enters a synchronizer in the ring node and lasts at least four ring periods.
+# The bound also keeps a core reset ahead of the fall of ack, which comes two core cycles or more after
+# the ring node lowers req, so the ring node sees a reset that met an access before it answers.
 set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_clk_ctrl/rst$*}] -to [get_clocks ring_clk]
 # The stretched core reset has no hold relation to the unrelated ring clock.
 set_false_path -hold -from [get_cells {u_clk_ctrl/rst$*}] -to [get_clocks ring_clk]
