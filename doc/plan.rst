@@ -376,10 +376,19 @@ Crossing
 
 Register accesses cross by a four-phase level handshake. The ring node raises ``req`` with ``write``,
 ``addr`` and ``wdata`` stable; ``regs`` sees it through ``sync_2ff``, performs the access once, and
-raises ``ack`` with ``rdata`` and ``error`` stable; the node takes the response after its own
-``sync_2ff`` and lowers ``req``; ``regs`` lowers ``ack`` when it sees ``req`` low. Each domain's reset is
-also synchronized into the other. After a reset ``regs`` takes no request until it has seen ``req`` low,
-so an access is never performed twice. Nothing else crosses.
+raises ``ack`` as it loads ``rdata`` and ``error``; the node takes the response word after its own
+``sync_2ff`` and lowers ``req``; ``regs`` lowers ``ack`` when it sees ``req`` low; the node sends its
+response once it sees ``ack`` low. Each domain's reset is also synchronized into the other. After a
+reset ``regs`` takes no request until it has seen ``req`` low, so an access is never performed twice.
+Nothing else crosses.
+
+A core reset leaves ``ack``, ``rdata`` and ``error`` as they are, so the response word never changes
+while the node may take it. The node settles the response's type only when it sees ``ack`` low.
+``ack`` falls two core cycles or more after ``req``, and the core reset's path to the node's
+synchronizer is bounded to one core period, so a core reset that came before the node took the
+response word is seen by then. Every access that a core reset meets is therefore answered with an
+error, and a write that the reset undoes is never answered as done. Waiting for ``ack`` low adds about
+three ring cycles to each access.
 
 Clock gating
 ~~~~~~~~~~~~
