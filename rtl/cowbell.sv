@@ -323,12 +323,14 @@ module cowbell
   logic [7:0]         lp_push;
   logic [7:0][3:0]    lp_slot;
 
-  // BEATS, BY CHANNEL
+  // WORDS AND BEATS, BY CHANNEL
+  logic [7:0]         wd_valid;
+  logic [7:0][3:0]    wd_slot;
+  logic [7:0][6:0]    wd_word;
+  logic [7:0]         wd_grant;
   logic [7:0]         bt_valid;
-  logic [7:0]         bt_ready;
   logic [7:0][63:0]   bt_data;
-  logic [7:0][3:0]    bt_slot;
-  logic [7:0][8:0]    bt_beat;
+  logic [7:0]         bt_last;
   logic [7:0]         bt_end;
   logic [7:0]         bt_error;
   logic [7:0]         bt_zero;
@@ -409,7 +411,7 @@ module cowbell
       wake[c] = ch_rb_valid[c] | ch_dat_valid[c] | ref_valid[c] | rs_done[c] | (|nonempty[c]);
     end
     wake[REGION_FRONT] = |ref_req;
-    wake[REGION_LAND] = (|do_valid) | (|bt_valid) | (|rs_req) | rd_valid | fr_valid | nx_done;
+    wake[REGION_LAND] = (|do_valid) | (|wd_valid) | (|bt_valid) | (|rs_req) | rd_valid | fr_valid | nx_done;
     wake[REGION_DELIVER] = tbl_valid | al_valid | ld_valid | nx_req;
   end
 
@@ -537,11 +539,13 @@ module cowbell
     .dat_err       (ch_dat_err),
     .lp_push       (lp_push),
     .lp_slot       (lp_slot),
+    .wd_valid      (wd_valid),
+    .wd_slot       (wd_slot),
+    .wd_word       (wd_word),
+    .wd_grant      (wd_grant),
     .bt_valid      (bt_valid),
-    .bt_ready      (bt_ready),
     .bt_data       (bt_data),
-    .bt_slot       (bt_slot),
-    .bt_beat       (bt_beat),
+    .bt_last       (bt_last),
     .bt_end        (bt_end),
     .bt_error      (bt_error),
     .bt_zero       (bt_zero),
@@ -568,11 +572,13 @@ module cowbell
     .do_tag   (do_tag),
     .do_unit  (do_unit),
     .do_error (do_error),
+    .wd_valid (wd_valid),
+    .wd_slot  (wd_slot),
+    .wd_word  (wd_word),
+    .wd_grant (wd_grant),
     .bt_valid (bt_valid),
-    .bt_ready (bt_ready),
     .bt_data  (bt_data),
-    .bt_slot  (bt_slot),
-    .bt_beat  (bt_beat),
+    .bt_last  (bt_last),
     .bt_end   (bt_end),
     .bt_error (bt_error),
     .bt_zero  (bt_zero),

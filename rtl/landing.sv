@@ -25,12 +25,14 @@ module landing
   input  logic [7:0][7:0]   do_unit,
   input  logic [7:0]        do_error,
 
-  // BEATS FROM THE PORTS
+  // WORDS FROM THE PORTS
+  input  logic [7:0]        wd_valid,
+  input  logic [7:0][3:0]   wd_slot,
+  input  logic [7:0][6:0]   wd_word,
+  output logic [7:0]        wd_grant,
   input  logic [7:0]        bt_valid,
-  output logic [7:0]        bt_ready,
   input  logic [7:0][63:0]  bt_data,
-  input  logic [7:0][3:0]   bt_slot,
-  input  logic [7:0][8:0]   bt_beat,
+  input  logic [7:0]        bt_last,
   input  logic [7:0]        bt_end,
   input  logic [7:0]        bt_error,
   input  logic [7:0]        bt_zero,
@@ -151,23 +153,20 @@ module landing
   logic [BANKS-1:0][7:0]       gather_row;
   logic [BANKS-1:0][3:0][63:0] gather_data;
   logic [BANKS-1:0][2:0]       bank_pointer;
-  logic [BANKS-1:0]            ended;                // the unit's last beat entered last cycle
+  logic [BANKS-1:0]            ended;                // first beat of a unit's last word taken last cycle
   logic [BANKS-1:0]            ended_error;
   logic [BANKS-1:0]            ended_zero;
 
   // BANK ARBITRATION
-  logic [CHANNELS-1:0][2:0]       port_bank;
-  logic [CHANNELS-1:0][1:0]       port_quarter;
   logic [BANKS-1:0][CHANNELS-1:0] word_request;
   logic [BANKS-1:0][CHANNELS-1:0] word_grant;
+  logic [CHANNELS-1:0]            port_grant;
   logic [BANKS-1:0]               bank_load;
   logic [BANKS-1:0]               bank_read;
   logic [BANKS-1:0]               bank_write;
   logic [BANKS-1:0][63:0]         incoming_data;
-  logic [BANKS-1:0][8:0]          incoming_beat;
-  logic [BANKS-1:0][3:0]          incoming_slot;
+  logic [BANKS-1:0]               incoming_last;
   logic [BANKS-1:0]               incoming_end;
-  logic [CHANNELS-1:0]            accept;
 
   // BANKS
   logic [BANKS-1:0]        bank_ce;
@@ -310,49 +309,41 @@ module landing
 
   // BANK ARBITRATION
 
-  // A bank is granted to one port for one word and registered as its owner. A port asks for
-  // the bank of a word's first beat, and also for the next bank while it presents the last
-  // quarter of a word that does not end its unit, so words of a unit follow without a gap.
-  // Beats are then taken and multiplexed by the registered owner alone.
+  // A bank is granted to one port for one whole word and registered as its owner. The port sends the
+  // word's beats one a cycle from the next cycle, and they are taken and multiplexed by the registered
+  // owner alone.
   always_comb begin
-    for (int p = 0; p < CHANNELS; p++) begin
-      port_bank[p] = bt_beat[p][4:2];
-      port_quarter[p] = bt_beat[p][1:0];
-    end
+    port_grant = '0;
     for (int b = 0; b < BANKS; b++) begin
       bank_read[b] = rd_valid & (rd_bank == 3'(b));
       bank_write[b] = gather_full[b] & ~bank_read[b];
       for (int p = 0; p < CHANNELS; p++) begin
-        word_request[b][p] = bt_valid[p]
-                             & (((port_quarter[p] == 2'd0) & (port_bank[p] == 3'(b)))
-                              | ((port_quarter[p] == 2'd3) & ~bt_end[p] & (port_bank[p] + 3'd1 == 3'(b))));
+        word_request[b][p] = wd_valid[p] & (wd_word[p][2:0] == 3'(b));
       end
       word_grant[b] = rotate_pick(word_request[b], bank_pointer[b]) & {CHANNELS{~gather_active[b]}};
+      port_grant = port_grant | word_grant[b];
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < CHANNELS; p++) begin
-      accept[p] = bt_valid[p] & gather_active[port_bank[p]] & ~gather_full[port_bank[p]]
-                  & (gather_owner[port_bank[p]] == 3'(p));
-    end
+  always_ff @(posedge clk) begin
+    if (rst)
+      wd_grant <= '0;
+    else
+      wd_grant <= port_grant;
   end
-
-  assign bt_ready = accept & {CHANNELS{clk_run}};
 
   // WRITE MULTIPLEXERS
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       incoming_data[b] = bt_data[gather_owner[b]];
-      incoming_beat[b] = bt_beat[gather_owner[b]];
-      incoming_slot[b] = bt_slot[gather_owner[b]];
+      incoming_last[b] = bt_last[gather_owner[b]];
       incoming_end[b] = bt_end[gather_owner[b]];
-      bank_load[b] = gather_active[b] & ~gather_full[b] & bt_valid[gather_owner[b]]
-                     & (incoming_beat[b][4:2] == 3'(b));
+      bank_load[b] = gather_active[b] & ~gather_full[b] & bt_valid[gather_owner[b]];
     end
   end
 
   // GATHER REGISTERS
+  // The unit's end and error kinds, its slot and the word's row come with the word's first beat.
   always_ff @(posedge clk) begin
     if (rst) begin
       gather_active <= '0;
@@ -361,8 +352,8 @@ module landing
       bank_pointer <= '0;
       ended <= '0;
     end else begin
-      ended <= bank_load & incoming_end;
       for (int b = 0; b < BANKS; b++) begin
+        ended[b] <= bank_load[b] & (gather_count[b] == 2'd0) & incoming_end[b];
         if (bank_write[b]) begin
           gather_active[b] <= 1'b0;
           gather_full[b] <= 1'b0;
@@ -373,7 +364,7 @@ module landing
           bank_pointer[b] <= encode8(word_grant[b]) + 3'd1;
         end
         if (bank_load[b]) begin
-          if (gather_count[b] == 2'd3 || incoming_end[b]) begin
+          if (incoming_last[b]) begin
             gather_full[b] <= 1'b1;
             gather_count[b] <= 2'd0;
           end else begin
@@ -390,9 +381,8 @@ module landing
         gather_owner[b] <= encode8(word_grant[b]);
       if (bank_load[b])
         gather_data[b][gather_count[b]] <= incoming_data[b];
-      if (bank_load[b] && gather_count[b] == 2'd0)
-        gather_row[b] <= {incoming_slot[b], incoming_beat[b][8:5]};
-      if (bank_load[b]) begin
+      if (bank_load[b] && gather_count[b] == 2'd0) begin
+        gather_row[b] <= {wd_slot[gather_owner[b]], wd_word[gather_owner[b]][6:3]};
         ended_error[b] <= bt_error[gather_owner[b]];
         ended_zero[b] <= bt_zero[gather_owner[b]];
       end
@@ -438,8 +428,9 @@ module landing
 
   // LANDED UNITS
 
-  // The row of a word that ended a unit stays in its gather register until the write, so the
-  // slot is read from there in the cycle after the last beat.
+  // A unit is landed once the first beat of its last word is in a gather register. The rest of that
+  // word follows within three cycles, and the stream reads it last of the unit's 128 words; a unit
+  // streamed as zeros is not read. The slot is read from the gather register's row in the next cycle.
   always_comb begin
     landed_set = '0;
     landed_set_error = '0;

@@ -17,12 +17,16 @@ module landing_port
   input  logic              lp_push,
   input  logic [3:0]        lp_slot,
 
+  // WORD REQUEST
+  output logic              wd_valid,
+  output logic [3:0]        wd_slot,
+  output logic [6:0]        wd_word,
+  input  logic              wd_grant,
+
   // BEATS TO THE BANKS
   output logic              bt_valid,
-  input  logic              bt_ready,
   output logic [63:0]       bt_data,
-  output logic [3:0]        bt_slot,
-  output logic [8:0]        bt_beat,
+  output logic              bt_last,
   output logic              bt_end,
   output logic              bt_error,
   output logic              bt_zero,
@@ -34,17 +38,11 @@ module landing_port
   output logic              busy
 );
 
-  localparam int BUFFER_BEATS = 4;
+  // Six beats keep one beat a cycle: a beat waits in the buffer for the rest of its word, for the
+  // grant and for the beats ahead of it, and ready is decided two cycles before a beat reaches the
+  // buffer, when the grant of the next word is not yet known.
+  localparam int BUFFER_BEATS = 6;
   localparam logic [8:0] LAST_BEAT = 9'(UNIT_BEATS - 1);
-
-  typedef struct packed {
-    logic [63:0] data;
-    logic [3:0]  slot;
-    logic [8:0]  beat;
-    logic        last;
-    logic        error;
-    logic        zero;
-  } beat_t;
 
   // LINK STATE
   logic        ready_q;
@@ -59,24 +57,36 @@ module landing_port
   logic [63:0] in_data;
   logic        in_last;
   logic        in_err;
-  logic [8:0]  in_beat;
   logic        in_full;
   logic        in_end;
+  logic        in_word_end;
   logic        in_length_error;
+  logic        in_error;
 
   // SLOT ORDER
   logic [SLOTS-1:0][3:0] order_slot;
   logic [3:0]  order_write;
-  logic [3:0]  order_read;
+  logic [3:0]  order_read;    // unit of the next word to be granted
 
   // BEAT BUFFER
-  beat_t [BUFFER_BEATS-1:0] buffer;
-  logic  [1:0]              buffer_write;
-  logic  [1:0]              buffer_read;
-  logic  [2:0]              buffer_count;
-  beat_t                    head;
-  beat_t                    arriving;
-  logic                     pop;
+  logic [BUFFER_BEATS-1:0][63:0] buffer_data;
+  logic [BUFFER_BEATS-1:0]       buffer_last;
+  logic [BUFFER_BEATS-1:0]       buffer_end;
+  logic [BUFFER_BEATS-1:0]       buffer_error;
+  logic [BUFFER_BEATS-1:0]       buffer_zero;
+  logic [BUFFER_BEATS-1:0]       buffer_write;   // one-hot
+  logic [BUFFER_BEATS-1:0]       buffer_read;    // one-hot
+  logic [BUFFER_BEATS-1:0]       word_first;     // one-hot, first beat of the word in the input register
+  logic [2:0]                    buffer_count;
+  logic [2:0]                    words_held;     // whole words in the buffer, not yet granted
+  logic                          flags_write;
+
+  // WORD DRAIN
+  logic        draining;      // beats of a granted word still to go
+  logic        pop;
+  logic        head_last;
+  logic        head_end;
+  logic [6:0]  next_word;     // word index of the next word to be granted
 
   // LINK
   assign dat_ready = ready_q & clk_run;
@@ -91,8 +101,10 @@ module landing_port
   end
 
   // The pins reach only the input register. A beat taken in this cycle may end its unit, so
-  // ready stays high only while a data-out would still be owed beats after that beat.
-  assign room = (buffer_count + {2'b0, in_valid} + {2'b0, ready_q}) < 3'(BUFFER_BEATS);
+  // ready stays high only while a data-out would still be owed beats after that beat. Only the
+  // pop of this cycle is counted.
+  assign room = ({1'b0, buffer_count} + {3'b0, in_valid} + {3'b0, ready_q} - {3'b0, pop})
+                < 4'(BUFFER_BEATS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -126,19 +138,12 @@ module landing_port
       beat_count <= in_end ? 9'd0 : beat_count + 9'd1;
   end
 
-  assign in_beat = beat_count;
-
   // UNIT END AND LENGTH CHECK
-  assign in_full = in_beat == LAST_BEAT;
+  assign in_full = beat_count == LAST_BEAT;
   assign in_end = in_last | in_full;
+  assign in_word_end = in_last | (beat_count[1:0] == 2'd3);
   assign in_length_error = in_last ^ in_full;
-
-  assign arriving.data = in_data;
-  assign arriving.slot = order_slot[order_read];
-  assign arriving.beat = in_beat;
-  assign arriving.last = in_end;
-  assign arriving.error = in_length_error | (in_end & in_err);
-  assign arriving.zero = in_length_error;
+  assign in_error = in_length_error | (in_end & in_err);
 
   // SLOT ORDER
   always_ff @(posedge clk) begin
@@ -153,44 +158,99 @@ module landing_port
     end else begin
       if (lp_push)
         order_write <= order_write + 4'd1;
-      if (in_valid && in_end)
+      if (wd_grant && head_end)
         order_read <= order_read + 4'd1;
     end
   end
 
   // BEAT BUFFER
+  always_comb begin
+    case (beat_count[1:0])
+      2'd0:    word_first = buffer_write;
+      2'd1:    word_first = {buffer_write[0], buffer_write[5:1]};
+      2'd2:    word_first = {buffer_write[1:0], buffer_write[5:2]};
+      default: word_first = {buffer_write[2:0], buffer_write[5:3]};
+    endcase
+  end
 
-  // bt_ready moves only the read pointer and the count. The head is read through a
-  // multiplexer, so the bank arbitration in landing does not reach the buffer's data.
-  assign pop = (buffer_count != 3'd0) & bt_ready;
-  assign head = buffer[buffer_read];
+  // A word's end, error and zero flags are kept at its first beat. That beat sets them, and a beat
+  // that ends the unit later in the word sets them again there.
+  assign flags_write = in_valid & ((beat_count[1:0] == 2'd0) | in_end);
 
   always_ff @(posedge clk) begin
-    if (in_valid)
-      buffer[buffer_write] <= arriving;
+    for (int i = 0; i < BUFFER_BEATS; i++) begin
+      if (in_valid && buffer_write[i]) begin
+        buffer_data[i] <= in_data;
+        buffer_last[i] <= in_word_end;
+      end
+      if (flags_write && word_first[i]) begin
+        buffer_end[i] <= in_end;
+        buffer_error[i] <= in_error;
+        buffer_zero[i] <= in_length_error;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      buffer_write <= '0;
-      buffer_read <= '0;
+      buffer_write <= BUFFER_BEATS'(1);
+      buffer_read <= BUFFER_BEATS'(1);
       buffer_count <= '0;
+      words_held <= '0;
     end else begin
       if (in_valid)
-        buffer_write <= buffer_write + 2'd1;
+        buffer_write <= {buffer_write[BUFFER_BEATS-2:0], buffer_write[BUFFER_BEATS-1]};
       if (pop)
-        buffer_read <= buffer_read + 2'd1;
+        buffer_read <= {buffer_read[BUFFER_BEATS-2:0], buffer_read[BUFFER_BEATS-1]};
       buffer_count <= buffer_count + {2'b0, in_valid} - {2'b0, pop};
+      words_held <= words_held + {2'b0, in_valid & in_word_end} - {2'b0, wd_grant};
     end
   end
 
-  assign bt_valid = buffer_count != 3'd0;
-  assign bt_data = head.data;
-  assign bt_slot = head.slot;
-  assign bt_beat = head.beat;
-  assign bt_end = head.last;
-  assign bt_error = head.error;
-  assign bt_zero = head.zero;
+  // HEAD
+  always_comb begin
+    bt_data = '0;
+    head_last = 1'b0;
+    head_end = 1'b0;
+    bt_error = 1'b0;
+    bt_zero = 1'b0;
+    for (int i = 0; i < BUFFER_BEATS; i++) begin
+      bt_data = bt_data | ({64{buffer_read[i]}} & buffer_data[i]);
+      head_last = head_last | (buffer_read[i] & buffer_last[i]);
+      head_end = head_end | (buffer_read[i] & buffer_end[i]);
+      bt_error = bt_error | (buffer_read[i] & buffer_error[i]);
+      bt_zero = bt_zero | (buffer_read[i] & buffer_zero[i]);
+    end
+  end
+
+  // WORD DRAIN
+  // A granted word leaves one beat a cycle from the cycle after its grant, and the bank takes
+  // every one, so nothing here waits on the banks.
+  assign pop = wd_grant | draining;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      draining <= 1'b0;
+      next_word <= '0;
+    end else begin
+      draining <= pop & ~head_last;
+      if (wd_grant)
+        next_word <= head_end ? 7'd0 : next_word + 7'd1;
+    end
+  end
+
+  assign bt_valid = pop;
+  assign bt_last = head_last;
+  assign bt_end = head_end;
+
+  // WORD REQUEST
+  // A word is asked for once all its beats are in, counting the one in the input register, and
+  // not before the last beat of the word ahead leaves. A grant is seen a cycle late, so no request
+  // goes out in that cycle; this costs a cycle only after a one-beat word.
+  assign wd_valid = ~wd_grant & (~draining | head_last)
+                    & ((words_held != 3'd0) | (in_valid & in_word_end));
+  assign wd_word = next_word;
+  assign wd_slot = order_slot[order_read];
 
   // EVENTS
   always_ff @(posedge clk) begin
