@@ -141,11 +141,27 @@ When it reaches ``READY_TIMEOUT`` the die enters ``FAILED``. Its cache record, p
 queued operations are then retired in that order, unit by unit, as error units. Records are kept of
 every data-out the die still owes, so order and completions hold.
 
-A landing port registers each beat at the south edge, keeps a small beat buffer and sends each group of
-four beats (one 256-bit word) to the gather register of the word's bank. Word w of a unit in slot s
-lands in bank w mod 8 at row 16s + w/8, so successive words go to successive banks. A bank takes one
-port's word at a time and writes it to the SRAM once the fourth beat is in; only 64 bits and an address
-rise from each port to the banks. Stream reads have priority over bank writes.
+A landing port registers each beat at the south edge and keeps up to six beats in a buffer. Word w of
+a unit in slot s lands in bank w mod 8 at row 16s + w/8, so successive words go to successive banks. A
+port asks for the bank of its next word only once it holds all of that word's beats: four, or fewer
+when the unit ends inside the word. The bank's gather register is granted to one port for one word,
+and the port sends the word's beats one a cycle from the cycle after the grant. The register writes
+the word to the SRAM in the cycle after its last beat, or one cycle later when a stream read has the
+bank, since stream reads have priority over bank writes. A gather register is therefore held only
+while a word moves into it, and a slow or pausing decoder holds no bank. Only a 64-bit beat, the
+word's slot and index and a few control bits rise from each port to the banks, and one grant bit
+returns.
+
+A port asks for the next word's bank in the cycle in which the last beat of its current word leaves,
+so a port whose decoder keeps up moves one beat a cycle. Six beats are the smallest buffer that keeps
+that rate: a beat waits for the rest of its word, for the grant and for the beats ahead of it, and
+``dat_ready`` is decided two cycles before a beat reaches the buffer, when the grant of the next word
+is not yet known. The last beat of a word counts as held while it is in the input register, so the
+grant can come in the cycle after that beat's transfer.
+
+A unit counts as landed once the first beat of its last word is in a gather register. The other beats
+of that word follow in the next three cycles and are written long before the stream reads the word,
+the last of the unit's 128 reads. A unit that is streamed as zeros is not read from the banks.
 
 The delivery unit keeps per slot the tag, unit index, whether the unit is next in its command
 (``is_next``) and whether it has landed. ``is_next`` is looked up in the table when the slot is
@@ -282,15 +298,21 @@ Queue entry (64 bits):
      - ``lp_push``, ``lp_slot``
      - Slot of a data-out sent on the command link, in order
    * - ``landing_port``, ``landing``
-     - ``bt_valid``, ``bt_ready``, ``bt_data[63:0]``, ``bt_slot``, ``bt_beat[8:0]``, ``bt_end``,
-       ``bt_error``, ``bt_zero``
-     - One beat; ``bt_end`` on the unit's last beat, with its error kinds
+     - ``wd_valid``, ``wd_slot``, ``wd_word[6:0]``; ``wd_grant`` back
+     - The port holds every beat of word ``wd_word`` of the unit in slot ``wd_slot``, for bank
+       ``wd_word`` mod 8; the grant is registered
+   * - ``landing_port``, ``landing``
+     - ``bt_valid``, ``bt_data[63:0]``, ``bt_last``, ``bt_end``, ``bt_error``, ``bt_zero``
+     - Beats of a granted word, one a cycle from the cycle ``wd_grant`` is high; ``bt_last`` on the
+       word's last beat; with its first beat, ``bt_end`` when the word ends the unit, with the unit's
+       error kinds
    * - ``landing``, ``delivery``
      - ``al_valid``, ``al_slot``, ``al_tag``, ``al_unit``
      - Slot allocated to a unit
    * - ``landing``, ``delivery``
      - ``ld_valid``, ``ld_slot``, ``ld_error``, ``ld_zero``
-     - Slot landed (at its last beat into a gather register, or at once for an error unit)
+     - Slot landed (at the first beat of its last word into a gather register, or at once for an
+       error unit)
    * - ``landing``, ``delivery``
      - ``nx_req``, ``nx_tag``; ``nx_done``, ``nx_unit`` back
      - Next unit of a tag, for the slot 15 check
@@ -456,8 +478,10 @@ Sizes
   for landed units waiting to stream, 16 is the smallest power of two.
 - Stream rate: 128 words a unit at one word a cycle is 128 cycles a unit, 7.2 GB/s of stream
   against eight channels of 2.4 GB/s.
-- Landing rate: each port can move one 64-bit beat a cycle, four cycles a word; eight banks take eight
-  words in four cycles less one stream read in eight.
+- Landing rate: each port can move one 64-bit beat a cycle, four cycles a word. A bank takes a word in
+  six cycles (grant, four beats, write), seven when a stream read delays the write, so eight banks take
+  up to eight words in six cycles, twice the four words that eight channels at 2400 MT/s bring in that
+  time.
 - Random-read rate: under the bench's random mix with every die busy, the block streams 1.02 units
   of 4 KiB per microsecond at ``DIES`` = 4 and 1.00 at ``DIES`` = 8 (mean of the mix runs with seeds 1
   to 6), against 7.0 at the stream's peak. The rate follows ``DIES`` less than the landing slots,
