@@ -23,6 +23,7 @@ class bench_config;
   int bus_hold_min = 0;
   int bus_hold_max = 0;
   int bus_hold_channel[8];     // cycles the bus stays busy after a data-out, or -1
+  bit cmd_hold[8];             // ch<c>_cmd_ready low while set
 
   // DECODER
   int dat_gap_percent = 2;
@@ -30,6 +31,8 @@ class bench_config;
   int dat_start_min = 2;
   int dat_start_max = 12;
   bit idle_noise = 0;          // random data on idle input cycles
+  int dat_pause_beat[8];       // beat of each unit held back for dat_pause_cycles, or -1
+  int dat_pause_cycles[8];
 
   // HOST SIDE
   int          desc_gap_percent = 0;
@@ -85,6 +88,11 @@ class bench_config;
   int     decode_error_slots[16];  // data-outs of injected units by the traced slot
   int     short_slots[16];
   int     short_end_banks[8];      // short units by the bank of their last beat
+  int     rb_messages[8];          // completion messages taken
+  logic [7:0] rb_message_bits[8];  // done bits of the latest one
+  longint unit_offered_cycle[8];   // first beat of the latest unit offered
+  longint unit_landed_cycle[8];    // its last beat taken
+  int     unit_stalled_beats[8];   // cycles its beats were offered but not taken
 
   int watchdog_cycles = 20000;
   bit dump_state;              // models print their state before a watchdog stop
@@ -93,6 +101,7 @@ class bench_config;
     foreach (bus_hold_channel[c]) begin
       bus_hold_channel[c] = -1;
       dat_gap_channel[c] = -1;
+      dat_pause_beat[c] = -1;
       channel_enable[c] = 1;
     end
   endfunction

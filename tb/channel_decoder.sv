@@ -25,6 +25,8 @@ module channel_decoder
   int            length;
   int            beat;
   int            since_reset = 1000;
+  bit            paused;              // this unit's held-back beat has started its pause
+  longint        resume_at;
   bit            dumped = 0;
 
   // The block drops its readies within five edges of a core reset, which a short pulse outlasts.
@@ -75,6 +77,8 @@ module channel_decoder
 
     // BEAT TAKEN
     presented = dat_valid;
+    if (dat_valid && dat_ready !== 1'b1)
+      cfg.unit_stalled_beats[CHANNEL]++;
     if (dat_valid && dat_ready === 1'b1) begin
       note_progress();
       presented = 0;
@@ -82,6 +86,7 @@ module channel_decoder
       if (beat == length) begin
         active = 0;
         cfg.landed_count[CHANNEL]++;
+        cfg.unit_landed_cycle[CHANNEL] = now;
         model.unit_landed(address, now);
         if (kind == UNIT_DECODE_ERROR)
           cfg.expected_events[EVENT_DAT_ERR] = 1'b1;
@@ -98,13 +103,22 @@ module channel_decoder
       void'(queue_start.pop_front());
       active = 1;
       beat = 0;
+      paused = 0;
       kind = cfg.injected.exists(address) ? cfg.injected[address] : UNIT_GOOD;
       length = kind == UNIT_SHORT ? short_length(address) : 512;
     end
 
     // NEXT BEAT
+    if (!presented && active && beat == cfg.dat_pause_beat[CHANNEL] && !paused) begin
+      paused = 1;
+      resume_at = now + cfg.dat_pause_cycles[CHANNEL];
+    end
     if (!presented) begin
-      if (active && !rng.chance(gap_percent())) begin
+      if (active && !(paused && now < resume_at) && !rng.chance(gap_percent())) begin
+        if (beat == 0) begin
+          cfg.unit_offered_cycle[CHANNEL] = now;
+          cfg.unit_stalled_beats[CHANNEL] = 0;
+        end
         dat_valid <= 1;
         dat_data <= decoder_beat(address, kind, beat);
         dat_last <= beat == length - 1;

@@ -34,6 +34,8 @@ module channel_sequencer
   register_t   page_register[8][4];
   register_t   cache_register[8][4];
   bit          outstanding[8];     // read, cache read or cache end sent, done not yet taken
+  longint      sent_at[8];
+  int          sent_op[8];
   bit          finished[8];        // done bit posted
   bit          held[8];            // no done while the die is held busy
   longint      done_at[8];
@@ -47,6 +49,7 @@ module channel_sequencer
   logic [7:0]  pending_done;
   longint      bus_free_at;
   bit          recovering;
+  bit          offer_flagged;
   bit          dumped = 0;
 
   function automatic string op_name(int op);
@@ -88,6 +91,7 @@ module channel_sequencer
     pending_done = '0;
     bus_free_at = 0;
     recovering = 1;
+    offer_flagged = 0;
   endfunction
 
   // The slot field is for tracing only, so it steers stimulus and is never checked.
@@ -156,6 +160,8 @@ module channel_sequencer
                               op_name(op), die, plane));
     end
     outstanding[die] = 1;
+    sent_at[die] = now;
+    sent_op[die] = op;
     finished[die] = 0;
     held[die] = cfg.hang[CHANNEL][die] && cfg.hang_after[CHANNEL][die] == 0;
     if (cfg.hang[CHANNEL][die] && cfg.hang_after[CHANNEL][die] > 0)
@@ -253,6 +259,19 @@ module channel_sequencer
       return;
     end
 
+    // COMMAND OFFERED
+    // Valid stays high until the transfer, so a command offered to a die whose read has not
+    // completed could be taken before that completion.
+    if (cmd_valid === 1'b1 && cmd_data[2:0] <= 3'd3 && outstanding[cmd_data[5:3]]) begin
+      if (!offer_flagged)
+        bench_error($sformatf("ch%0d: %s for die %0d offered %0d cycles after its %s was sent, before that command's completion message",
+                              CHANNEL, op_name(int'(cmd_data[2:0])), cmd_data[5:3],
+                              now - sent_at[cmd_data[5:3]], op_name(sent_op[cmd_data[5:3]])));
+      offer_flagged = 1;
+    end else begin
+      offer_flagged = 0;
+    end
+
     // COMMAND
     if (cmd_valid === 1'b1 && cmd_ready)
       accept(cmd_data, now);
@@ -261,6 +280,8 @@ module channel_sequencer
     message = rb_valid;
     if (rb_valid && rb_ready === 1'b1) begin
       note_progress();
+      cfg.rb_messages[CHANNEL]++;
+      cfg.rb_message_bits[CHANNEL] = rb_data[7:0];
       for (int d = 0; d < 8; d++)
         if (rb_data[d] && outstanding[d] && finished[d])
           outstanding[d] = 0;
@@ -321,7 +342,8 @@ module channel_sequencer
     // COMMAND READY
     if (recovering && dies_quiet(now))
       recovering = 0;
-    cmd_ready <= !recovering && now + 1 >= bus_free_at && rng.chance(cfg.cmd_ready_percent);
+    cmd_ready <= !recovering && !cfg.cmd_hold[CHANNEL] && now + 1 >= bus_free_at &&
+                 rng.chance(cfg.cmd_ready_percent);
   endtask
 
   initial begin

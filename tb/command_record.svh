@@ -9,6 +9,7 @@ class command_record;
   unit_address_t address[$];
   unit_kind_t    kind[$];
   longint        landed[$];
+  longint        started[$];     // first stream beat valid
 
   function void start(int units);
     busy = 1;
@@ -19,6 +20,7 @@ class command_record;
     address.delete();
     kind.delete();
     landed.delete();
+    started.delete();
   endfunction
 
   function bit has_error();

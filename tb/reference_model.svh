@@ -124,6 +124,7 @@ class reference_model;
     record.address.push_back(address);
     record.kind.push_back(expected_kind(address));
     record.landed.push_back(-1);
+    record.started.push_back(-1);
     record.received++;
     pending_landing[address].push_back(tag * 256 + unit);
     descriptors++;
@@ -195,6 +196,7 @@ class reference_model;
     longint        landed;
     record = commands[unit_tag];
     landed = record.landed[unit_index];
+    record.started[unit_index] = first_valid;
     if (landed >= 0 && first_valid >= 0) begin
       if (first_valid - landed > latency_worst)
         latency_worst = first_valid - landed;

@@ -34,6 +34,8 @@ module ring_master
   logic [1:0]  own_type = '0;
   logic [31:0] own_data = '0;
   int          own_first_cycle = 0;     // edges after the ring reset rose when the request went out
+  realtime     own_header_time = 0;     // edge that put the request's header on ring_in
+  realtime     own_response_time = 0;   // edge that took the response's header from ring_out
   int          responses = 0;
 
   // EXPECTED PASSING WORDS
@@ -120,6 +122,7 @@ module ring_master
       if (out_data[23:12] != '0 || out_data[1:0] != '0)
         bench_error($sformatf("ring response header 0x%08h has reserved bits set", out_data));
       own_type = out_data[31:30];
+      own_response_time = $realtime;
       earlier_response_cycle = response_cycle;
       response_cycle = cycle;
       second_is_own = 1;
@@ -164,6 +167,7 @@ module ring_master
       if (send_own[0]) begin
         own_sent = 1;
         own_first_cycle = high_edges;
+        own_header_time = $realtime;
       end else begin
         pass_word.push_back(send_header[0]);
         pass_due.push_back(cycle + 3);
