@@ -21,7 +21,16 @@ BENCH_TB      := tb/cowbell_tb_pkg.sv \
                  tb/cowbell_tb.sv
 BENCH_HEADERS := $(wildcard tb/*.svh)
 
-# One entry a run: plusargs without the plus signs, separated by commas.
+# Directed runs at the ports, built at both ends of the DIES range
+BENCH_PORT_RUNS := test=done_wait \
+                   test=bank_trickle \
+                   test=bank_pause \
+                   test=bank_stream \
+                   test=pick_order \
+                   test=reset_access
+
+# One entry a run: plusargs without the plus signs, separated by commas. A run may join several
+# tests with '+', as sign-off's list does to stay within twelve runs.
 BENCH_RUNS ?= test=workload \
               test=idle \
               test=latency \
@@ -33,7 +42,8 @@ BENCH_RUNS ?= test=workload \
               test=deadlock \
               test=gated_reset \
               test=mix,seed=1 \
-              test=mix,seed=2,ctrl=4,merge_idle=1
+              test=mix,seed=2,ctrl=4,merge_idle=1 \
+              $(BENCH_PORT_RUNS)
 
 # DIES
 # The main bench builds with the bench defines of design.json, else the RTL default. The extra
@@ -52,6 +62,7 @@ BENCH_FEW_TRACKER_RUNS := test=heldback \
 BENCH_DIES_RUNS ?= test=mix,seed=3 \
                    test=deadlock \
                    test=merge \
+                   $(BENCH_PORT_RUNS) \
                    $(if $(filter 8,$(BENCH_DIES)),,$(BENCH_FEW_TRACKER_RUNS))
 BENCH_MAIN_RUNS := $(BENCH_RUNS) $(if $(filter 8,$(BENCH_RTL_DIES)),,$(BENCH_FEW_TRACKER_RUNS))
 

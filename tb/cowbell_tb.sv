@@ -417,6 +417,57 @@ module cowbell_tb;
     end_checks();
   endtask
 
+  // PICK ORDER
+  // With ch<c>_cmd_ready held low, the channel gets one single-unit operation for each of its eight
+  // dies, one descriptor a cycle, and every array read takes 3,000 cycles. When the ready rises 300
+  // cycles later, the array reads must go out in the order in which the operations arrived. A
+  // second round in another order follows on the same channel, so that the pick has a history of
+  // grants. Below eight trackers the first dies of a round take the trackers, and each later die
+  // binds to the next tracker that frees, so the order is the same.
+  task automatic pick_round(int channel, int arrival[8], int tag);
+    int    received;
+    string seen;
+    string due;
+    bit    same;
+    received = model.descriptors;
+    cfg.cmd_hold[channel] = 1;
+    read_order[channel].delete();
+    watch_reads[channel] = 1'b1;
+    foreach (arrival[i]) begin
+      cfg.read_once[channel][arrival[i]] = 3000;
+      model.reserve(tag + i);
+      descriptor_queue.push_back(make_descriptor(tag + i, 0, 0, address(channel, arrival[i], 0,
+                                                                         12'h0E0 + tag + i, 9, 0)));
+    end
+    while (model.descriptors < received + 8)
+      @(posedge core_clk);
+    core_cycles(300);
+    cfg.cmd_hold[channel] = 0;
+    wait_done(40000);
+    watch_reads[channel] = 1'b0;
+    seen = "";
+    due = "";
+    same = read_order[channel].size() == 8;
+    foreach (read_order[channel][i])
+      seen = {seen, $sformatf(" %0d", read_order[channel][i])};
+    foreach (arrival[i]) begin
+      due = {due, $sformatf(" %0d", arrival[i])};
+      if (same && read_order[channel][i] != arrival[i])
+        same = 0;
+    end
+    $display("cowbell_tb: ch%0d array reads to dies%s", channel, seen);
+    if (!same)
+      bench_error($sformatf("ch%0d: array reads went to dies%s, but the operations arrived for dies%s",
+                            channel, seen, due));
+  endtask
+
+  task automatic run_pick_order(int channel = 2);
+    reg_write(REG_MERGE_IDLE, 32'd1);
+    pick_round(channel, '{6, 3, 1, 7, 4, 5, 2, 0}, 64);
+    pick_round(channel, '{3, 6, 2, 4, 0, 7, 1, 5}, 72);
+    end_checks();
+  endtask
+
   // RUN END
   task automatic end_fail(string reason);
     $display("BENCH FAIL %s", reason);
@@ -560,9 +611,11 @@ module cowbell_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
-  // Work sent before a core reset is dropped with the block's state.
-  task automatic core_reset_fall();
-    @(negedge core_clk);
+  // Work sent before a core reset is dropped with the block's state. The pin falls at a falling
+  // clock edge, or at once when the caller has chosen the instant.
+  task automatic core_reset_fall(bit at_once = 0);
+    if (!at_once)
+      @(negedge core_clk);
     core_rst_n = 1'b0;
     $display("cowbell_tb: core_rst_n falls after cycle %0d", core_cycle);
     model.flush();
@@ -796,6 +849,71 @@ module cowbell_tb;
     end_checks();
   endtask
 
+  // BANK HOLD
+  // Two channels land one unit each while the stream and completions are always ready. The slow
+  // channel's decoder offers a beat with a probability of 5% a cycle (BANK_TRICKLE), or every
+  // cycle but with a pause of 3,000 cycles before beat 258 (BANK_PAUSE). The other decoder offers
+  // every beat at once, and its 512 beats must land at no less than the channel rate. In
+  // BANK_STREAM the second descriptor comes 60 cycles after the first, both decoders send every
+  // cycle, and the slow one holds back its last beat for 3,000 cycles. The other unit then lands
+  // alone and must stream within 10 cycles.
+  localparam int BANK_TRICKLE = 0;
+  localparam int BANK_PAUSE = 1;
+  localparam int BANK_STREAM = 2;
+  localparam int CHANNEL_RATE_CYCLES = 3;     // one 64-bit beat at 2400 MT/s
+  localparam int LAND_TO_STREAM_CYCLES = 10;
+
+  task automatic run_bank_hold(int variant, int slow = 2, int fast = 5);
+    int     received;
+    longint span;
+    longint delay;
+    reg_write(REG_MERGE_IDLE, 32'd1);
+    cfg.read_min = 100;
+    cfg.read_max = 100;
+    cfg.dat_gap_channel[fast] = 0;
+    cfg.dat_gap_channel[slow] = variant == BANK_TRICKLE ? 95 : 0;
+    if (variant != BANK_TRICKLE) begin
+      cfg.dat_pause_beat[slow] = variant == BANK_PAUSE ? 258 : 511;
+      cfg.dat_pause_cycles[slow] = 3000;
+    end
+    received = model.descriptors;
+    send_command(60, '{address(slow, 1, 0, 12'h0D0, 7, 0)});
+    if (variant == BANK_STREAM) begin
+      while (model.descriptors == received)
+        @(posedge core_clk);
+      core_cycles(59);
+    end
+    send_command(61, '{address(fast, 2, 0, 12'h0D1, 8, 0)});
+
+    // FAST CHANNEL
+    while (cfg.landed_count[fast] == 0)
+      @(posedge core_clk);
+    span = cfg.unit_landed_cycle[fast] - cfg.unit_offered_cycle[fast];
+    $display("cowbell_tb: ch%0d landed 512 beats in %0d cycles from the first offered, %0d cycles with a beat waiting",
+             fast, span, cfg.unit_stalled_beats[fast]);
+    if (variant != BANK_STREAM && span > 512 * CHANNEL_RATE_CYCLES)
+      bench_error($sformatf("ch%0d landed its 512 beats in %0d cycles from the first offered, slower than the channel rate (%0d), while ch%0d's decoder was slow",
+                            fast, span, 512 * CHANNEL_RATE_CYCLES, slow));
+    if (cfg.landed_count[slow] != 0)
+      bench_error($sformatf("testbench: ch%0d's unit landed before ch%0d's, so the slow decoder held nothing up",
+                            slow, fast));
+    wait_done();
+
+    // LANDING TO STREAM WITHOUT CONTENTION
+    if (variant == BANK_STREAM) begin
+      delay = model.commands[61].started[0] - model.commands[61].landed[0];
+      $display("cowbell_tb: ch%0d's unit streamed %0d cycles after its last landing beat", fast,
+               delay);
+      if (delay > LAND_TO_STREAM_CYCLES)
+        bench_error($sformatf("ch%0d's unit streamed its first beat %0d cycles after its last landing beat, with no other unit waiting (at most %0d)",
+                              fast, delay, LAND_TO_STREAM_CYCLES));
+      else if (model.commands[60].landed[0] <= model.commands[61].started[0])
+        bench_error($sformatf("testbench: ch%0d's unit landed before ch%0d's streamed, so the stream was contended",
+                              slow, fast));
+    end
+    end_checks();
+  endtask
+
   // CORE RESET
   task automatic run_core_reset();
     bit short_done;
@@ -887,6 +1005,90 @@ module cowbell_tb;
     reg_expect(REG_ID, ID_VALUE);
 
     random_traffic(30);
+    end_checks();
+  endtask
+
+  // REGISTER ACCESS MEETING A CORE RESET
+  // A read of ID, then a write of 0 to CTRL, 48 times each. core_rst_n falls k/8 of a ring cycle
+  // after the ring edge that puts the request's header on ring_in (k = 0 to 47) and stays low for
+  // 2 to 20 core cycles. The ring node learns of the reset through a two-flop synchronizer and
+  // registers its response header, so a reset that falls less than three ring cycles before the
+  // edge that takes the response header cannot change the response. Any earlier one meets the
+  // access, which must get an error response. A normal response must carry the right data.
+  localparam realtime RING_PERIOD = 10ns;
+  localparam int RESET_SEEN_RING_CYCLES = 3;
+
+  string reset_access_failures[$];
+
+  task automatic reset_access_point(bit write, int k, ref string errors_at, ref string normal_at);
+    logic [1:0]  kind;
+    logic [31:0] value;
+    bit          lost;
+    bit          answered;
+    realtime     header_at;
+    realtime     fall_at;
+    real         ahead;
+    int          low_cycles;
+    string       access;
+    access = write ? "write of 0 to CTRL" : "read of ID";
+    low_cycles = rng.range(2, 20);
+    answered = 0;
+
+    // The request goes out at the next rising edge, as nothing else is on the ring.
+    @(negedge ring_clk);
+    header_at = $realtime + RING_PERIOD / 2;
+    fork
+      begin
+        u_ring.access(write, write ? REG_CTRL : REG_ID, 32'h0, kind, value, lost);
+        answered = 1;
+      end
+    join_none
+    #(header_at + k * RING_PERIOD / 8 - $realtime);
+    fall_at = $realtime;
+    core_reset_fall(1);
+    core_cycles(low_cycles);
+    core_reset_rise();
+    while (!answered)
+      @(posedge ring_clk);
+    if (u_ring.own_header_time != header_at)
+      bench_error($sformatf("testbench: the request's header went out at %0.3f ns, not at %0.3f ns",
+                            u_ring.own_header_time / 1ns, header_at / 1ns));
+    ahead = (u_ring.own_response_time - fall_at) / RING_PERIOD;
+    if (kind == RING_ERROR)
+      errors_at = {errors_at, $sformatf(" %0d", k)};
+    else
+      normal_at = {normal_at, $sformatf(" %0d", k)};
+    if (lost)
+      reset_access_failures.push_back($sformatf("k %0d: %s lost without a ring reset", k, access));
+    else if (kind == RING_ERROR && value !== 32'h0)
+      reset_access_failures.push_back($sformatf("k %0d: error response to a %s carries 0x%08h", k,
+                                                access, value));
+    else if (kind == RING_RESPONSE && value !== (write ? 32'h0 : ID_VALUE))
+      reset_access_failures.push_back($sformatf("k %0d: %s met by a core reset %0.3f ring cycles after its header got a normal response carrying 0x%08h",
+                                                k, access, (fall_at - header_at) / RING_PERIOD,
+                                                value));
+    else if (kind == RING_RESPONSE && ahead >= RESET_SEEN_RING_CYCLES)
+      reset_access_failures.push_back($sformatf("k %0d: %s met by a core reset %0.3f ring cycles after its header got a normal response, whose header came %0.3f ring cycles after the reset fell",
+                                                k, access, (fall_at - header_at) / RING_PERIOD,
+                                                ahead));
+    wait_core_ready();
+  endtask
+
+  task automatic run_reset_access();
+    for (int write = 0; write < 2; write++) begin
+      string access;
+      string errors_at = "";
+      string normal_at = "";
+      access = write ? "write of 0 to CTRL" : "read of ID";
+      for (int k = 0; k < 48; k++)
+        reset_access_point(write, k, errors_at, normal_at);
+      $display("cowbell_tb: %s: error responses for k%s", access, errors_at);
+      $display("cowbell_tb: %s: normal responses for k%s", access, normal_at);
+    end
+    foreach (reset_access_failures[i])
+      bench_error(reset_access_failures[i]);
+    reg_expect(REG_CTRL, 32'h7);
+    reg_expect(REG_ID, ID_VALUE);
     end_checks();
   endtask
 
@@ -1583,6 +1785,41 @@ module cowbell_tb;
     end_checks();
   endtask
 
+  // DONE BIT WHILE THE COMMAND WAITS
+  // With clock gating off, die 0 of the channel gets one unit while ch<c>_cmd_ready is held low.
+  // While its array read waits on the link, a completion message reports die 0 done. The block
+  // must ignore that bit and set EVENTS.rb_unexpected, and its data-out must wait for the read's
+  // own completion, 400 cycles after the transfer. Three cycles after the message the ready rises.
+  task automatic run_done_wait(int channel = 7);
+    int     messages;
+    longint taken;
+    reg_write(REG_CTRL, 32'h3);
+    cfg.read_once[channel][0] = 400;
+    cfg.cmd_hold[channel] = 1;
+    send_command(5, '{address(channel, 0, 0, 12'h0C0, 3, 0)});
+    while (!(cmd_valid[channel] === 1'b1 && cmd_data[channel][5:0] == 6'd0))
+      @(posedge core_clk);
+    messages = cfg.rb_messages[channel];
+    cfg.spurious_done[channel][0] = 1;
+    cfg.spurious_pending = 1;
+    while (cfg.rb_messages[channel] == messages)
+      @(posedge core_clk);
+    taken = core_cycle;
+    if (cfg.rb_message_bits[channel] != 8'h01 || cfg.die_op_count[channel][0][0] != 0)
+      bench_error($sformatf("testbench: message 0x%02h taken with %0d array reads sent to die 0",
+                            cfg.rb_message_bits[channel], cfg.die_op_count[channel][0][0]));
+    core_cycles(2);
+    cfg.cmd_hold[channel] = 0;
+    wait_done();
+    $display("cowbell_tb: done bit taken at cycle %0d, array read sent at cycle %0d", taken,
+             cfg.last_array_read_cycle[channel]);
+    if (cfg.die_op_count[channel][0][0] != 1 || cfg.die_op_count[channel][0][3] != 1)
+      bench_error($sformatf("ch%0d die 0 got %0d array reads and %0d data-outs for one unit", channel,
+                            cfg.die_op_count[channel][0][0], cfg.die_op_count[channel][0][3]));
+    reg_write(REG_CTRL, 32'h7);
+    end_checks();
+  endtask
+
   // MIX
   task automatic run_mix();
     int          ctrl;
@@ -1655,17 +1892,21 @@ module cowbell_tb;
   endtask
 
   // RUN
-  initial begin : main
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    rng = new(700);
-`ifdef COWBELL_DIES
-    $display("cowbell_tb: test %s, COWBELL_DIES %0d", test, `COWBELL_DIES);
-`else
-    $display("cowbell_tb: test %s", test);
-`endif
-    start_up();
-    case (test)
+  // A run may join several tests with '+'. Each later one starts from a core reset, a fresh
+  // reference model and the models' default settings.
+  task automatic next_test(string name);
+    wait_done();
+    core_reset_fall();
+    cfg = new;
+    model = new;
+    core_cycles(4);
+    core_reset_rise();
+    wait_core_ready();
+    $display("cowbell_tb: test %s", name);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload":     run_workload();
       "idle":         run_idle();
       "latency":      run_latency();
@@ -1682,8 +1923,39 @@ module cowbell_tb;
       "ageopen":      run_ageopen();
       "attach":       run_attach(channel_arg(7));
       "reserved":     run_reserved(channel_arg(0));
-      default:        end_fail($sformatf("unknown test %s", test));
+      "done_wait":    run_done_wait();
+      "bank_trickle": run_bank_hold(BANK_TRICKLE);
+      "bank_pause":   run_bank_hold(BANK_PAUSE);
+      "bank_stream":  run_bank_hold(BANK_STREAM);
+      "pick_order":   run_pick_order(channel_arg(2));
+      "reset_access": run_reset_access();
+      default:        end_fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin : main
+    string tests[$];
+    int    from;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    rng = new(700);
+`ifdef COWBELL_DIES
+    $display("cowbell_tb: test %s, COWBELL_DIES %0d", test, `COWBELL_DIES);
+`else
+    $display("cowbell_tb: test %s", test);
+`endif
+    from = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == "+") begin
+        tests.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+    start_up();
+    foreach (tests[i]) begin
+      if (i > 0)
+        next_test(tests[i]);
+      run_test(tests[i]);
+    end
     summary();
     if (error_count > 0)
       end_fail(first_error);
