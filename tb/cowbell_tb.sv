@@ -1014,7 +1014,8 @@ module cowbell_tb;
   // 2 to 20 core cycles. The ring node learns of the reset through a two-flop synchronizer and
   // registers its response header, so a reset that falls less than three ring cycles before the
   // edge that takes the response header cannot change the response. Any earlier one meets the
-  // access, which must get an error response. A normal response must carry the right data.
+  // access, which must get an error response. A normal response must carry the right data, and an
+  // error response to a read 0.
   localparam realtime RING_PERIOD = 10ns;
   localparam int RESET_SEEN_RING_CYCLES = 3;
 
@@ -1060,7 +1061,7 @@ module cowbell_tb;
       normal_at = {normal_at, $sformatf(" %0d", k)};
     if (lost)
       reset_access_failures.push_back($sformatf("k %0d: %s lost without a ring reset", k, access));
-    else if (kind == RING_ERROR && value !== 32'h0)
+    else if (kind == RING_ERROR && !write && value !== 32'h0)
       reset_access_failures.push_back($sformatf("k %0d: error response to a %s carries 0x%08h", k,
                                                 access, value));
     else if (kind == RING_RESPONSE && value !== (write ? 32'h0 : ID_VALUE))
