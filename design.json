@@ -64,14 +64,14 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=latency",
-      "+test=core_reset",
+      "+test=latency+bank_trickle+bank_pause+bank_stream",
+      "+test=core_reset+reset_access",
       "+test=ring_reset",
       "+test=backpressure",
       "+test=errors",
       "+test=merge",
-      "+test=deadlock",
-      "+test=gated_reset",
+      "+test=deadlock+pick_order",
+      "+test=gated_reset+done_wait",
       "+test=mix +seed=1",
       "+test=mix +seed=2 +ctrl=4 +merge_idle=1"
     ],

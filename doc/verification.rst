@@ -63,13 +63,16 @@ moves the page registers. A data-out returns whatever the named cache register h
 that the block meant, so a missing cache end or a stale read shows up as wrong data. Read times are
 drawn per command (tens to a few hundred cycles), cache busy times are short, and a die can be held
 busy, from its next read or from a later one, or given a one-off read time. Completion messages
-carry every finished die, or a random subset, and may be held back. After a core reset the sequencer
-drops its work and keeps ``ch<c>_cmd_ready`` low until its dies are idle.
+carry every finished die, or a random subset, and may be held back. A directed run can hold
+``ch<c>_cmd_ready`` low, or send a done bit for a die with nothing outstanding, for example while
+that die's command waits on the link. After a core reset the sequencer drops its work and keeps
+``ch<c>_cmd_ready`` low until its dies are idle.
 
 The decoder returns each data-out as 512 beats in the order the data-outs were taken, with random
-gaps. Beat ``j`` of a unit is a 64-bit hash of its channel, die, plane, block, page, ``upos`` and
-``j``, so every beat names its origin. A unit can be sent with ``dat_err`` (its data inverted, so that
-a good copy is told apart) or ended early by ``dat_last`` (a wrong length).
+gaps, set per channel where a run needs it. It can also hold back one chosen beat of each unit for
+a given number of cycles. Beat ``j`` of a unit is a 64-bit hash of its channel, die, plane, block,
+page, ``upos`` and ``j``, so every beat names its origin. A unit can be sent with ``dat_err`` (its
+data inverted, so that a good copy is told apart) or ended early by ``dat_last`` (a wrong length).
 
 The host side drives ``strm_tready`` and ``cpl_ready`` high, at random, toggling every cycle, or
 (``cpl_ready`` only) in long low stretches with short high ones between.
@@ -113,8 +116,9 @@ Checks
    * - Valids and readies of the block low once three edges have seen ``core_rst_n`` low, until 40
        edges after it rises; ``desc_ready`` high within 48 edges of the rise
      - Every core port
-   * - No command to a die between a read, cache read or cache end and its completion; data-out only
-       of a cache register that holds a page; no reserved bits, no op above 3, two planes differ
+   * - No command offered to a die between a read, cache read or cache end and its completion
+       message (valid stays high until the transfer, so an offer could be taken); data-out only of a
+       cache register that holds a page; no reserved bits, no op above 3, two planes differ
      - Sequencer
    * - ``ch<c>_dat_ready`` high only while a data-out taken on the command link has beats to come
      - Decoder
@@ -196,6 +200,37 @@ Runs
    * - ``test=mix,seed=2,ctrl=4,merge_idle=1``
      - The same with cache reads and pairs off and the shortest merge window
      - Modes
+   * - ``test=done_wait``
+     - ``CTRL`` = 3. Die 0 of channel 7 gets one unit while ``ch7_cmd_ready`` is held low. While
+       its array read waits on the link, a completion message with ``done`` = 0x01 is taken, and
+       three cycles later the ready rises. The read completes 400 cycles after its transfer, and no
+       data-out may be offered before that completion. ``EVENTS.rb_unexpected`` must be set
+     - Completion link
+   * - ``test=bank_trickle``
+     - ``MERGE_IDLE`` = 1 and reads of 100 cycles. Die 1 of channel 2 and die 2 of channel 5 get a
+       unit each, in consecutive cycles. Channel 2's decoder offers a beat with a probability of 5% a
+       cycle, channel 5's every cycle, and channel 5's 512 beats must land within 1,536 cycles
+       (the channel rate) of its first beat being offered
+     - Landing rate of each port
+   * - ``test=bank_pause``
+     - The same, but channel 2's decoder sends every cycle and pauses 3,000 cycles before beat 258
+     - Landing rate of each port
+   * - ``test=bank_stream``
+     - As ``bank_trickle``, but channel 5's descriptor comes 60 cycles after channel 2's, both
+       decoders send every cycle, and channel 2's beat 511 is held back 3,000 cycles. Channel 5's
+       unit, alone on the stream, must start within 10 cycles of its last landing beat
+     - Landing-to-stream latency
+   * - ``test=pick_order``
+     - ``MERGE_IDLE`` = 1 and reads of 3,000 cycles. With ``ch2_cmd_ready`` held low, channel 2
+       gets one unit for each die, one descriptor a cycle, in the order 6, 3, 1, 7, 4, 5, 2, 0, and
+       the ready rises 300 cycles later. A second round follows in the order 3, 6, 2, 4, 0, 7, 1, 5.
+       The array reads must go out in arrival order in both rounds
+     - Oldest-first pick, tracker binding
+   * - ``test=reset_access``
+     - 48 reads of ``ID`` and 48 writes of 0 to ``CTRL``, each met by a core reset of 2 to 20 core
+       cycles that starts k/8 of a ring cycle after the ring edge that puts the request's header on
+       ``ring_in`` (k = 0 to 47). Every access the reset meets must get an error response (see below)
+     - Register access and core reset
 
 The errors run then sweeps every channel and die:
 
@@ -215,6 +250,25 @@ The errors run then sweeps every channel and die:
 - Landing slots. Commands in which nearly half the units fail to decode and a quarter are short go
   to all channels, which land faster than the stream drains, until every landing slot has taken at
   least two of each (taken from the traced ``slot`` field of the data-outs, which is never checked).
+
+The six port runs drive one rule each at the ports, and each checks that its case really happened:
+
+- ``done_wait`` checks that the stray done bit was taken before the array read's transfer. The
+  sequencer flags the data-out offered too early, and ``EVENTS`` is read at the end.
+- In the three bank runs the slow channel's unit must still be landing when the other one has
+  landed, and in ``bank_stream`` it must land only after the other unit has started to stream, so
+  that the stream had no contention.
+- ``pick_order`` needs the second round at ``DIES`` = 4, because there the first dies of a round
+  bind to the trackers in arrival order, and only the grants of the first round leave the pick with
+  another order. Below eight trackers the later dies of a round bind as trackers free, and the
+  binding rule of the plan puts their reads in arrival order too.
+- ``reset_access`` takes a reset as meeting the access when ``core_rst_n`` falls at least three ring
+  cycles before the ring edge that takes the response header (two for the ring node's reset
+  synchronizer and one for its response register). The specification does not say how late a reset
+  may come and still meet the access, so a later one may get either response. A normal response
+  must carry ``ID``, or the written 0, and an error response to a read must carry 0. The run
+  prints, for each sweep, the values of k that got an error response and those that got a normal
+  one.
 
 The main bench builds the design with the bench defines of ``design.json`` (``COWBELL_DIES=4``). The
 extra bench ``bench-dies`` builds the other end of the range, ``COWBELL_DIES=8`` unless ``BENCH_DIES``
@@ -236,6 +290,13 @@ operations open on dies 1 to 3, and a new page then arrives for die 0. Both pass
 streams in order with its completion. Sign-off has two extra benches, one at ``COWBELL_DIES=4`` with
 ``test=mix,seed=3``, ``test=mix,seed=4``, ``test=backpressure,seed=2``, and one at ``COWBELL_DIES=8``
 with ``test=mix,seed=3``, ``test=deadlock`` and ``test=merge``.
+
+Both benches run the six port runs. Sign-off takes at most twelve runs, so its list in
+``design.json`` joins the port runs to four of the main runs:
+``test=latency+bank_trickle+bank_pause+bank_stream``, ``test=core_reset+reset_access``,
+``test=deadlock+pick_order`` and ``test=gated_reset+done_wait``. Each test after the first starts
+from a core reset, a new reference model and the default settings of the models, as a run of its own
+would.
 
 Figures
 -------
@@ -276,6 +337,7 @@ Running
 - ``make -f tb/bench.mk bench`` builds the testbench in Verilator under ``build/bench/main`` and runs
   every entry of ``BENCH_RUNS``, with logs under ``build/bench/main/runs``. Below eight trackers it
   also runs the five runs for fewer trackers.
+- A run may join tests with ``+`` (``+test=core_reset+reset_access``).
 - ``make -f tb/bench.mk bench-dies`` builds ``COWBELL_DIES`` at ``BENCH_DIES`` under
   ``build/bench/dies<N>`` and runs ``BENCH_DIES_RUNS``.
 - ``make -f tools/sim.mk bench-sim`` runs the same entries in the four-state simulator.
@@ -316,8 +378,8 @@ Known gaps
 - The specification does not say how many completions the block holds while ``cpl_ready`` is low
   before the stream waits, so the stream's rate is checked only in the workload run, where
   ``cpl_ready`` stays high. The backpressure run sees up to five completions held back.
-- The order in which landing ports take a bank is free, so bank arbitration is checked only
-  through the data that lands.
+- The order in which landing ports take a bank is free, so bank arbitration is checked through the
+  data that lands and, in the bank runs, through the rate of one port while another is slow.
 - Scan is held off in the functional bench, and ``scan_out`` is checked only by the shift bench of the
   routed netlist; capture is not simulated.
 - The merge rules are checked through data, and through the use of two-plane reads, cache reads and
