@@ -129,6 +129,11 @@ Tracker states and candidates:
      - Retire the next unit as an error unit
      - ``IDLE`` when the bit is cleared
 
+A tracker enters ``ARRAY_BUSY`` or ``CACHE_BUSY`` when its command is picked. It ends the command
+only on a done bit for its die taken after the cycle in which ``ch<c>_cmd_valid`` and
+``ch<c>_cmd_ready`` transferred the command. A done bit taken in or before that cycle is ignored and
+sets ``EVENTS.rb_unexpected``, as for a die with no command outstanding.
+
 A cache read moves the page record into the cache record and the head into the page record. A cache
 end moves the page record into the cache record and leaves the page record empty. The head is refilled
 when its array or cache read is picked. Data-outs of an operation go in unit order, the first plane's
@@ -136,10 +141,11 @@ units before the partner plane's. A data-out needs a landing slot: the channel's
 the reserved slot granted for exactly that unit. Error units take slots by the same rules and send
 nothing on the command link.
 
-The ready timeout counts ticks of 256 cycles while a tracker is in ``ARRAY_BUSY`` or ``CACHE_BUSY``.
-When it reaches ``READY_TIMEOUT`` the die enters ``FAILED``. Its cache record, page record, head and
-queued operations are then retired in that order, unit by unit, as error units. Records are kept of
-every data-out the die still owes, so order and completions hold.
+The ready timeout counts ticks of 256 cycles while a tracker is in ``ARRAY_BUSY`` or ``CACHE_BUSY``,
+from the pick, so a wait for ``ch<c>_cmd_ready`` counts too. When it reaches ``READY_TIMEOUT`` the
+die enters ``FAILED``. Its cache record, page record, head and queued operations are then retired in
+that order, unit by unit, as error units. Records are kept of every data-out the die still owes, so
+order and completions hold.
 
 A landing port registers each beat at the south edge, keeps a small beat buffer and sends each group of
 four beats (one 256-bit word) to the gather register of the word's bank. Word w of a unit in slot s

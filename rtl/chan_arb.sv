@@ -131,6 +131,7 @@ module chan_arb
   cache_record_t   cache [DIES];
   logic [11:0]     timer [DIES];      // ticks left before the ready timeout
   logic [DIES-1:0] asked;             // refill requested, entry not taken yet
+  logic [DIES-1:0] armed;             // busy command transferred before the last cycle
   logic [DIES-1:0] timed_out;         // held until the DIE_FAILED bit is seen
   logic [DIES-1:0] move_page;         // head to page record, a cycle after the pick
   logic [DIES-1:0] move_cache;        // page record to cache record, a cycle after the pick
@@ -138,6 +139,8 @@ module chan_arb
   // CHANNEL REGISTERS
   logic [PAIRS-1:0] order;            // bit of pair i < j set while i is older
   logic [7:0]       rb_done;          // done bits of the last message, zero without one
+  logic             sent_valid;       // a busy command was transferred in the last cycle
+  logic [2:0]       sent_die;
   logic             pg_spent;
   logic             rs_granted;
   logic [DIES-1:0]  rs_owner;
@@ -167,12 +170,12 @@ module chan_arb
     for (int t = 0; t < DIES; t++) begin
       queue_nonempty[t] = nonempty[die_of[t]];
       failed[t] = die_failed[die_of[t]] | timed_out[t];
-      done[t] = bound[t] & rb_done[die_of[t]];
+      done[t] = bound[t] & rb_done[die_of[t]] & armed[t];
       refill[t] = bound[t] & ref_valid & ref_ready & (ref_die == die_of[t]);
       waiting[t] = state[t][ARRAY_BUSY] | state[t][CACHE_BUSY];
       wants_refill[t] = bound[t] & !head_valid[t] & queue_nonempty[t] & head_allowed[t];
       covered[die_of[t]] = covered[die_of[t]] | bound[t];
-      expected[die_of[t]] = expected[die_of[t]] | (bound[t] & waiting[t]);
+      expected[die_of[t]] = expected[die_of[t]] | (bound[t] & waiting[t] & armed[t]);
       ref_req[die_of[t]] = ref_req[die_of[t]] | (wants_refill[t] & !rst);
     end
   end
@@ -707,6 +710,28 @@ module chan_arb
       rb_unexpected <= 1'b0;
     end else begin
       rb_unexpected <= |(rb_done & ~expected);
+    end
+  end
+
+  // DONE BITS
+  // rb_done shows a bit a cycle after it was taken, so a tracker is armed only from the second
+  // cycle after its command's transfer. A bit taken in or before the transfer cycle ends nothing.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= cmd_valid & cmd_ready & (command_op != 2'd3);
+    end
+    sent_die <= command_die;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < DIES; t++) begin
+      if (rst) begin
+        armed[t] <= 1'b0;
+      end else begin
+        armed[t] <= waiting[t] & (armed[t] | (sent_valid & (sent_die == die_of[t])));
+      end
     end
   end
 
