@@ -137,7 +137,7 @@ module chan_arb
   logic [DIES-1:0] move_cache;        // page record to cache record, a cycle after the pick
 
   // CHANNEL REGISTERS
-  logic [PAIRS-1:0] order;            // bit of pair i < j set while i is older
+  logic [1:0]       preceding [PAIRS][3]; // of pair i < j: j's operations older than each of i's
   logic [7:0]       rb_done;          // done bits of the last message, zero without one
   logic             sent_valid;       // a busy command was transferred in the last cycle
   logic [2:0]       sent_die;
@@ -437,6 +437,7 @@ module chan_arb
   end
 
   // PICK
+  // A tracker ranks by the arrival of its oldest operation: cache record, else page record, else head
   logic            older [DIES][DIES];
   logic [DIES-1:0] grant;
   logic [DIES-1:0] take;
@@ -447,9 +448,9 @@ module chan_arb
     for (int i = 0; i < DIES; i++) begin
       for (int j = 0; j < DIES; j++) begin
         if (i < j) begin
-          older[i][j] = order[pair_index(i, j)];
+          older[i][j] = preceding[pair_index(i, j)][0] == 2'd0;
         end else if (i > j) begin
-          older[i][j] = !order[pair_index(j, i)];
+          older[i][j] = preceding[pair_index(j, i)][0] != 2'd0;
         end else begin
           older[i][j] = 1'b0;
         end
@@ -476,13 +477,62 @@ module chan_arb
     end
   end
 
-  always_ff @(posedge clk) begin
+  // ARRIVAL ORDER
+  // An operation arrives with its head refill and leaves with the last unit of its cache record,
+  // so a tracker holds up to three in arrival order. Take selects the next counts last, and only
+  // one tracker is taken in a cycle.
+  logic [1:0]      operations [DIES];
+  logic [DIES-1:0] last_unit;
+  logic [DIES-1:0] retire;
+
+  always_comb begin
+    for (int t = 0; t < DIES; t++) begin
+      operations[t] = 2'(cache_valid[t]) + 2'(page_valid[t]) + 2'(head_valid[t]);
+      last_unit[t] = candidate_unit[t] & unit_last[t];
+      retire[t] = take[t] & last_unit[t];
+    end
+  end
+
+  logic [1:0] kept [PAIRS][3];
+  logic [1:0] shifted [PAIRS][3];    // i retires its oldest
+  logic [1:0] lowered [PAIRS][3];    // j retires its oldest
+  logic [1:0] preceding_next [PAIRS][3];
+
+  always_comb begin
     for (int i = 0; i < DIES; i++) begin
       for (int j = i + 1; j < DIES; j++) begin
+        for (int k = 0; k < 3; k++) begin
+          kept[pair_index(i, j)][k] = preceding[pair_index(i, j)][k];
+          shifted[pair_index(i, j)][k] = preceding[pair_index(i, j)][k < 2 ? k + 1 : k];
+          lowered[pair_index(i, j)][k] = preceding[pair_index(i, j)][k]
+                                         - 2'(preceding[pair_index(i, j)][k] != 2'd0);
+          if (refill[i] & (operations[i] == 2'(k))) begin
+            kept[pair_index(i, j)][k] = operations[j];
+            lowered[pair_index(i, j)][k] = operations[j] - 2'd1;
+          end
+          if (refill[i] & (operations[i] == 2'(k + 1))) begin
+            shifted[pair_index(i, j)][k] = operations[j];
+          end
+
+          if (retire[i]) begin
+            preceding_next[pair_index(i, j)][k] = shifted[pair_index(i, j)][k];
+          end else if (retire[j]) begin
+            preceding_next[pair_index(i, j)][k] = lowered[pair_index(i, j)][k];
+          end else begin
+            preceding_next[pair_index(i, j)][k] = kept[pair_index(i, j)][k];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int k = 0; k < 3; k++) begin
         if (rst) begin
-          order[pair_index(i, j)] <= 1'b1;
-        end else if (take[i] | take[j]) begin
-          order[pair_index(i, j)] <= take[j];
+          preceding[p][k] <= '0;
+        end else begin
+          preceding[p][k] <= preceding_next[p][k];
         end
       end
     end
