@@ -88,9 +88,24 @@ the page register) and a cache record (the operation in the cache register, with
 send).
 
 The pick chooses one command per cycle for the channel, from at most one candidate per tracker, by
-age: the tracker granted least recently wins. Eligibility, age, grant, command register load and
-tracker update happen in one cycle. The command register loads when it is empty or when
+age: whatever the candidates, the tracker whose oldest operation (its cache record, else its page
+record, else its head) reached the trackers first wins. Eligibility, age, grant, command register
+load and tracker update happen in one cycle. The command register loads when it is empty or when
 ``ch<c>_cmd_ready`` takes its command, so the incoming ready drives the load enable directly.
+
+An operation reaches its tracker with a head refill and leaves it with the last unit of its cache
+record, so a tracker holds at most three, in arrival order. For each pair of trackers the arbiter
+counts, for each operation of the first, the operations of the second that arrived before it. A
+refill or a retire updates the counts, and the pick reads whether the first count is zero straight
+from the registers. The die queue serves a channel's head requests in the order they appeared, and
+its clock runs while any entry is queued, so it sees each request in the cycle it appears. Heads
+therefore reach the trackers in queue order while the trackers are ready for them, and requests that
+appear in the same cycle keep the order they last had. A tracker whose head register is still full
+when the next operation of its die is queued asks later, and that operation then ranks behind an
+operation of another die that was queued after it. Queue order itself is not kept, since it would
+need the order of every queued entry across the dies. The stamps of ``DIES`` below 8 do not give it
+either, since they count openings, not queue writes, and can wrap while an operation waits in a
+tracker.
 
 Tracker states and candidates:
 
@@ -129,6 +144,11 @@ Tracker states and candidates:
      - Retire the next unit as an error unit
      - ``IDLE`` when the bit is cleared
 
+A tracker enters ``ARRAY_BUSY`` or ``CACHE_BUSY`` when its command is picked. It ends the command
+only on a done bit for its die taken after the cycle in which ``ch<c>_cmd_valid`` and
+``ch<c>_cmd_ready`` transferred the command. A done bit taken in or before that cycle is ignored and
+sets ``EVENTS.rb_unexpected``, as for a die with no command outstanding.
+
 A cache read moves the page record into the cache record and the head into the page record. A cache
 end moves the page record into the cache record and leaves the page record empty. The head is refilled
 when its array or cache read is picked. Data-outs of an operation go in unit order, the first plane's
@@ -136,10 +156,11 @@ units before the partner plane's. A data-out needs a landing slot: the channel's
 the reserved slot granted for exactly that unit. Error units take slots by the same rules and send
 nothing on the command link.
 
-The ready timeout counts ticks of 256 cycles while a tracker is in ``ARRAY_BUSY`` or ``CACHE_BUSY``.
-When it reaches ``READY_TIMEOUT`` the die enters ``FAILED``. Its cache record, page record, head and
-queued operations are then retired in that order, unit by unit, as error units. Records are kept of
-every data-out the die still owes, so order and completions hold.
+The ready timeout counts ticks of 256 cycles while a tracker is in ``ARRAY_BUSY`` or ``CACHE_BUSY``,
+from the pick, so a wait for ``ch<c>_cmd_ready`` counts too. When it reaches ``READY_TIMEOUT`` the
+die enters ``FAILED``. Its cache record, page record, head and queued operations are then retired in
+that order, unit by unit, as error units. Records are kept of every data-out the die still owes, so
+order and completions hold.
 
 A landing port registers each beat at the south edge and keeps up to six beats in a buffer. Word w of
 a unit in slot s lands in bank w mod 8 at row 16s + w/8, so successive words go to successive banks. A
