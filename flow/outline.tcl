@@ -21,19 +21,11 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-set utilization 0.48
-set aspect 1.2
+# The core is the one measured at the first RTL freeze, 48% at about 1.2:1, and stays fixed so that the
+# die, the macro places and the pins do not move between releases.
+set core_width 313.038
+set core_height 260.82
 set margin 2.16
-foreach lib [$db getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} break
-}
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height / 2) * 2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
