@@ -93,19 +93,16 @@ record, else its head) reached the trackers first wins. Eligibility, age, grant,
 load and tracker update happen in one cycle. The command register loads when it is empty or when
 ``ch<c>_cmd_ready`` takes its command, so the incoming ready drives the load enable directly.
 
-An operation reaches its tracker with a head refill and leaves it with the last unit of its cache
-record, so a tracker holds at most three, in arrival order. For each pair of trackers the arbiter
-counts, for each operation of the first, the operations of the second that arrived before it. A
-refill or a retire updates the counts, and the pick reads whether the first count is zero straight
-from the registers. The die queue serves a channel's head requests in the order they appeared, and
-its clock runs while any entry is queued, so it sees each request in the cycle it appears. Heads
-therefore reach the trackers in queue order while the trackers are ready for them, and requests that
-appear in the same cycle keep the order they last had. A tracker whose head register is still full
-when the next operation of its die is queued asks later, and that operation then ranks behind an
-operation of another die that was queued after it. Queue order itself is not kept, since it would
-need the order of every queued entry across the dies. The stamps of ``DIES`` below 8 do not give it
-either, since they count openings, not queue writes, and can wrap while an operation waits in a
-tracker.
+An operation arrives at its tracker when the tracker asks for it as its head, and leaves with the
+last unit of its cache record, so a tracker holds at most three, in arrival order. For each pair of
+trackers the arbiter counts, for each operation of the first, the operations of the second that
+arrived before it. A head request or a retire updates the counts, and the pick reads whether the first
+count is zero straight from the registers. Of two trackers that ask in the same cycle, the lower one
+ranks first. A tracker asks as soon as its head register is free and its die's queue holds an
+operation, so refills may return in any order and operations of dies without a waiting head still
+rank in the order they were queued. A tracker whose head register is still full when the next
+operation of its die is queued asks later, and that operation then ranks behind an operation of
+another die that was queued after it.
 
 Tracker states and candidates:
 

@@ -478,16 +478,19 @@ module chan_arb
   end
 
   // ARRIVAL ORDER
-  // An operation arrives with its head refill and leaves with the last unit of its cache record,
-  // so a tracker holds up to three in arrival order. Take selects the next counts last, and only
-  // one tracker is taken in a cycle.
+  // An operation arrives when its tracker asks for it as the head and leaves with the last unit of
+  // its cache record, so a tracker holds up to three in arrival order. Refills may come back in
+  // another order. Trackers that ask in the same cycle count the lower one as older. Take selects
+  // the next counts last, and only one tracker is taken in a cycle.
   logic [1:0]      operations [DIES];
+  logic [DIES-1:0] arrive;
   logic [DIES-1:0] last_unit;
   logic [DIES-1:0] retire;
 
   always_comb begin
     for (int t = 0; t < DIES; t++) begin
-      operations[t] = 2'(cache_valid[t]) + 2'(page_valid[t]) + 2'(head_valid[t]);
+      operations[t] = 2'(cache_valid[t]) + 2'(page_valid[t]) + 2'(head_valid[t] | asked[t]);
+      arrive[t] = wants_refill[t] & !asked[t];
       last_unit[t] = candidate_unit[t] & unit_last[t];
       retire[t] = take[t] & last_unit[t];
     end
@@ -506,11 +509,11 @@ module chan_arb
           shifted[pair_index(i, j)][k] = preceding[pair_index(i, j)][k < 2 ? k + 1 : k];
           lowered[pair_index(i, j)][k] = preceding[pair_index(i, j)][k]
                                          - 2'(preceding[pair_index(i, j)][k] != 2'd0);
-          if (refill[i] & (operations[i] == 2'(k))) begin
+          if (arrive[i] & (operations[i] == 2'(k))) begin
             kept[pair_index(i, j)][k] = operations[j];
             lowered[pair_index(i, j)][k] = operations[j] - 2'd1;
           end
-          if (refill[i] & (operations[i] == 2'(k + 1))) begin
+          if (arrive[i] & (operations[i] == 2'(k + 1))) begin
             shifted[pair_index(i, j)][k] = operations[j];
           end
 

@@ -31,10 +31,28 @@ module die_queue
 );
 
   localparam int DIES = 16;
-  localparam int PAIRS = 28;
 
-  function automatic int pair_index(input int i, input int j);
-    pair_index = i * 8 - i * (i + 1) / 2 + j - i - 1;
+  // Round robin pick of one of eight requests, starting after the last one served
+  function automatic logic [7:0] round_robin(logic [7:0] asking, logic [2:0] last);
+    logic [7:0] after;
+    logic [7:0] pick;
+    logic       found;
+    after = asking & ~((8'd2 << last) - 8'd1);
+    pick = '0;
+    found = 1'b0;
+    for (int d = 0; d < 8; d++) begin
+      if (after[d] & !found) begin
+        pick[d] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    for (int d = 0; d < 8; d++) begin
+      if (asking[d] & !found) begin
+        pick[d] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return pick;
   endfunction
 
   function automatic logic [2:0] die_index(logic [7:0] one_hot);
@@ -54,7 +72,6 @@ module die_queue
 
   // REFILL STATE
   logic [1:0][7:0]          request;
-  logic [1:0][PAIRS-1:0]    request_order;  // bit of pair d < e set while d has asked longer
   logic [1:0][7:0]          taken;      // die whose entry was taken in the previous cycle
   logic [1:0]               chosen;     // die picked into ref_die, read not yet issued
   logic [1:0]               serving;    // read issued, entry not yet taken
@@ -98,42 +115,16 @@ module die_queue
   logic [2:0]               read_die;
   logic [3:0]               read_head;
 
-  // Each channel picks one die into ref_die a cycle ahead of its read, so the pick and the
-  // read grant sit in different cycles. The die that has asked longest goes first, so heads
-  // reach the trackers in the order they were asked for, which is the order the arbiter's pick
-  // follows.
+  // Each channel picks one die into ref_die a cycle ahead of its read, so the round robin
+  // and the read grant sit in different cycles. ref_die also serves as the round robin
+  // pointer.
   always_comb begin
     for (int ch = 0; ch < 2; ch++) begin
       for (int d = 0; d < 8; d++) begin
         eligible[ch][d] = request[ch][d] & stored[8 * ch + d];
       end
       choose[ch] = !chosen[ch] & !serving[ch] & |eligible[ch];
-      for (int d = 0; d < 8; d++) begin
-        pick[ch][d] = eligible[ch][d];
-        for (int e = 0; e < 8; e++) begin
-          if (e < d) begin
-            pick[ch][d] = pick[ch][d] & !(eligible[ch][e] & request_order[ch][pair_index(e, d)]);
-          end else if (e > d) begin
-            pick[ch][d] = pick[ch][d] & !(eligible[ch][e] & !request_order[ch][pair_index(d, e)]);
-          end
-        end
-      end
-    end
-  end
-
-  // Of two requests the one present while the other was not is older. Two that appear together
-  // keep the order they had.
-  always_ff @(posedge clk) begin
-    for (int ch = 0; ch < 2; ch++) begin
-      for (int d = 0; d < 8; d++) begin
-        for (int e = d + 1; e < 8; e++) begin
-          if (rst) begin
-            request_order[ch][pair_index(d, e)] <= 1'b1;
-          end else if (request[ch][d] != request[ch][e]) begin
-            request_order[ch][pair_index(d, e)] <= request[ch][d];
-          end
-        end
-      end
+      pick[ch] = round_robin(eligible[ch], ref_die[ch]);
     end
   end
 
@@ -353,7 +344,6 @@ module die_queue
     assign head_known = '0;
   end
 
-  // The clock runs while any entry is queued, so that requests are ordered in the cycle they appear
-  assign busy = wr_valid | |stored | |serving | peek_busy;
+  assign busy = wr_valid | |eligible | |serving | peek_busy;
 
 endmodule
