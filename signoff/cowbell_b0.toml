@@ -39,7 +39,7 @@ sdc = ["constraints/b0/shift.sdc"]
 # outline, the clock tree and the supply straps on M8 and M9 stay as A0 has them.
 [frozen]
 start = "$start/cowbell.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 layers = ["M8", "M9"]
 reason = "B0 is an ECO on the A0 routed layout under the sign-off rules issued after A0"
 
