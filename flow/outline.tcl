@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # The core is the one measured at the first RTL freeze, 48% at about 1.2:1, and stays fixed so that the
-# die, the macro places and the pins do not move between releases.
+# die keeps its size between releases. Macro rows and pins still follow the cells.
 set core_width 313.038
 set core_height 260.82
 set margin 2.16
