@@ -70,7 +70,7 @@
       "+test=backpressure",
       "+test=errors",
       "+test=merge",
-      "+test=deadlock+pick_order",
+      "+test=deadlock+pick_order+trackers",
       "+test=gated_reset+done_wait",
       "+test=mix +seed=1",
       "+test=mix +seed=2 +ctrl=4 +merge_idle=1"

@@ -43,6 +43,7 @@ BENCH_RUNS ?= test=workload \
               test=gated_reset \
               test=mix,seed=1 \
               test=mix,seed=2,ctrl=4,merge_idle=1 \
+              test=trackers \
               $(BENCH_PORT_RUNS)
 
 # DIES
@@ -61,6 +62,7 @@ BENCH_FEW_TRACKER_RUNS := test=heldback \
                           test=reserved
 BENCH_DIES_RUNS ?= test=mix,seed=3 \
                    test=deadlock \
+                   test=trackers \
                    test=merge \
                    $(BENCH_PORT_RUNS) \
                    $(if $(filter 8,$(BENCH_DIES)),,$(BENCH_FEW_TRACKER_RUNS))

@@ -468,6 +468,42 @@ module cowbell_tb;
     end_checks();
   endtask
 
+  // TRACKERS IN USE
+  // Every channel gets one single-unit operation for each of dies 0 to 3 at once, every array read
+  // taking 3,000 cycles, and later the same for dies 4 to 7. Each channel has at least four trackers,
+  // and a tracker lets its die go once the die has nothing left, so in each round every channel must
+  // send all four array reads before any of them completes.
+  task automatic trackers_round(int first_die, int tag);
+    for (int c = 0; c < 8; c++) begin
+      read_order[c].delete();
+      watch_reads[c] = 1'b1;
+      for (int d = first_die; d < first_die + 4; d++)
+        cfg.read_once[c][d] = 3000;
+    end
+    for (int d = first_die; d < first_die + 4; d++)
+      for (int c = 0; c < 8; c++)
+        send_command(tag + (d - first_die) * 8 + c, '{address(c, d, 0, 12'h600 + tag + d, 5, 0)});
+    core_cycles(1500);
+    for (int c = 0; c < 8; c++) begin
+      string seen = "";
+      foreach (read_order[c][i])
+        seen = {seen, $sformatf(" %0d", read_order[c][i])};
+      $display("cowbell_tb: ch%0d array reads to dies%s in the first 1,500 cycles", c, seen);
+      if (read_order[c].size() != 4)
+        bench_error($sformatf("ch%0d: %0d array reads in flight for dies %0d to %0d, where four trackers serve four dies",
+                              c, read_order[c].size(), first_die, first_die + 3));
+    end
+    wait_done(60000);
+    for (int c = 0; c < 8; c++)
+      watch_reads[c] = 1'b0;
+  endtask
+
+  task automatic run_trackers();
+    trackers_round(0, 100);
+    trackers_round(4, 140);
+    end_checks();
+  endtask
+
   // RUN END
   task automatic end_fail(string reason);
     $display("BENCH FAIL %s", reason);
@@ -1930,6 +1966,7 @@ module cowbell_tb;
       "bank_stream":  run_bank_hold(BANK_STREAM);
       "pick_order":   run_pick_order(channel_arg(2));
       "reset_access": run_reset_access();
+      "trackers":     run_trackers();
       default:        end_fail($sformatf("unknown test %s", name));
     endcase
   endtask
