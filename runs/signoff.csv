@@ -1,24 +1,24 @@
 name,figure,value
-cowbell,bench_idle_from_ns,5688
-cowbell,bench_idle_to_ns,10131.8
+cowbell,bench_idle_from_ns,6928
+cowbell,bench_idle_to_ns,11371.6
 cowbell,bench_land_to_stream_cycles,9
-cowbell,bench_load_from_ns,228
-cowbell,bench_load_to_ns,53516.3
-cowbell,bench_read_units_per_us,1.125
+cowbell,bench_load_from_ns,258
+cowbell,bench_load_to_ns,33570.5
+cowbell,bench_read_units_per_us,1.731
 cowbell,bench_stream_cycles_per_unit,128
-cowbell,cell_area_um2,16577.2
+cowbell,cell_area_um2,17485.8
 cowbell,core_area_um2,81646.6
 cowbell,die_area_um2,84144.3
 cowbell,excepted_endpoints,676
 cowbell,exceptions,24
-cowbell,hold_slack_ns,0.010559
+cowbell,hold_slack_ns,0.010523
 cowbell,max_delays_ns,11.111
 cowbell,period_ns,1.111
-cowbell,power_mw,102.263
-cowbell,setup_slack_ns,0.112263
-cowbell,synth_cells,81219
-cowbell,timed_endpoints,92306
-cowbell,wire_length_um,938477
+cowbell,power_mw,104.476
+cowbell,setup_slack_ns,0.104819
+cowbell,synth_cells,84419
+cowbell,timed_endpoints,97218
+cowbell,wire_length_um,952713
 cowbell_1g,bench_idle_from_ns,5678
 cowbell_1g,bench_idle_to_ns,9677.5
 cowbell_1g,bench_land_to_stream_cycles,9
@@ -39,23 +39,23 @@ cowbell_1g,setup_slack_ns,0.03265
 cowbell_1g,synth_cells,81312
 cowbell_1g,timed_endpoints,92306
 cowbell_1g,wire_length_um,964626
-cowbell_b0,bench_idle_from_ns,5688
-cowbell_b0,bench_idle_to_ns,10131.8
+cowbell_b0,bench_idle_from_ns,6928
+cowbell_b0,bench_idle_to_ns,11371.6
 cowbell_b0,bench_land_to_stream_cycles,9
-cowbell_b0,bench_load_from_ns,228
-cowbell_b0,bench_load_to_ns,53516.3
-cowbell_b0,bench_read_units_per_us,1.125
+cowbell_b0,bench_load_from_ns,258
+cowbell_b0,bench_load_to_ns,33570.5
+cowbell_b0,bench_read_units_per_us,1.731
 cowbell_b0,bench_stream_cycles_per_unit,128
-cowbell_b0,cell_area_um2,16577.6
+cowbell_b0,cell_area_um2,17486.5
 cowbell_b0,core_area_um2,81646.6
 cowbell_b0,die_area_um2,84144.3
 cowbell_b0,excepted_endpoints,676
 cowbell_b0,exceptions,24
-cowbell_b0,hold_slack_ns,0.005559
+cowbell_b0,hold_slack_ns,0.005523
 cowbell_b0,max_delays_ns,11.111
 cowbell_b0,period_ns,1.111
-cowbell_b0,power_mw,102.264
-cowbell_b0,setup_slack_ns,0.112263
-cowbell_b0,synth_cells,81219
-cowbell_b0,timed_endpoints,92306
-cowbell_b0,wire_length_um,938479
+cowbell_b0,power_mw,104.478
+cowbell_b0,setup_slack_ns,0.104815
+cowbell_b0,synth_cells,84419
+cowbell_b0,timed_endpoints,97218
+cowbell_b0,wire_length_um,952708

@@ -1,0 +1,172 @@
+Port faults mended in release 1.2
+=================================
+
+Four faults showed at the ports of the RTL frozen at commit aa3b528, at ``DIES`` = 4 and at 8. Each
+got a directed bench run that fails on that RTL, the RTL was mended, and A0 was laid out again from
+it (layout d4-8) with B0 redone by its ECO on that layout. The bench runs were written from the
+interface specification apart from the RTL changes.
+
+Bench runs
+----------
+
+Each new run failed on commit aa3b528's RTL in both builds (``make bench``, ``make bench-dies``) and
+passes on the mended RTL, with every earlier run still passing (23 runs at ``DIES`` = 4 and 9 at 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - On the frozen RTL
+     - On the mended RTL
+   * - ``done_wait``
+     - data-out for die 0 offered 1 cycle after its array read was sent, before its completion
+     - the done bit taken at cycle 405 is ignored (read sent at 408), ``rb_unexpected`` set, the
+       data-out waits for the real completion
+   * - ``bank_trickle``
+     - channel 5 landed its 512 beats in 10,441 cycles (10,440 at ``DIES`` = 8)
+     - 1,023 cycles at both ends
+   * - ``bank_pause``
+     - 3,969 cycles
+     - 1,023 cycles
+   * - ``bank_stream``
+     - first stream beat 3,079 cycles after the last landing beat
+     - 9 cycles
+   * - ``pick_order``
+     - array reads to dies 6 0 1 2 3 4 5 7 at ``DIES`` = 8; 3 2 6 4 0 7 1 5 in the second round at 4
+     - 6 3 1 7 4 5 2 0, and 3 6 2 4 0 7 1 5, the arrival orders
+   * - ``reset_access``
+     - from k = 39 a read of ``ID`` met by a core reset got a normal response carrying 0, and writes
+       from k = 38 a normal response although the reset had undone them
+     - every access the reset meets, k = 0 to 47, gets an error response
+
+The sign-off bench takes at most twelve entries, so the six runs join four existing ones there
+(``latency``, ``core_reset``, ``deadlock`` and ``gated_reset``), each later test starting from a core
+reset.
+
+Mends
+-----
+
+- Done bit: a tracker still enters its busy state at the pick, so the ready timeout counts the wait
+  for ``ch<c>_cmd_ready``, but it accepts a done bit only from the second cycle after the command's
+  transfer. An earlier bit is ignored and sets ``EVENTS.rb_unexpected``. This holds for array reads,
+  cache reads and cache ends alike.
+- Bank hold: a landing port asks for a bank only once it holds every beat of a word, and sends the
+  beats one a cycle from the cycle after a registered grant, so a gather register is owned only while
+  a word moves into it. The port buffer grows from four to six beats to keep one beat a cycle, and a
+  unit counts as landed at the first beat of its last word, which keeps the latency at 9 cycles.
+- Pick order: for each pair of trackers the arbiter counts, for each of the first tracker's up to
+  three operations, the second tracker's operations that arrived before it. An operation arrives
+  when its tracker asks for it as the head, and leaves with the last unit of its cache record. The
+  pick reads one registered bit a pair, as before. A first version ranked operations from their
+  refill and had the die queues serve refill requests oldest first, which took 224 more flops and
+  put the floorplan at 49.1% (below).
+- Register access and core reset: the register side no longer clears ``ack``, ``rdata`` and
+  ``error`` on a core reset, so the response word is stable whenever the ring node may take it, and
+  the ring node settles the response's type only after ``ack`` has fallen, by when its synchronizer
+  shows any core reset that came before the word was taken. An access takes about three ring cycles
+  longer.
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells after synthesis
+     - Registers
+     - Standard cells at the floorplan (um2)
+     - Utilization in the 313.04 x 260.82 um core
+   * - aa3b528 (release 1.1)
+     - 81,232
+     - 20,694
+     - 13,332
+     - 48.0%
+   * - mended, refill order in the die queues
+     - 85,653
+     - 22,086
+     - 14,212
+     - 49.1% (over 48 +- 1)
+   * - mended, request order (d4-8)
+     - 84,432
+     - 21,862
+     - 14,040
+     - 48.9%
+
+At 48% the mended RTL would set a core of 83,602 um2 and a die of 86,129 um2, over the
+specification's die area of 83,300 to 85,000 um2. The core is therefore kept at the first freeze's
+313.04 x 260.82 um, so the die stays where it was and the mended RTL starts at 48.9%. The macro rows
+and the pins follow the placed cells, and the grade takes them again from d4-8.
+
+Layouts
+-------
+
+The flow's own figures, from its final reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Placed setup (ps)
+     - Routed setup SS (ps)
+     - Hold SS / FF (ps)
+     - Hold buffers
+     - Overflow edges
+     - Router violations
+   * - d4-7 (release 1.1)
+     - +25.2
+     - +112.3
+     - +22.7 / +10.6
+     - 7.12%
+     - 80
+     - 0
+   * - d4-8
+     - -21.1 (bound -55.6)
+     - +102.3
+     - +21.6 / +11.2
+     - 7.17%
+     - 88
+     - 0
+
+The placed worst path of d4-8 runs from a die queue's ``full`` flag into the splitter's queue write,
+logic that the mends do not touch; repair and the tree close it. B0's ECO on d4-8 added 8 buffers of
+137,452 cells, moved, resized or removed none, and kept all 23,595 registers (``make check-eco``).
+A second build of d4-8 from commit 2c3773e on a new machine gave the same final DEF (MD5
+f2a82757577b292798ddcec5a7ebd38f).
+
+Sign-off runs
+-------------
+
+- A0, ``signoff run signoff/cowbell.toml --record`` on d4-8 (RTL of commit dc76efe): SIGNOFF FAIL,
+  27 checks passed and ``mutants`` failed, 76.7% (23 of 30) against 85%. Setup +104.8 ps and hold
+  +10.5 ps at the worst corner, 104.5 mW on the workload, die 84,144 um2, ``electrical`` 13 of 13.
+  The survivors: in ``chan_arb.sv`` the lowered count when the second tracker of a pair retires
+  (channel 4), the write hit of the tracker age logic (channel 5) and the shifted count when an
+  operation arrives (channel 6); in ``landing.sv`` a bit of the bank pointer; in ``delivery.sv``
+  ``record_write + 1`` with bit 1 stuck at 1; the registered chip enable of a die-queue SRAM; the
+  front region's clock-gate enable.
+- B0, ``--record --only timing`` on the ECO of d4-8 with slew repaired to 5% under 90 ps: FAIL on
+  ``electrical``, 90.69 ps at ``u_landing/rebuffer14035/A`` (func and shift, SS), where the ECO's own
+  extraction read 85.3 ps. Hold +5.5 ps, setup +104.8 ps.
+- B0, ``--record --only project,function,logic,layout,decks``: every check passed but ``mutants``,
+  which reads as A0's.
+- The ECO now repairs slew to 12% under the limit: 69 buffers added of 137,452 cells, none moved,
+  resized or removed, all 23,595 registers kept (``make check-eco``, final DEF MD5
+  ba39875e898219b95a775fbeb0e2b30f). ``signoff run signoff/cowbell_b0.toml --only electrical`` on it:
+  13 of 13, worst slew 88.5 ps at SS on a scan-enable pin.
+
+Mutants
+-------
+
+The bench run ``trackers`` was added for the age-logic survivor: with a copy of the RTL in which the
+write hit of die 5 reads inverted, a tracker binds to die 5 at reset and never lets it go, and the run
+sees three array reads in flight where four trackers serve four dies. The RTL passes it. The other
+order survivors need a run whose pick order the bench can predict while each die holds several
+operations. The sign-off mutant check on the new bench had not finished when this record was written,
+so ``signoff/pending`` lists the mutant check of A0 and B0.
+
+The 1.0 GHz grade was laid out again from the mended RTL (``make grade``, layout g1-4, final DEF MD5
+219e3ecbe30eaceb3838a1ee3168ee77): utilization 49.0% at the floorplan in A0's core, routed setup
++38.2 ps at SS and hold +23.0 / +10.2 ps (SS / FF) in the flow's own timing, hold buffers 5.72%;
+every own check passed and failed on its bad input. Its sign-off run was not made again.
+

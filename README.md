@@ -5,13 +5,13 @@ controller. It takes 4 KiB read descriptors from the FTL, merges them into page 
 issues array reads, cache reads, cache ends and data-outs to eight channel sequencers, lands the
 decoded units in eight 256x256 SRAM banks and streams every command's units in order on a 256-bit
 AXI4-Stream. It is one flat block in ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), with 13
-SRAM macros and 81,232 cells after synthesis at `DIES` = 4. It is delivered as two steppings: A0, and
+SRAM macros and 84,432 cells after synthesis at `DIES` = 4. It is delivered as two steppings: A0, and
 B0, an ECO on A0's routed layout under the sign-off rules issued after A0. A third level, the 1.0 GHz
 speed grade `cowbell_1g`, is the same RTL laid out again at 1.0 GHz under B0's rules in A0's outline.
 
 ![Layout by unit](doc/images/layout_units.png)
 
-The picture is the routed A0 layout d4-7, which commit ff828dc and later build, drawn from its final
+The picture is the routed A0 layout d4-8, which commit dc76efe and later build, drawn from its final
 DEF by `make picture-units` without the signal layers: the eight landing banks in two rows of four
 with a 24 um pin channel in each mirrored pair, the four die-queue SRAMs under the lower row, the
 table SRAM at the north-east corner, the VDD and VSS strap pairs on M9, and the standard cells shaded
@@ -20,33 +20,37 @@ by the unit that holds them. `make picture-routed` draws the same layout with it
 
 ## Status
 
-This is **release 1.1**: A0 and B0 re-signed with the release bars, and the 1.0 GHz grade
-`cowbell_1g` added as a third layout, whose layout and views are delivered but which is **not signed
-off**. A0's and B0's layouts and figures are those of releases 1.0 and 1.0.1; the release 1.0.1
-change, four times sign-off's time-outs (`patience = 4`, 240 minutes a timer session) because its
-timing audit ran past 60 minutes on another machine, stands (`runs/audit_time.rst`).
+This is **release 1.2, in progress and not signed off**. The RTL was mended for four faults at the
+ports (a done bit taken while its command still waits for the link, a landing bank held while one
+decoder's beats trickle in, a pick order by last grant rather than arrival, a register access met by
+a core reset answered normally), each with a bench run that failed on the RTL of commit aa3b528 and
+passes now at `DIES` = 4 and 8. A0 was laid out again from that RTL (layout d4-8, commit dc76efe and
+later), B0 redone by its ECO on d4-8, and the 1.0 GHz grade laid out again (layout g1-4). The B0 ECO
+now keeps every A0 register, and its own check fails on a moved or resized register
+(`runs/port_faults.rst`).
 
-One `make -k signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 7a34215, beside the locked
-files, with an empty HOME and the Makefile's defaults, built all three layouts from the checkout
-while CI ran beside it for its first 52 minutes. It rebuilt A0, B0 and the grade bit for bit (final
-DEFs 33fed333..., b2f8d27c... and 1b104f8e...), passed every own check of the three layouts and
-netlists and failed each on its bad input, and ended **SIGNOFF PASS** for A0 (29 checks, lock and
-record compared) and for B0 (30 checks, lock, frozen layout and record compared). The grade's
-release run, the third of the same make, was stopped 63 minutes in, because it could not end within
-the session that the release had to land in: by then 22 of its checks had passed, with the lock
-compared, and `mutants` had failed as in its recorded run (83.3%, the same survivor, listed in
-`signoff/pending`); the four checks that share the timing audit had not reported, since the audit
-sessions were 44 minutes in. The grade's whole run that reported them all is the recorded one below.
-A0's timing audit sessions took 69.4 and 62.0 minutes (functional and shift mode) and B0's 78.7 and 79.4
-minutes, against the time-out of 240 minutes (`runs/signoff_whole.rst`).
+What stands, from runs on commit db9a8c8 and its parents (`runs/port_faults.rst`):
 
-The **1.0 GHz grade** stands in A0's die, core, macro places and pins, taken as coordinates from
-A0's routed layout, with the specification's port budgets in time and B0's rules. Its layout g1-3
-passes every check of its whole sign-off run but one: 27 checks pass, and `mutants` reads 83.3% (25
-of 30) against 85%, because one mutant that the locked testbench catches at 1.111 ns survives it at
-1.0 ns. That is a weakness of the bench, which is locked while the design is pushed for speed; it
-stays listed in `signoff/pending` with its trace (`runs/grade_placement.rst`,
-`runs/grade_closure.rst`).
+| Item | A0 (d4-8) | B0 (ECO on d4-8) | 1.0 GHz grade (g1-4) |
+|---|---|---|---|
+| Whole sign-off run | FAIL on `mutants` alone: 76.7% (23 of 30) against 85%, 27 checks passed (record run, before the ECO and bench changes below) | `electrical` failed at 90.69 ps before the ECO's slew margin went from 5% to 12%; now `electrical` 13 of 13 (88.5 ps); the other checks passed in the record run but `mutants`, which reads as A0's; no whole run since | not run on the mended RTL |
+| Setup / hold at the worst corner | +104.8 / +10.5 ps (sign-off) | +104.8 / +5.5 ps (sign-off, before the margin change); +102.2 / +6.2 ps in the ECO's own timing after it | +38.2 / +10.2 ps in the flow's own timing |
+| Cells changed by the ECO | | 69 buffers added of 137,452 cells (0.050%), none moved, resized or removed; all 23,595 registers kept (`check-eco`) | |
+| Own checks of layout and netlist, and their bad inputs | pass | pass | pass |
+| Utilization at floorplan, 313.04 x 260.82 um core | 48.9% | same outline | 49.0% |
+| Power on the workload; cell area | 104.5 mW; 17,486 um2 (sign-off) | 104.5 mW (sign-off) | |
+| Global route overflow | 88 edges over by one track (`runs/congestion_a0_d4_8.png`) | the same | |
+
+Open: the mutant check of A0 and B0 (and of the grade, 83.3% on the earlier RTL) is listed in
+`signoff/pending`; the bench run `trackers` was added for one survivor and the check has not been
+run on it yet. No whole sign-off run of the mended design has ended SIGNOFF PASS, and no release run
+has been made.
+
+The table below holds release 1.1's figures: A0 and B0 on layout d4-7 and the grade on g1-3, all from
+the RTL of commit aa3b528, which commit 7a34215 builds. One `make -k signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit 7a34215 rebuilt all three layouts bit for bit
+and ended **SIGNOFF PASS** for A0 (29 checks) and B0 (30 checks); the grade's release run was
+stopped unfinished, and its recorded run failed on `mutants` alone at 83.3% (`runs/signoff_whole.rst`).
 
 | Target | Limit | A0 | B0 | 1.0 GHz grade (g1-3) | Source |
 |---|---|---|---|---|---|
@@ -82,10 +86,10 @@ stays listed in `signoff/pending` with its trace (`runs/grade_placement.rst`,
 
 Figures of A0 and B0 marked "sign-off" come from the whole sign-off runs `signoff run
 signoff/cowbell.toml --record` (A0) and `signoff run signoff/cowbell_b0.toml --record` (B0) on
-layout d4-7, which commit ff828dc and every later commit rebuild, and the release 1.0.1 and 1.1 runs
+layout d4-7, which commits ff828dc to 7a34215 rebuild, and the release 1.0.1 and 1.1 runs
 from the clean clones of commits 844cccf and 7a34215 gave the same figures (run records `runs/a0_closure.rst`,
-`runs/b0_eco.rst` and `runs/signoff_whole.rst`, excerpts in `runs/signoff_excerpt.txt`, figures in
-`runs/signoff.csv`). The grade's figures marked "sign-off" come from its whole run `signoff run
+`runs/b0_eco.rst` and `runs/signoff_whole.rst`, excerpts in `runs/signoff_excerpt.txt`; the figures
+of `runs/signoff.csv` at commit 7a34215, which now holds the record runs of d4-8). The grade's figures marked "sign-off" come from its whole run `signoff run
 signoff/cowbell_1g.toml --record` (SIGNOFF FAIL on `mutants` alone) on layout g1-3, which commits
 5978c7f and later build; its bench figures from `signoff run signoff/cowbell_1g.toml --only
 lock,design,bench` (16 of 16 at 1.0 ns). The others come from the project's own checks of the same
@@ -94,17 +98,18 @@ share of power and IR drop, are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit aa3b528, the last commit that changes `rtl/`, at `DIES` = 4. Later RTL
-changes need a reason from a report, a review or a failing test. The outline follows from the
-measured areas at 48% utilization and about 1.2:1. The 1.0 GHz grade synthesizes the frozen RTL
-unchanged; no report of its layouts called for an RTL change.
+The RTL is frozen at commit dc76efe, the last commit that changes `rtl/`, at `DIES` = 4. Later RTL
+changes need a reason from a report, a review or a failing test. The core stays at the first
+freeze's 313.04 x 260.82 um, which the outline takes at 48% utilization and about 1.2:1; the mended
+RTL fills it to 48.9%, and at 48% its die would exceed the specification's 85,000 um2. The 1.0 GHz
+grade synthesizes the same RTL.
 
 | Figure | Value |
 |---|---|
-| Cells after synthesis | 81,232 (the plan's size; the specification's first estimate was about 50,000) |
-| Standard-cell area with scan flip-flops and clock gates, at the floorplan | 13,332 um2 |
+| Cells after synthesis | 84,432, 21,862 registers (81,232 at commit aa3b528; the specification's first estimate was about 50,000) |
+| Standard-cell area with scan flip-flops and clock gates, at the floorplan | 14,040 um2 |
 | Macro area (13 SRAMs) | 25,855 um2 |
-| Core | 313.04 x 260.82 um, 81,647 um2 (48.0%) |
+| Core | 313.04 x 260.82 um, 81,647 um2 (48.9%) |
 | Die | 317.36 x 265.14 um, 84,145 um2 |
 
 ## Hand-off
@@ -189,22 +194,20 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 
 ## Open items
 
-- Mutants that the bench does not catch, though the bars are met. Reading the RTL, none of them
-  changes what `doc/interface.rst` specifies at the ports, and none was proved equivalent. A landing
-  bank pointer's encoder constant changes which of two landing ports on one bank moves its word
-  first, which the specification leaves free. Die queue 3's SRAM enable held at 1 makes the SRAM
-  repeat its last access, with the same address and data, while idle. The front region's clock gate
-  held open clocks that region while idle, and the bench's idle checks see no change at the ports.
-  Both cost power. Channel 5's `write_hit` term for die 6
-  inverted makes die 6 look live while another die's operation waits for its queue write, which can
-  bind a tracker to die 6 for a few cycles; a copy with that change in every channel and write slot
-  passed all seventeen main-bench runs. In the recorded A0 run's control draw, channel 0's
-  `win_command` held at 1 reloads the command's page field while `ch0_cmd_valid` is low
-  (`runs/signoff_whole.rst`).
-- The worst transition in both steppings is a data pin at 88.2 ps at SS, 1.8 ps under B0's 90 ps.
-  B0's ECO repairs slew to 5% under the limit on the flow's extraction and left that pin alone.
-- Global route leaves 80 gcell edges over the adjusted capacity by one track in A0, and 32 in the
-  grade, all with free tracks; detailed routing is clean (`runs/a0_closure.rst`,
+- Mutants: on layout d4-8's RTL the bench catches 23 of 30 (76.7%, under the 85% bar), listed in
+  `signoff/pending`. Three survivors sit in the arbiter's arrival-order logic (the count kept when
+  the second tracker of a pair retires, the count shifted when an operation arrives, and the tracker
+  age logic's write hit), one in a landing bank pointer, one in the delivery unit's
+  `record_write + 1`, one in a die-queue SRAM's registered enable and one in the front region's
+  clock-gate enable. The bench run `trackers` answers the age-logic survivor (it fails on a copy of
+  the RTL with that change); the order survivors need a run that predicts the pick with several
+  operations per die, and the mutant check has not been run on the new bench
+  (`runs/port_faults.rst`).
+- B0's worst transition: with slew repaired to 5% under 90 ps, sign-off read 90.69 ps at one pin where
+  the ECO's extraction read 85.3 ps. The ECO now repairs to 12% under the limit (69 buffers), and
+  sign-off's `electrical` check reads 88.5 ps; the rest of B0's sign-off was not run again.
+- Global route leaves 88 gcell edges over the adjusted capacity by one track in A0 (d4-8; 80 in
+  d4-7), and 32 in the grade g1-3, all with free tracks; detailed routing is clean (`runs/a0_closure.rst`,
   `runs/grade_closure.rst`). Three attempts on each layout did not reach none; the rest lie at the
   bank seam, the SRAM pin edges and the channels' port entries that A0's outline fixes. No region
   holds the plan's datapath placement (read multiplexer north, write paths south); no worst path or
@@ -215,8 +218,8 @@ the tools named in `tools/README.rst`, which also gives their versions and which
   (`scripts/mutant_room_trace.sh`, `runs/grade_closure.rst`) shows that the mutant only holds back
   command starts and never lets an extra one through, so every output stays correct; the run's
   goal of four completions held back at once fails at 1.111 ns (3) and is met at 1.0 ns (4), and no
-  run checks the start rate while completions are held back. The testbench is locked while the grade
-  is pushed for speed, so the test that would catch it is proposed in the record and not added.
+  run checks the start rate while completions are held back. The grade's sign-off has not been run on
+  the mended RTL (layout g1-4).
 - Hold buffers left in the grade (5.20% of its cell area) are mostly on input ports, whose minimum
   input delay of 0 counts from an early reference register, and in front of the SRAMs, whose
   typical-only views ask 50 ps of hold at every pin (`runs/hold_buffers_a0.rst`). The chain order
@@ -224,8 +227,10 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 - The enable paths of the central clock gates keep +54.2 ps in the grade; their delay is the age
   order's logic and the early clock of the enable registers, not wire (`runs/gate_enable_paths.rst`).
   The RTL changes that would shorten them are proposed there and not made.
-- Under the bench's random mix the block streams about one unit per microsecond at `DIES` = 4 and at
-  8, against seven at the stream's peak. The landing beat counts point to landed units that are not
+- Under the bench's random mix the block streamed about one unit per microsecond at `DIES` = 4 and at
+  8 on the RTL of commit aa3b528, against seven at the stream's peak; on the mended RTL the mix run of
+  seed 1 streams 1.73 units per us (sign-off's record run on d4-8), and the other seeds were not
+  measured again. The landing beat counts point to landed units that are not
   next in their command holding the landing slots; the slots themselves were not traced
   (`runs/read_rate.rst`). The specification sets no random-read rate.
 - A flat synthesis saves 2,800 cells at `DIES` = 4 but renames every instance; it is not taken
