@@ -6,7 +6,7 @@ read descriptors as page operations for 64 dies (eight ONFI channels of eight di
 array reads, cache reads, cache ends and data-outs to the eight channel sequencers, lands the decoded
 units in a striped landing buffer and streams every command's units in order. It is one flat block in
 ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), with 13 SRAM macros. The specification's first
-estimate was about 50,000 cells. The planned size is the synthesized count at ``DIES`` = 4, 81,232
+estimate was about 50,000 cells. The planned size is the synthesized count at ``DIES`` = 4, 84,432
 cells, since no value of ``DIES`` comes nearer (the sweep is in ``runs/dies_choice.rst``). What the
 ports and registers show is in the interface specification; this note covers the inside.
 
@@ -509,10 +509,11 @@ Sizes
   six cycles (grant, four beats, write), seven when a stream read delays the write, so eight banks take
   up to eight words in six cycles, twice the four words that eight channels at 2400 MT/s bring in that
   time.
-- Random-read rate: under the bench's random mix with every die busy, the block streams 1.02 units
-  of 4 KiB per microsecond at ``DIES`` = 4 and 1.00 at ``DIES`` = 8 (mean of the mix runs with seeds 1
-  to 6), against 7.0 at the stream's peak. The rate follows ``DIES`` less than the landing slots,
-  which landed units that are not next in their command hold (``runs/read_rate.rst``).
+- Random-read rate: under the bench's random mix with every die busy, the block streams 1.73 units
+  of 4 KiB per microsecond at ``DIES`` = 4 in the mix run of seed 1 (sign-off's record run), against
+  7.0 at the stream's peak; the other seeds and ``DIES`` = 8 have not been measured on this RTL
+  (``runs/read_rate.rst`` holds the earlier sweep). The rate follows ``DIES`` less than the landing
+  slots, which landed units that are not next in their command hold.
 
 Floorplan
 ---------
