@@ -231,6 +231,11 @@ Runs
        cycles that starts k/8 of a ring cycle after the ring edge that puts the request's header on
        ``ring_in`` (k = 0 to 47). Every access the reset meets must get an error response (see below)
      - Register access and core reset
+   * - ``test=trackers``
+     - Every channel gets one single-unit operation for each of dies 0 to 3 at once, with reads of
+       3,000 cycles, and then the same for dies 4 to 7. In each round every channel must send four
+       array reads within 1,500 cycles, before any completes
+     - Tracker binding and release at both ends of the ``DIES`` range
 
 The errors run then sweeps every channel and die:
 
@@ -294,7 +299,8 @@ with ``test=mix,seed=3``, ``test=deadlock`` and ``test=merge``.
 Both benches run the six port runs. Sign-off takes at most twelve runs, so its list in
 ``design.json`` joins the port runs to four of the main runs:
 ``test=latency+bank_trickle+bank_pause+bank_stream``, ``test=core_reset+reset_access``,
-``test=deadlock+pick_order`` and ``test=gated_reset+done_wait``. Each test after the first starts
+``test=deadlock+pick_order+trackers`` and ``test=gated_reset+done_wait``; ``trackers`` runs in
+both benches too. Each test after the first starts
 from a core reset, a new reference model and the default settings of the models, as a run of its own
 would.
 
