@@ -158,12 +158,16 @@ Sign-off runs
 Mutants
 -------
 
-The bench run ``trackers`` was added for the age-logic survivor: with a copy of the RTL in which the
-write hit of die 5 reads inverted, a tracker binds to die 5 at reset and never lets it go, and the run
-sees three array reads in flight where four trackers serve four dies. The RTL passes it. The other
-order survivors need a run whose pick order the bench can predict while each die holds several
-operations. The sign-off mutant check on the new bench had not finished when this record was written,
-so ``signoff/pending`` lists the mutant check of A0 and B0.
+The bench run ``trackers`` was added for the age-logic survivor. It fails on a copy of the RTL in
+which die 5's whole write hit reads inverted (a tracker binds to die 5 at reset and never lets it go,
+so the run sees three array reads in flight where four trackers serve four dies), and the RTL passes
+it. The drawn mutant is narrower: it inverts the die compare of one write slot
+(``pending_die[4 + s] == 3'(d)`` in channel 5), so die d looks live only while another die's
+operation waits in that slot for its queue write. ``signoff run signoff/cowbell.toml --only
+mutants`` on the bench with ``trackers`` (commit db9a8c8, 568 s) read the same 76.7% (23 of 30) with
+the same seven survivors, and 95% (19 of 20) in control logic. The order survivors and this one need
+a run that predicts the pick while dies hold several operations and queue writes wait; until then
+``signoff/pending`` lists the mutant check of A0 and B0.
 
 The 1.0 GHz grade was laid out again from the mended RTL (``make grade``, layout g1-4, final DEF MD5
 219e3ecbe30eaceb3838a1ee3168ee77): utilization 49.0% at the floorplan in A0's core, routed setup

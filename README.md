@@ -42,8 +42,7 @@ What stands, from runs on commit db9a8c8 and its parents (`runs/port_faults.rst`
 | Global route overflow | 88 edges over by one track (`runs/congestion_a0_d4_8.png`) | the same | |
 
 Open: the mutant check of A0 and B0 (and of the grade, 83.3% on the earlier RTL) is listed in
-`signoff/pending`; the bench run `trackers` was added for one survivor and the check has not been
-run on it yet. No whole sign-off run of the mended design has ended SIGNOFF PASS, and no release run
+`signoff/pending`; with the bench run `trackers` added it still reads 76.7% (commit db9a8c8). No whole sign-off run of the mended design has ended SIGNOFF PASS, and no release run
 has been made.
 
 The table below holds release 1.1's figures: A0 and B0 on layout d4-7 and the grade on g1-3, all from
@@ -199,10 +198,11 @@ the tools named in `tools/README.rst`, which also gives their versions and which
   the second tracker of a pair retires, the count shifted when an operation arrives, and the tracker
   age logic's write hit), one in a landing bank pointer, one in the delivery unit's
   `record_write + 1`, one in a die-queue SRAM's registered enable and one in the front region's
-  clock-gate enable. The bench run `trackers` answers the age-logic survivor (it fails on a copy of
-  the RTL with that change); the order survivors need a run that predicts the pick with several
-  operations per die, and the mutant check has not been run on the new bench
-  (`runs/port_faults.rst`).
+  clock-gate enable. The bench run `trackers` was added for the age-logic survivor but does not
+  catch it: it fails on a copy with the whole write hit inverted, while the drawn mutant inverts one
+  write slot's die compare. The mutant check on the bench with `trackers` (commit db9a8c8) read the
+  same 76.7% and 95% in control logic. The survivors need a run that predicts the pick while dies hold
+  several operations and queue writes wait (`runs/port_faults.rst`).
 - B0's worst transition: with slew repaired to 5% under 90 ps, sign-off read 90.69 ps at one pin where
   the ECO's extraction read 85.3 ps. The ECO now repairs to 12% under the limit (69 buffers), and
   sign-off's `electrical` check reads 88.5 ps; the rest of B0's sign-off was not run again.
