@@ -67,10 +67,10 @@
       "+test=latency+bank_trickle+bank_pause+bank_stream",
       "+test=core_reset+reset_access",
       "+test=ring_reset",
-      "+test=backpressure",
+      "+test=backpressure+cpl_hold",
       "+test=errors",
       "+test=merge",
-      "+test=deadlock+pick_order+trackers",
+      "+test=deadlock+pick_order+trackers+pick_cache",
       "+test=gated_reset+done_wait",
       "+test=mix +seed=1",
       "+test=mix +seed=2 +ctrl=4 +merge_idle=1"

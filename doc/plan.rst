@@ -186,7 +186,10 @@ The delivery unit keeps per slot the tag, unit index, whether the unit is next i
 allocated, and is set for a waiting slot when the unit before it finishes streaming. A slot that is
 landed and next is deliverable. Delivery streams one unit as 128 reads, one bank a cycle, chooses the
 next deliverable unit while the current one streams, frees the slot after its last read and posts a
-completion after a command's last unit.
+completion after a command's last unit. Completions wait in a queue of four entries behind the
+completion register. A unit starts only while the queued completions and the units started but not
+finished number fewer than four, so a started unit's completion always finds an entry; with
+``cpl_ready`` low the stream therefore stops once five completions wait.
 
 Landing slots
 -------------

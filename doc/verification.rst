@@ -236,6 +236,20 @@ Runs
        3,000 cycles, and then the same for dies 4 to 7. In each round every channel must send four
        array reads within 1,500 cycles, before any completes
      - Tracker binding and release at both ends of the ``DIES`` range
+   * - ``test=pick_cache``
+     - ``MERGE_IDLE`` = 1 and cache reads of 1,200 cycles. On every channel die 0 gets three units,
+       so that its first cache read holds a cache record, a page record and a head, and die 1 then
+       reads, sends and retires one unit while that cache read goes on. ``ch<c>_cmd_ready`` is held
+       low while die 0's second cache read ends, and die 1 gets a second unit. When the ready rises,
+       the commands must be die 0's data-out, die 0's cache end, die 1's array read, die 1's
+       data-out and die 0's data-out, in that order
+     - Oldest-first pick after a retirement of another tracker
+   * - ``test=cpl_hold``
+     - ``cpl_ready`` held low while one single-unit command on each channel lands at once; exactly
+       five units must stream and five completions wait (four queue entries and the completion
+       register). Four rounds, each after one more command streamed with ``cpl_ready`` high, start at
+       every count of started units modulo 4
+     - Completion capacity of the delivery unit
 
 The errors run then sweeps every channel and die:
 
@@ -267,6 +281,12 @@ The six port runs drive one rule each at the ports, and each checks that its cas
   bind to the trackers in arrival order, and only the grants of the first round leave the pick with
   another order. Below eight trackers the later dies of a round bind as trackers free, and the
   binding rule of the plan puts their reads in arrival order too.
+- ``pick_cache`` checks each channel's whole command sequence after the ready rises, and that die 0
+  sent its two cache reads and die 1 its first data-out before the ready fell. The order it checks
+  is the requirements' oldest-first pick: die 0's third unit arrived long before die 1's second.
+- ``cpl_hold`` holds the delivery unit to the capacity that the plan gives it (Data flow). The
+  specification does not bound how many completions the block holds while ``cpl_ready`` is low, so
+  this checks the design, not the interface.
 - ``reset_access`` takes a reset as meeting the access when ``core_rst_n`` falls at least three ring
   cycles before the ring edge that takes the response header (two for the ring node's reset
   synchronizer and one for its response register). The specification does not say how late a reset
@@ -299,7 +319,8 @@ with ``test=mix,seed=3``, ``test=deadlock`` and ``test=merge``.
 Both benches run the six port runs. Sign-off takes at most twelve runs, so its list in
 ``design.json`` joins the port runs to four of the main runs:
 ``test=latency+bank_trickle+bank_pause+bank_stream``, ``test=core_reset+reset_access``,
-``test=deadlock+pick_order+trackers`` and ``test=gated_reset+done_wait``; ``trackers`` runs in
+``test=deadlock+pick_order+trackers+pick_cache`` and ``test=gated_reset+done_wait``, and
+``cpl_hold`` joins ``test=backpressure+cpl_hold``; ``trackers``, ``pick_cache`` and ``cpl_hold`` run in
 both benches too. Each test after the first starts
 from a core reset, a new reference model and the default settings of the models, as a run of its own
 would.
@@ -383,7 +404,7 @@ Known gaps
   The same holds for a memory enable that repeats a harmless access.
 - The specification does not say how many completions the block holds while ``cpl_ready`` is low
   before the stream waits, so the stream's rate is checked only in the workload run, where
-  ``cpl_ready`` stays high. The backpressure run sees up to five completions held back.
+  ``cpl_ready`` stays high; ``cpl_hold`` checks the plan's capacity of five held completions.
 - The order in which landing ports take a bank is free, so bank arbitration is checked through the
   data that lands and, in the bank runs, through the rate of one port while another is slow.
 - Scan is held off in the functional bench, and ``scan_out`` is checked only by the shift bench of the

@@ -44,6 +44,8 @@ BENCH_RUNS ?= test=workload \
               test=mix,seed=1 \
               test=mix,seed=2,ctrl=4,merge_idle=1 \
               test=trackers \
+              test=pick_cache \
+              test=cpl_hold \
               $(BENCH_PORT_RUNS)
 
 # DIES
@@ -63,6 +65,8 @@ BENCH_FEW_TRACKER_RUNS := test=heldback \
 BENCH_DIES_RUNS ?= test=mix,seed=3 \
                    test=deadlock \
                    test=trackers \
+                   test=pick_cache \
+                   test=cpl_hold \
                    test=merge \
                    $(BENCH_PORT_RUNS) \
                    $(if $(filter 8,$(BENCH_DIES)),,$(BENCH_FEW_TRACKER_RUNS))

@@ -504,6 +504,113 @@ module cowbell_tb;
     end_checks();
   endtask
 
+  // COMMANDS AFTER A HELD LINK
+  // Every command transferred on a channel, as die * 8 + op, while its flag is set.
+  bit watch_outs[8];
+  int out_order[8][$];
+
+  always @(posedge core_clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (watch_outs[c] && cmd_valid[c] === 1'b1 && cmd_ready[c] === 1'b1)
+        out_order[c].push_back(int'(cmd_data[c][5:0]));
+    end
+  end
+
+  // PICK AFTER A RETIREMENT DURING A CACHE READ
+  // On every channel: die 0 gets three single-unit operations, so that its array read is followed by
+  // a cache read of 1,200 cycles that holds all three (cache record, page record and head). Die 1
+  // then gets an operation with a read of 30 cycles, which is sent, read out and retired while die
+  // 0's cache read goes on. Die 0's second cache read follows, and the command link is held while
+  // it ends, so that its data-out waits in the command register. Die 1 then gets a second
+  // operation. When the link frees, die 0's cache end for its third operation must go before die
+  // 1's array read, since that operation arrived long before. Die 1's read of 30 cycles then ends
+  // before die 0's cache end of 1,200, so its data-out goes first.
+  task automatic run_pick_cache(int tag = 20);
+    int expected[$] = '{0 * 8 + 3, 0 * 8 + 2, 1 * 8 + 0, 1 * 8 + 3, 0 * 8 + 3};
+    reg_write(REG_MERGE_IDLE, 32'd1);
+    cfg.cache_min = 1200;
+    cfg.cache_max = 1200;
+    for (int c = 0; c < 8; c++)
+      cfg.read_once[c][0] = 30;
+    for (int u = 0; u < 3; u++)
+      for (int c = 0; c < 8; c++)
+        send_command(tag + 8 * u + c, '{address(c, 0, 0, 12'h740 + c, 20 + u, 0)});
+    core_cycles(200);
+    for (int c = 0; c < 8; c++) begin
+      if (cfg.die_op_count[c][0][1] != 1)
+        bench_error($sformatf("ch%0d: die 0 sent no cache read within 200 cycles", c));
+      cfg.read_once[c][1] = 30;
+    end
+    for (int c = 0; c < 8; c++)
+      send_command(tag + 24 + c, '{address(c, 1, 0, 12'h750 + c, 24, 0)});
+    core_cycles(1600);
+    for (int c = 0; c < 8; c++) begin
+      if (cfg.die_op_count[c][1][3] != 1 || cfg.die_op_count[c][0][1] != 2)
+        bench_error($sformatf("ch%0d: die 1's data-out or die 0's second cache read did not go out", c));
+      cfg.cmd_hold[c] = 1;
+      cfg.read_once[c][1] = 30;
+    end
+    core_cycles(1000);
+    for (int c = 0; c < 8; c++)
+      send_command(tag + 32 + c, '{address(c, 1, 0, 12'h760 + c, 25, 0)});
+    core_cycles(300);
+    for (int c = 0; c < 8; c++) begin
+      if (cmd_valid[c] !== 1'b1 || cmd_data[c][5:0] !== 6'(0 * 8 + 3))
+        bench_error($sformatf("ch%0d: die 0's data-out does not wait in the command register", c));
+      out_order[c].delete();
+      watch_outs[c] = 1'b1;
+      cfg.cmd_hold[c] = 0;
+    end
+    wait_done(40000);
+    for (int c = 0; c < 8; c++) begin
+      string seen = "";
+      watch_outs[c] = 1'b0;
+      foreach (out_order[c][j])
+        seen = {seen, $sformatf(" op%0d/die%0d", out_order[c][j] % 8, out_order[c][j] / 8)};
+      $display("cowbell_tb: ch%0d commands after the link freed:%s", c, seen);
+      if (out_order[c] != expected)
+        bench_error($sformatf("ch%0d: commands after the link freed were%s; due: op3/die0 op2/die0 op0/die1 op3/die1 op3/die0",
+                              c, seen));
+    end
+    end_checks();
+  endtask
+
+  // COMPLETIONS HELD
+  // With cpl_ready held low, eight single-unit commands land at once, one on each channel. The
+  // delivery unit starts a unit only while its queued completions and the units it has started but
+  // not finished number fewer than four, and the completion register holds one more, so exactly
+  // five units must stream and five completions wait. Each of four rounds first streams one more
+  // command with cpl_ready high, so that the rounds start at every count of started units modulo 4.
+  task automatic run_cpl_hold(int tag = 20);
+    reg_write(REG_MERGE_IDLE, 32'd1);
+    cfg.read_min = 30;
+    cfg.read_max = 60;
+    for (int round = 0; round < 4; round++) begin
+      int first;
+      int streamed;
+      int held;
+      cfg.cpl_ready_percent = 100;
+      send_command(tag, '{address(round, 1, 0, 12'h780 + round, 30, 0)});
+      wait_done(20000);
+      cfg.cpl_ready_percent = 0;
+      core_cycles(4);
+      first = model.units_streamed;
+      for (int c = 0; c < 8; c++)
+        send_command(tag + 1 + c, '{address(c, 0, 0, 12'h790 + 8 * round + c, 31, 0)});
+      core_cycles(3000);
+      streamed = model.units_streamed - first;
+      held = model.completions_due.size();
+      $display("cowbell_tb: round %0d: %0d units streamed and %0d completions held with cpl_ready low",
+               round, streamed, held);
+      if (streamed != 5 || held != 5)
+        bench_error($sformatf("round %0d: %0d units streamed and %0d completions held with cpl_ready low; the delivery unit's capacity is 5",
+                              round, streamed, held));
+      cfg.cpl_ready_percent = 100;
+      wait_done(20000);
+    end
+    end_checks();
+  endtask
+
   // RUN END
   task automatic end_fail(string reason);
     $display("BENCH FAIL %s", reason);
@@ -1967,6 +2074,8 @@ module cowbell_tb;
       "pick_order":   run_pick_order(channel_arg(2));
       "reset_access": run_reset_access();
       "trackers":     run_trackers();
+      "pick_cache":   run_pick_cache();
+      "cpl_hold":     run_cpl_hold();
       default:        end_fail($sformatf("unknown test %s", name));
     endcase
   endtask
