@@ -169,6 +169,53 @@ the same seven survivors, and 95% (19 of 20) in control logic. The order survivo
 a run that predicts the pick while dies hold several operations and queue writes wait; until then
 ``signoff/pending`` lists the mutant check of A0 and B0.
 
+Two bench runs followed (commit 2affc3d). To see which bit each survivor changes, sign-off's own
+mutated netlist of the record run (``mutants/mutated.v``, where ``+signoff_mutant=N`` switches
+mutant N on) was simulated with the bench in the simulator, one run per mutant and test, and the
+registers named in the netlist were traced:
+
+- Survivor 0 is the lowered count of pair 0-1 for the first tracker's third operation in channel 4,
+  not for its oldest one: a run in which the second tracker retires while the first holds one
+  operation (kept out of the tree) moved the mutated netlist's count for index 2 from 0 to 3 and
+  left the pick unchanged. ``pick_cache`` gives die 0 three operations (the first cache read holds
+  a cache record, a page record and a head), lets die 1 read and retire a unit meanwhile, and holds
+  the link while die 0's second cache read ends; die 0's cache end must then go before die 1's next
+  array read. It fails on mutant 0 in channel 4 alone and passes on the RTL at ``DIES`` = 4 and 8.
+- Survivor 5 (bit 1 of ``record_write + 1`` stuck at 1) adds 2 to the count of started units after
+  every other start, so with ``cpl_ready`` low the stream stops with three completions held instead
+  of five. ``cpl_hold`` holds ``cpl_ready`` low while eight single-unit commands land and checks that
+  five units stream and five completions wait, in four rounds that start at each count of started
+  units modulo 4. It fails on mutant 5 in its first round. The specification does not bound this
+  number, so the run checks the capacity that the plan now states (Data flow).
+
+``signoff run signoff/cowbell.toml --only design,bench,mutants`` on commit 2affc3d: bench 16 of 16,
+mutants 83.3% (25 of 30) against 85%, control 95% (19 of 20), the bench figures unchanged. The five
+survivors, as read from the RTL and from port traces of the mutated netlist against the unmutated
+one in the bench runs workload, idle, mix, gated_reset, backpressure, merge and deadlock:
+
+- 22, ``operations[i] == 2'(k + 1)`` stuck at 1 in channel 6's shifted count: when a tracker with one
+  operation retires it and takes a new one in the same cycle, the mutant also writes the entry of a
+  second operation, which the tracker does not hold; the next arrival writes that entry before it is
+  read. No port trace differed.
+- 8, die queue 3's registered SRAM enable stuck at 1: the SRAM repeats its last access while idle,
+  which rewrites the same word or reads data that nothing takes. No port trace differed.
+- 13, the front region's clock-gate enable stuck at 1: the region's clock never stops.
+  ``desc_ready`` falls a cycle earlier as the region stops, while no descriptor is offered. A probe
+  that offered a descriptor at 64 offsets after the one before saw it wait one cycle at most, with
+  and without the mutant, where the specification allows two.
+- 21, channel 5's write-slot die compare for die 6 inverted: die 6 looks live while another die's
+  operation waits in that slot, for a cycle at a time, and its tracker binding shifts by a cycle or
+  two. Command timing differs in the deadlock and mix runs; the binding and pick orders that the
+  bench checks hold.
+- 4, a bit of landing's bank pointer forced to 1: after an even port wins that bank the next odd
+  port loses its turn. Port traces differ in ``dat_ready``; the specification leaves the order in
+  which ports take a bank free, and in a probe with all eight decoders sending every cycle each port
+  landed its units at the same rate with and without the mutant.
+
+The probes and traces used copies of the bench that are not kept in the tree. No check at the ports
+grounded in the specification or the plan was found for these five, so ``signoff/pending`` lists the
+mutant check of A0 and B0 at 83.3%, and release 1.2 cannot be signed off on this draw.
+
 The 1.0 GHz grade was laid out again from the mended RTL (``make grade``, layout g1-4, final DEF MD5
 219e3ecbe30eaceb3838a1ee3168ee77): utilization 49.0% at the floorplan in A0's core, routed setup
 +38.2 ps at SS and hold +23.0 / +10.2 ps (SS / FF) in the flow's own timing, hold buffers 5.72%;
