@@ -216,6 +216,13 @@ The probes and traces used copies of the bench that are not kept in the tree. No
 grounded in the specification or the plan was found for these five, so ``signoff/pending`` lists the
 mutant check of A0 and B0 at 83.3%, and release 1.2 cannot be signed off on this draw.
 
+The grade's mutant check on the same bench (``signoff run signoff/cowbell_1g.toml --only mutants``,
+commit 816d662, 1,395 s) draws the same 30 and catches 26 (86.7%, at least 85) and 20 of 20 in
+control logic, so its pending row is gone. Survivor 21 is caught there by the errors run, at the
+grade's period of 1.0 ns: the run's goal that every landing slot take at least two decode errors and
+two short units was missed. That goal checks the run's own stimulus, and which slot a unit takes
+follows command timing, which the mutant shifts; at 1.111 ns the same mutant left the goal met.
+
 The 1.0 GHz grade was laid out again from the mended RTL (``make grade``, layout g1-4, final DEF MD5
 219e3ecbe30eaceb3838a1ee3168ee77): utilization 49.0% at the floorplan in A0's core, routed setup
 +38.2 ps at SS and hold +23.0 / +10.2 ps (SS / FF) in the flow's own timing, hold buffers 5.72%;
