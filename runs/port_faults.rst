@@ -155,6 +155,15 @@ Sign-off runs
   ba39875e898219b95a775fbeb0e2b30f). ``signoff run signoff/cowbell_b0.toml --only electrical`` on it:
   13 of 13, worst slew 88.5 ps at SS on a scan-enable pin.
 
+- B0, ``signoff run signoff/cowbell_b0.toml --record`` on a clean clone of commit 2affc3d, with the
+  layouts that a ``make signoff-builds`` of that clone's parent c2b1c8a rebuilt bit for bit (A0 final
+  DEF f2a82757..., B0 ba39875e..., grade 219e3ecb...), which the later commits do not touch: SIGNOFF
+  OPEN, 28 checks passed and ``mutants`` open at 83.3% (the pending row). Setup +104.3 ps at SS,
+  hold +16.0 / +12.2 / +5.5 ps at SS / TT / FF, worst transition 88.5 ps (``electrical`` 13 of 13),
+  104.5 mW, cell area 17,491 um2, lines 99.9% and branches 99.7% by the main bench, ``gatesim`` 24
+  of 24 with the new runs on B0's netlists, ``frozen`` 9 of 9. The audit's four checks reported at
+  6,121 s. The run renewed B0's rows of ``runs/signoff.csv``.
+
 Mutants
 -------
 

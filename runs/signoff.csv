@@ -46,7 +46,7 @@ cowbell_b0,bench_load_from_ns,258
 cowbell_b0,bench_load_to_ns,33570.5
 cowbell_b0,bench_read_units_per_us,1.731
 cowbell_b0,bench_stream_cycles_per_unit,128
-cowbell_b0,cell_area_um2,17486.5
+cowbell_b0,cell_area_um2,17491.2
 cowbell_b0,core_area_um2,81646.6
 cowbell_b0,die_area_um2,84144.3
 cowbell_b0,excepted_endpoints,676
@@ -54,8 +54,8 @@ cowbell_b0,exceptions,24
 cowbell_b0,hold_slack_ns,0.005523
 cowbell_b0,max_delays_ns,11.111
 cowbell_b0,period_ns,1.111
-cowbell_b0,power_mw,104.478
-cowbell_b0,setup_slack_ns,0.104815
+cowbell_b0,power_mw,104.484
+cowbell_b0,setup_slack_ns,0.104349
 cowbell_b0,synth_cells,84419
 cowbell_b0,timed_endpoints,97218
-cowbell_b0,wire_length_um,952708
+cowbell_b0,wire_length_um,952763
