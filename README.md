@@ -29,21 +29,28 @@ later), B0 redone by its ECO on d4-8, and the 1.0 GHz grade laid out again (layo
 now keeps every A0 register, and its own check fails on a moved or resized register
 (`runs/port_faults.rst`).
 
-What stands, from runs on commit db9a8c8 and its parents (`runs/port_faults.rst`):
+What stands, from runs on commits 2affc3d to 52b7c37, whose layouts a `make signoff-builds` of a
+clean clone of commit c2b1c8a rebuilt bit for bit (`runs/port_faults.rst`):
 
 | Item | A0 (d4-8) | B0 (ECO on d4-8) | 1.0 GHz grade (g1-4) |
 |---|---|---|---|
-| Whole sign-off run | FAIL on `mutants` alone: 76.7% (23 of 30) against 85%, 27 checks passed (record run, before the ECO and bench changes below) | `electrical` failed at 90.69 ps before the ECO's slew margin went from 5% to 12%; now `electrical` 13 of 13 (88.5 ps); the other checks passed in the record run but `mutants`, which reads as A0's; no whole run since | not run on the mended RTL |
-| Setup / hold at the worst corner | +104.8 / +10.5 ps (sign-off) | +104.8 / +5.5 ps (sign-off, before the margin change); +102.2 / +6.2 ps in the ECO's own timing after it | +38.2 / +10.2 ps in the flow's own timing |
+| Whole sign-off run | FAIL on `mutants` alone: 76.7% (23 of 30) against 85%, 27 checks passed (record run on the bench before `pick_cache` and `cpl_hold`) | OPEN: 28 checks passed, `mutants` open at 83.3% (25 of 30) against 85% (record run, commit 2affc3d) | not run on the mended RTL; `mutants` alone: 86.7% (26 of 30), passed |
+| Mutants, main bench alone | 83.3% (25 of 30), control 95% (`--only mutants`, commit 2affc3d) | reads as A0's | 86.7% (26 of 30), control 100% |
+| Setup / hold at the worst corner | +104.8 / +10.5 ps (sign-off) | +104.3 / +5.5 ps (sign-off) | +38.2 / +10.2 ps in the flow's own timing |
+| Max transition | 120 ps limit; `electrical` 13 of 13 | 88.5 ps against 90 ps; `electrical` 13 of 13 | |
 | Cells changed by the ECO | | 69 buffers added of 137,452 cells (0.050%), none moved, resized or removed; all 23,595 registers kept (`check-eco`) | |
 | Own checks of layout and netlist, and their bad inputs | pass | pass | pass |
 | Utilization at floorplan, 313.04 x 260.82 um core | 48.9% | same outline | 49.0% |
-| Power on the workload; cell area | 104.5 mW; 17,486 um2 (sign-off) | 104.5 mW (sign-off) | |
+| Power on the workload; cell area | 104.5 mW; 17,486 um2 (sign-off) | 104.5 mW; 17,491 um2 (sign-off) | |
 | Global route overflow | 88 edges over by one track (`runs/congestion_a0_d4_8.png`) | the same | |
 
-Open: the mutant check of A0 and B0 (and of the grade, 83.3% on the earlier RTL) is listed in
-`signoff/pending`; with the bench run `trackers` added it still reads 76.7% (commit db9a8c8). No whole sign-off run of the mended design has ended SIGNOFF PASS, and no release run
-has been made.
+Open: the mutant check of A0 and B0 reads 83.3% (25 of 30) against 85% and is listed in
+`signoff/pending`, so no release run can pass. Of the five survivors, two change no output in any
+reachable state by reading of the RTL, two only shift timing that no rule of the specification
+bounds, and one changes the order in which landing ports take a bank, which the specification leaves
+free (`runs/port_faults.rst`, Mutants). No whole sign-off run of the mended design has ended SIGNOFF
+PASS, and no release run has been made. A0's whole run on the current bench was started and is
+not part of these figures.
 
 The table below holds release 1.1's figures: A0 and B0 on layout d4-7 and the grade on g1-3, all from
 the RTL of commit aa3b528, which commit 7a34215 builds. One `make -k signoff
@@ -193,33 +200,27 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 
 ## Open items
 
-- Mutants: on layout d4-8's RTL the bench catches 23 of 30 (76.7%, under the 85% bar), listed in
-  `signoff/pending`. Three survivors sit in the arbiter's arrival-order logic (the count kept when
-  the second tracker of a pair retires, the count shifted when an operation arrives, and the tracker
-  age logic's write hit), one in a landing bank pointer, one in the delivery unit's
-  `record_write + 1`, one in a die-queue SRAM's registered enable and one in the front region's
-  clock-gate enable. The bench run `trackers` was added for the age-logic survivor but does not
-  catch it: it fails on a copy with the whole write hit inverted, while the drawn mutant inverts one
-  write slot's die compare. The mutant check on the bench with `trackers` (commit db9a8c8) read the
-  same 76.7% and 95% in control logic. The survivors need a run that predicts the pick while dies hold
-  several operations and queue writes wait (`runs/port_faults.rst`).
-- B0's worst transition: with slew repaired to 5% under 90 ps, sign-off read 90.69 ps at one pin where
-  the ECO's extraction read 85.3 ps. The ECO now repairs to 12% under the limit (69 buffers), and
-  sign-off's `electrical` check reads 88.5 ps; the rest of B0's sign-off was not run again.
+- Mutants: on A0's RTL (commit dc76efe) the main bench catches 25 of 30 (83.3%, under the 85% bar),
+  listed in `signoff/pending` for A0 and B0. The bench runs `pick_cache` and `cpl_hold` caught two of
+  the seven survivors of the record run (the lowered count of a retiring pair and the delivery
+  unit's `record_write + 1`). The five left: the shifted count of an arriving operation (channel 6)
+  and the registered enable of die queue 3's SRAM change no output in any reachable state, by reading
+  of the RTL; the front region's clock-gate enable and one write slot's die compare in channel 5's
+  tracker age logic shift timing only; a bit of landing's bank pointer changes the order in which
+  ports take a bank, which the specification leaves free. Port traces of sign-off's mutated netlist
+  against the unmutated one agree with that reading (`runs/port_faults.rst`, Mutants). No check
+  grounded in the specification or the plan was found for them, so A0 and B0 cannot be signed off
+  on this draw.
 - Global route leaves 88 gcell edges over the adjusted capacity by one track in A0 (d4-8; 80 in
   d4-7), and 32 in the grade g1-3, all with free tracks; detailed routing is clean (`runs/a0_closure.rst`,
   `runs/grade_closure.rst`). Three attempts on each layout did not reach none; the rest lie at the
   bank seam, the SRAM pin edges and the channels' port entries that A0's outline fixes. No region
   holds the plan's datapath placement (read multiplexer north, write paths south); no worst path or
   overflow of the grade points at it.
-- The grade is not signed off. Its whole run misses `mutants` alone (83.3% against 85%): mutant 6,
-  bit 1 of the delivery unit's `record_write + 1` stuck at 1, is caught by the `backpressure` run
-  at 1.111 ns and survives it at 1.0 ns. A trace of a mutated copy with a shadow counter
-  (`scripts/mutant_room_trace.sh`, `runs/grade_closure.rst`) shows that the mutant only holds back
-  command starts and never lets an extra one through, so every output stays correct; the run's
-  goal of four completions held back at once fails at 1.111 ns (3) and is met at 1.0 ns (4), and no
-  run checks the start rate while completions are held back. The grade's sign-off has not been run on
-  the mended RTL (layout g1-4).
+- The grade is not signed off: its whole sign-off has not been run on the mended RTL (layout g1-4).
+  Its mutant check on the current bench passes alone (86.7%, 26 of 30): `cpl_hold` now checks the
+  start rate while completions are held back, which catches `record_write + 1` at both periods, and
+  the errors run's slot goal catches the write-slot mutant at 1.0 ns.
 - Hold buffers left in the grade (5.20% of its cell area) are mostly on input ports, whose minimum
   input delay of 0 counts from an early reference register, and in front of the SRAMs, whose
   typical-only views ask 50 ps of hold at every pin (`runs/hold_buffers_a0.rst`). The chain order
