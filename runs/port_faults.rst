@@ -164,6 +164,11 @@ Sign-off runs
   of 24 with the new runs on B0's netlists, ``frozen`` 9 of 9. The audit's four checks reported at
   6,121 s. The run renewed B0's rows of ``runs/signoff.csv``.
 
+- A0, ``signoff run signoff/cowbell.toml --record`` on the same clone after B0's run: SIGNOFF OPEN, 27
+  checks passed and ``mutants`` open at 83.3%; every recorded figure equal to the d4-8 record (setup
+  +104.8 ps, hold +10.5 ps, 104.5 mW, 17,486 um2), ``gatesim`` 24 of 24 with the new runs on A0's
+  netlists. The audit's four checks reported at 6,776 s.
+
 Mutants
 -------
 

@@ -88,7 +88,7 @@ grade_whole_g1_3,cowbell_1g routed,"whole run --record: FAIL on mutants alone (8
 release_a0_1_1,cowbell (81232 cells) routed,"release 1.1 run from make -k signoff on a clean clone of 7a34215 (--release: PASS, 29 checks, lock and record compared)",112.3,0.0,10.6,80 (none short of tracks),0,16577.2,signoff_whole.rst
 release_b0_1_1,cowbell B0 (6 buffers added) routed,"release 1.1 run from the same make signoff (--release: PASS, 30 checks, frozen 8 of 8, lock and record compared)",112.3,0.0,5.6,80 (none short of tracks),0,,signoff_whole.rst
 release_1g_1_1,cowbell_1g routed,"release 1.1 run from the same make signoff, stopped unfinished after 63 minutes (22 checks passed, mutants failed at 83.3%, audit checks not reported)",32.6,0.0,6.2,32 (none short of tracks),0,16981.8,signoff_whole.rst
-d4-8,cowbell (84432 cells) routed,"final; sign-off --record: FAIL on mutants alone (76.7%), 27 checks passed",104.8,0.0,10.5,88 (flow's global route),0,17485.8,port_faults.rst
+d4-8,cowbell (84432 cells) routed,"final; sign-off --record: FAIL on mutants alone (76.7%), 27 checks passed; again with pick_cache and cpl_hold (commit 2affc3d): OPEN, mutants 83.3% pending",104.8,0.0,10.5,88 (flow's global route),0,17485.8,port_faults.rst
 b0_d4-8_slew5,cowbell B0 on d4-8 (8 buffers added) routed,"ECO; sign-off --record --only timing: FAIL electrical (90.69 ps over 90 ps)",104.8,0.0,5.5,,0,17486.5,port_faults.rst
 b0_d4-8_slew12,cowbell B0 on d4-8 (69 buffers added) routed,"ECO; sign-off --record (commit 2affc3d): OPEN, 28 checks passed, mutants 83.3% pending; ECO's own timing setup +102.2 ps hold +6.2 ps",104.3,0.0,5.5,,0,17491.2,port_faults.rst
 g1-4,cowbell_1g (mended RTL) routed,"final; flow's own timing; sign-off --only mutants (commit 816d662): 86.7%; whole run not made",38.2,0.0,10.2,,0,18137.2,port_faults.rst

@@ -34,7 +34,7 @@ clean clone of commit c2b1c8a rebuilt bit for bit (`runs/port_faults.rst`):
 
 | Item | A0 (d4-8) | B0 (ECO on d4-8) | 1.0 GHz grade (g1-4) |
 |---|---|---|---|
-| Whole sign-off run | FAIL on `mutants` alone: 76.7% (23 of 30) against 85%, 27 checks passed (record run on the bench before `pick_cache` and `cpl_hold`) | OPEN: 28 checks passed, `mutants` open at 83.3% (25 of 30) against 85% (record run, commit 2affc3d) | not run on the mended RTL; `mutants` alone: 86.7% (26 of 30), passed |
+| Whole sign-off run | OPEN: 27 checks passed, `mutants` open at 83.3% (25 of 30) against 85% (record run, commit 2affc3d; figures equal to the earlier record) | OPEN: 28 checks passed, `mutants` open at 83.3% (25 of 30) against 85% (record run, commit 2affc3d) | not run on the mended RTL; `mutants` alone: 86.7% (26 of 30), passed |
 | Mutants, main bench alone | 83.3% (25 of 30), control 95% (`--only mutants`, commit 2affc3d) | reads as A0's | 86.7% (26 of 30), control 100% |
 | Setup / hold at the worst corner | +104.8 / +10.5 ps (sign-off) | +104.3 / +5.5 ps (sign-off) | +38.2 / +10.2 ps in the flow's own timing |
 | Max transition | 120 ps limit; `electrical` 13 of 13 | 88.5 ps against 90 ps; `electrical` 13 of 13 | |
@@ -49,8 +49,7 @@ Open: the mutant check of A0 and B0 reads 83.3% (25 of 30) against 85% and is li
 reachable state by reading of the RTL, two only shift timing that no rule of the specification
 bounds, and one changes the order in which landing ports take a bank, which the specification leaves
 free (`runs/port_faults.rst`, Mutants). No whole sign-off run of the mended design has ended SIGNOFF
-PASS, and no release run has been made. A0's whole run on the current bench was started and is
-not part of these figures.
+PASS, and no release run has been made.
 
 The table below holds release 1.1's figures: A0 and B0 on layout d4-7 and the grade on g1-3, all from
 the RTL of commit aa3b528, which commit 7a34215 builds. One `make -k signoff
