@@ -93,7 +93,7 @@ Figures of A0 and B0 marked "sign-off" come from the whole sign-off runs `signof
 signoff/cowbell.toml --record` (A0) and `signoff run signoff/cowbell_b0.toml --record` (B0) on
 layout d4-7, which commits ff828dc to 7a34215 rebuild, and the release 1.0.1 and 1.1 runs
 from the clean clones of commits 844cccf and 7a34215 gave the same figures (run records `runs/a0_closure.rst`,
-`runs/b0_eco.rst` and `runs/signoff_whole.rst`, excerpts in `runs/signoff_excerpt.txt`; the figures
+`runs/b0_eco.rst` and `runs/signoff_whole.rst`, excerpts in `runs/signoff_excerpt.txt` (d4-7) and `runs/signoff_excerpt_d4_8.txt` (d4-8, release 1.2 so far); the figures
 of `runs/signoff.csv` at commit 7a34215, which now holds the record runs of d4-8). The grade's figures marked "sign-off" come from its whole run `signoff run
 signoff/cowbell_1g.toml --record` (SIGNOFF FAIL on `mutants` alone) on layout g1-3, which commits
 5978c7f and later build; its bench figures from `signoff run signoff/cowbell_1g.toml --only
