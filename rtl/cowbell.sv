@@ -334,6 +334,8 @@ module cowbell
   logic [7:0]         bt_end;
   logic [7:0]         bt_error;
   logic [7:0]         bt_zero;
+  logic [7:0]         zu_valid;
+  logic [7:0][3:0]    zu_slot;
 
   // LANDING AND DELIVERY
   logic               al_valid;
@@ -549,6 +551,8 @@ module cowbell
     .bt_end        (bt_end),
     .bt_error      (bt_error),
     .bt_zero       (bt_zero),
+    .zu_valid      (zu_valid),
+    .zu_slot       (zu_slot),
     .dat_err_event (dat_err_event),
     .length_event  (length_event),
     .busy          (port_busy)
@@ -582,6 +586,8 @@ module cowbell
     .bt_end   (bt_end),
     .bt_error (bt_error),
     .bt_zero  (bt_zero),
+    .zu_valid (zu_valid),
+    .zu_slot  (zu_slot),
     .al_valid (al_valid),
     .al_ready (al_ready),
     .al_slot  (al_slot),

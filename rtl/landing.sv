@@ -36,6 +36,8 @@ module landing
   input  logic [7:0]        bt_end,
   input  logic [7:0]        bt_error,
   input  logic [7:0]        bt_zero,
+  input  logic [7:0]        zu_valid,
+  input  logic [7:0][3:0]   zu_slot,
 
   // TO DELIVERY
   output logic              al_valid,
@@ -429,17 +431,24 @@ module landing
   // LANDED UNITS
 
   // A unit is landed once the first beat of its last word is in a gather register. The rest of that
-  // word follows within three cycles, and the stream reads it last of the unit's 128 words; a unit
-  // streamed as zeros is not read. The slot is read from the gather register's row in the next cycle.
+  // word follows within three cycles, and the stream reads it last of the unit's 128 words. The slot
+  // is read from the gather register's row in the next cycle. A unit streamed as zeros is never read
+  // and is landed by its port instead.
   always_comb begin
     landed_set = '0;
     landed_set_error = '0;
     landed_set_zero = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (ended[b]) begin
+      if (ended[b] && !ended_zero[b]) begin
         landed_set[gather_row[b][7:4]] = 1'b1;
         landed_set_error[gather_row[b][7:4]] = ended_error[b];
-        landed_set_zero[gather_row[b][7:4]] = ended_zero[b];
+      end
+    end
+    for (int p = 0; p < CHANNELS; p++) begin
+      if (zu_valid[p]) begin
+        landed_set[zu_slot[p]] = 1'b1;
+        landed_set_error[zu_slot[p]] = 1'b1;
+        landed_set_zero[zu_slot[p]] = 1'b1;
       end
     end
     if (take_any && take_error) begin

@@ -31,6 +31,10 @@ module landing_port
   output logic              bt_error,
   output logic              bt_zero,
 
+  // UNITS STREAMED AS ZEROS
+  output logic              zu_valid,
+  output logic [3:0]        zu_slot,
+
   // EVENTS
   output logic              dat_err_event,
   output logic              length_event,
@@ -67,6 +71,7 @@ module landing_port
   logic [SLOTS-1:0][3:0] order_slot;
   logic [3:0]  order_write;
   logic [3:0]  order_read;    // unit of the next word to be granted
+  logic [3:0]  order_in;      // unit of the beat in the input register
 
   // BEAT BUFFER
   logic [BUFFER_BEATS-1:0][63:0] buffer_data;
@@ -155,12 +160,29 @@ module landing_port
     if (rst) begin
       order_write <= '0;
       order_read <= '0;
+      order_in <= '0;
     end else begin
       if (lp_push)
         order_write <= order_write + 4'd1;
       if (wd_grant && head_end)
         order_read <= order_read + 4'd1;
+      if (in_valid && in_end)
+        order_in <= order_in + 4'd1;
     end
+  end
+
+  // A unit of the wrong length is streamed as zeros and never read, so it is landed as soon as
+  // its last beat is in. Its words still drain to the banks, well before the stream of 128 beats
+  // frees the slot.
+  always_ff @(posedge clk) begin
+    if (rst)
+      zu_valid <= 1'b0;
+    else
+      zu_valid <= in_valid & in_length_error;
+  end
+
+  always_ff @(posedge clk) begin
+    zu_slot <= order_slot[order_in];
   end
 
   // BEAT BUFFER
