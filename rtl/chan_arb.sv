@@ -180,6 +180,45 @@ module chan_arb
     end
   end
 
+  // AGE OF EACH DIE'S OLDEST WAITING OPERATION
+  // A die's oldest operation is its queue head, else its operation waiting for the queue write,
+  // else its open operation. Its age is the number of openings since, 1 to 63.
+  logic [7:0]      write_hit;
+  logic [7:0]      open_hit;
+  logic [5:0]      write_stamp [8];
+  logic [5:0]      open_stamp [8];
+  logic [5:0]      stamp [8];
+  logic [7:0]      live;
+  logic [5:0]      age [8];
+  logic [7:0]      near_limit;
+
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      write_hit[d] = 1'b0;
+      open_hit[d] = 1'b0;
+      write_stamp[d] = '0;
+      open_stamp[d] = '0;
+      for (int s = 0; s < 4; s++) begin
+        logic open_here;
+        logic write_here;
+        open_here = pending_valid[s] & (pending_die[s] == 3'(d));
+        write_here = pending_valid[4 + s] & (pending_die[4 + s] == 3'(d));
+        open_hit[d] = open_hit[d] | open_here;
+        write_hit[d] = write_hit[d] | write_here;
+        open_stamp[d] = open_stamp[d] | (pending_stamp[s] & {6{open_here}});
+        write_stamp[d] = write_stamp[d] | (pending_stamp[4 + s] & {6{write_here}});
+      end
+      stamp[d] = nonempty[d] ? head_stamp[d] : write_hit[d] ? write_stamp[d] : open_stamp[d];
+      live[d] = nonempty[d] | write_hit[d] | open_hit[d];
+      age[d] = stamp_next - stamp[d];
+      near_limit[d] = live[d] & (age[d][5:2] == 4'b1111);
+    end
+  end
+
+  // The splitter registers this at once, so it is formed from its inputs alone and holds while
+  // this region's clock is stopped.
+  assign stamp_hold = |near_limit;
+
   // TRACKER BINDING
   if (DIES == 8) begin : fixed_binding
     always_comb begin
@@ -192,51 +231,11 @@ module chan_arb
     assign detach = '0;
     assign head_allowed = '1;
     assign head_blocked = '0;
-    assign stamp_hold = 1'b0;
   end else begin : dynamic_binding
     logic [DIES-1:0] bound_reg;
     logic [2:0]      die_reg [DIES];
     logic [DIES-1:0] attach;
     logic [2:0]      attach_die;
-
-    // AGE OF EACH DIE'S OLDEST OPERATION
-    // A die's oldest operation is its queue head, else its operation waiting for the queue write,
-    // else its open operation. Its age is the number of openings since, 1 to 63.
-    logic [7:0]      write_hit;
-    logic [7:0]      open_hit;
-    logic [5:0]      write_stamp [8];
-    logic [5:0]      open_stamp [8];
-    logic [5:0]      stamp [8];
-    logic [7:0]      live;
-    logic [5:0]      age [8];
-    logic [7:0]      near_limit;
-
-    always_comb begin
-      for (int d = 0; d < 8; d++) begin
-        write_hit[d] = 1'b0;
-        open_hit[d] = 1'b0;
-        write_stamp[d] = '0;
-        open_stamp[d] = '0;
-        for (int s = 0; s < 4; s++) begin
-          logic open_here;
-          logic write_here;
-          open_here = pending_valid[s] & (pending_die[s] == 3'(d));
-          write_here = pending_valid[4 + s] & (pending_die[4 + s] == 3'(d));
-          open_hit[d] = open_hit[d] | open_here;
-          write_hit[d] = write_hit[d] | write_here;
-          open_stamp[d] = open_stamp[d] | (pending_stamp[s] & {6{open_here}});
-          write_stamp[d] = write_stamp[d] | (pending_stamp[4 + s] & {6{write_here}});
-        end
-        stamp[d] = nonempty[d] ? head_stamp[d] : write_hit[d] ? write_stamp[d] : open_stamp[d];
-        live[d] = nonempty[d] | write_hit[d] | open_hit[d];
-        age[d] = stamp_next - stamp[d];
-        near_limit[d] = live[d] & (age[d][5:2] == 4'b1111);
-      end
-    end
-
-    // The splitter registers this at once, so it is formed from its inputs alone and holds while
-    // this region's clock is stopped.
-    assign stamp_hold = |near_limit;
 
     // The ages are registered, and the order decisions use them a cycle later. An operation
     // opened since is younger than all of them, and an untracked die keeps its oldest operation,
@@ -478,25 +477,64 @@ module chan_arb
   end
 
   // ARRIVAL ORDER
-  // An operation arrives when its tracker asks for it as the head and leaves with the last unit of
-  // its cache record, so a tracker holds up to three in arrival order. Refills may come back in
-  // another order. Trackers that ask in the same cycle count the lower one as older. Take selects
-  // the next counts last, and only one tracker is taken in a cycle.
+  // An operation enters its tracker's order with its refill and leaves with the last unit of its
+  // cache record, so a tracker holds up to three, oldest first. The refill ranks it by its stamp
+  // against the operations that the other trackers hold. A held operation 63 openings old is
+  // marked old and stays older than any refill, whose age the splitter's hold keeps below 63.
+  // One refill and one take happen in a cycle at most, and take selects the next counts last.
   logic [1:0]      operations [DIES];
-  logic [DIES-1:0] arrive;
   logic [DIES-1:0] last_unit;
   logic [DIES-1:0] retire;
+  logic [5:0]      order_stamp [DIES][3];
+  logic [2:0]      order_old [DIES];
+  logic [5:0]      refill_age;
+  logic [5:0]      stamp_wrap;         // stamp of an operation now 63 openings old
+  logic [2:0]      before_refill [DIES];
+  logic [1:0]      refill_rank [DIES]; // operations older than the refill
+
+  assign refill_age = stamp_next - ref_entry.stamp;
+  assign stamp_wrap = stamp_next + 6'd1;
 
   always_comb begin
     for (int t = 0; t < DIES; t++) begin
-      operations[t] = 2'(cache_valid[t]) + 2'(page_valid[t]) + 2'(head_valid[t] | asked[t]);
-      arrive[t] = wants_refill[t] & !asked[t];
+      operations[t] = 2'(cache_valid[t]) + 2'(page_valid[t]) + 2'(head_valid[t]);
       last_unit[t] = candidate_unit[t] & unit_last[t];
       retire[t] = take[t] & last_unit[t];
+      refill_rank[t] = '0;
+      for (int k = 0; k < 3; k++) begin
+        before_refill[t][k] = (operations[t] > 2'(k))
+                              & (order_old[t][k] | ((stamp_next - order_stamp[t][k]) > refill_age));
+        refill_rank[t] = refill_rank[t] + 2'(before_refill[t][k]);
+      end
     end
   end
 
-  logic [1:0] kept [PAIRS][3];
+  logic [5:0] stamp_inserted [DIES][3];
+  logic [2:0] old_inserted [DIES];
+
+  always_comb begin
+    for (int t = 0; t < DIES; t++) begin
+      for (int k = 0; k < 3; k++) begin
+        stamp_inserted[t][k] = order_stamp[t][k];
+        old_inserted[t][k] = order_old[t][k] | (order_stamp[t][k] == stamp_wrap);
+        if (refill[t] & (operations[t] == 2'(k))) begin
+          stamp_inserted[t][k] = ref_entry.stamp;
+          old_inserted[t][k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < DIES; t++) begin
+      for (int k = 0; k < 3; k++) begin
+        order_stamp[t][k] <= stamp_inserted[t][(retire[t] && k < 2) ? k + 1 : k];
+        order_old[t][k] <= old_inserted[t][(retire[t] && k < 2) ? k + 1 : k];
+      end
+    end
+  end
+
+  logic [1:0] inserted [PAIRS][3];
   logic [1:0] shifted [PAIRS][3];    // i retires its oldest
   logic [1:0] lowered [PAIRS][3];    // j retires its oldest
   logic [1:0] preceding_next [PAIRS][3];
@@ -505,24 +543,24 @@ module chan_arb
     for (int i = 0; i < DIES; i++) begin
       for (int j = i + 1; j < DIES; j++) begin
         for (int k = 0; k < 3; k++) begin
-          kept[pair_index(i, j)][k] = preceding[pair_index(i, j)][k];
-          shifted[pair_index(i, j)][k] = preceding[pair_index(i, j)][k < 2 ? k + 1 : k];
-          lowered[pair_index(i, j)][k] = preceding[pair_index(i, j)][k]
-                                         - 2'(preceding[pair_index(i, j)][k] != 2'd0);
-          if (arrive[i] & (operations[i] == 2'(k))) begin
-            kept[pair_index(i, j)][k] = operations[j];
-            lowered[pair_index(i, j)][k] = operations[j] - 2'd1;
+          inserted[pair_index(i, j)][k] = preceding[pair_index(i, j)][k];
+          if (refill[i] & (operations[i] == 2'(k))) begin
+            inserted[pair_index(i, j)][k] = refill_rank[j];
           end
-          if (arrive[i] & (operations[i] == 2'(k + 1))) begin
-            shifted[pair_index(i, j)][k] = operations[j];
+          if (refill[j] & (operations[i] > 2'(k)) & !before_refill[i][k]) begin
+            inserted[pair_index(i, j)][k] = preceding[pair_index(i, j)][k] + 2'd1;
           end
-
+        end
+        for (int k = 0; k < 3; k++) begin
+          shifted[pair_index(i, j)][k] = inserted[pair_index(i, j)][k < 2 ? k + 1 : k];
+          lowered[pair_index(i, j)][k] = inserted[pair_index(i, j)][k]
+                                         - 2'(inserted[pair_index(i, j)][k] != 2'd0);
           if (retire[i]) begin
             preceding_next[pair_index(i, j)][k] = shifted[pair_index(i, j)][k];
           end else if (retire[j]) begin
             preceding_next[pair_index(i, j)][k] = lowered[pair_index(i, j)][k];
           end else begin
-            preceding_next[pair_index(i, j)][k] = kept[pair_index(i, j)][k];
+            preceding_next[pair_index(i, j)][k] = inserted[pair_index(i, j)][k];
           end
         end
       end
@@ -1021,7 +1059,7 @@ module chan_arb
   always_comb begin
     for (int t = 0; t < DIES; t++) begin
       tracker_busy[t] = head_valid[t] | page_valid[t] | cache_valid[t] | timed_out[t] | wants_refill[t]
-                        | (!state[t][IDLE] & !state[t][FAILED]);
+                        | asked[t] | (!state[t][IDLE] & !state[t][FAILED]);
     end
   end
 

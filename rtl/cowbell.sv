@@ -428,9 +428,7 @@ module cowbell
   assign busy[REGION_DELIVER] = delivery_busy;
 
   // FRONT
-  splitter #(
-    .TRACKERS (DIES)
-  ) u_splitter (
+  splitter u_splitter (
     .clk           (gclk[REGION_FRONT]),
     .rst           (rst),
     .clk_run       (clk_run[REGION_FRONT]),
@@ -457,9 +455,7 @@ module cowbell
   );
 
   // Queue q serves channels 2q and 2q+1, so the refill signals split by channel pair.
-  die_queue #(
-    .TRACKERS (DIES)
-  ) u_die_queue [3:0] (
+  die_queue u_die_queue [3:0] (
     .clk        (gclk[REGION_FRONT]),
     .rst        (rst),
     .clk_run    (clk_run[REGION_FRONT]),

@@ -1,9 +1,7 @@
 // Sixteen per-die operation rings of one channel pair in one SRAM.
 module die_queue
   import cowbell_pkg::*;
-#(
-  parameter int TRACKERS = 8
-) (
+(
   input  logic              clk,
   input  logic              rst,
   input  logic              clk_run,
@@ -258,91 +256,82 @@ module die_queue
   end
 
   // HEAD STAMPS
-  // With fewer trackers than dies, the arbiters order dies by the arrival stamp of their oldest
-  // operation. A ring keeps the stamp of its head entry. A write into an empty ring gives it at
-  // once. After a refill read the next entry's stamp is read from the SRAM, and until it arrives
-  // the ring shows the stamp of the entry read, which is older, and head_known is low.
-  if (TRACKERS < 8) begin : stamps
-    logic [DIES-1:0][5:0]   stamp;
-    logic [DIES-1:0]        known;
-    logic [DIES-1:0]        lookup;
-    logic                   chosen_peek;
-    logic                   peek_active;
-    logic                   peek1_valid;
-    logic                   peek2_valid;
-    logic [3:0]             peek1_die;
-    logic [3:0]             peek2_die;
-    logic [3:0]             next_peek;
-    logic [5:0]             peek_stamp;
+  // A ring keeps the stamp of its head entry, for the arbiters' age limit. A write into an empty
+  // ring gives it at once. After a refill read the next entry's stamp is read from the SRAM, and
+  // until it arrives the ring shows the stamp of the entry read, which is older, and head_known is
+  // low.
+  logic [DIES-1:0][5:0]   stamp;
+  logic [DIES-1:0]        known;
+  logic [DIES-1:0]        lookup;
+  logic                   chosen_peek;
+  logic                   peek_active;
+  logic                   peek1_valid;
+  logic                   peek2_valid;
+  logic [3:0]             peek1_die;
+  logic [3:0]             peek2_die;
+  logic [3:0]             next_peek;
+  logic [5:0]             peek_stamp;
 
-    always_comb begin
-      next_peek = '0;
-      for (int l = DIES - 1; l >= 0; l--) begin
-        lookup[l] = stored[l] & !known[l];
-        if (lookup[l]) begin
-          next_peek = 4'(l);
-        end
+  always_comb begin
+    next_peek = '0;
+    for (int l = DIES - 1; l >= 0; l--) begin
+      lookup[l] = stored[l] & !known[l];
+      if (lookup[l]) begin
+        next_peek = 4'(l);
       end
     end
+  end
 
-    // One lookup at a time, picked a cycle ahead of its read
-    assign peek_active = chosen_peek | peek1_valid | peek2_valid;
-    assign peek_busy = peek_active | |lookup;
-    assign peek_want = chosen_peek;
-    assign peek_stamp = sram_rdata[63:58];
-    assign peek_head = head[peek_die];
+  // One lookup at a time, picked a cycle ahead of its read
+  assign peek_active = chosen_peek | peek1_valid | peek2_valid;
+  assign peek_busy = peek_active | |lookup;
+  assign peek_want = chosen_peek;
+  assign peek_stamp = sram_rdata[63:58];
+  assign peek_head = head[peek_die];
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        chosen_peek <= 1'b0;
-        peek1_valid <= 1'b0;
-        peek2_valid <= 1'b0;
-        known <= '0;
-      end else begin
-        if (!peek_active & |lookup) begin
-          chosen_peek <= 1'b1;
-        end else if (grant_peek) begin
-          chosen_peek <= 1'b0;
-        end
-        peek1_valid <= grant_peek;
-        peek2_valid <= peek1_valid;
-        for (int l = 0; l < DIES; l++) begin
-          if (wr_valid & write_turn & (wr_die == 4'(l)) & (count[l] == 5'd0)) begin
-            known[l] <= 1'b1;
-          end else if (grant_read & ({read_channel, read_die} == 4'(l))) begin
-            known[l] <= 1'b0;
-          end else if (peek2_valid & (peek2_die == 4'(l))) begin
-            known[l] <= 1'b1;
-          end
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chosen_peek <= 1'b0;
+      peek1_valid <= 1'b0;
+      peek2_valid <= 1'b0;
+      known <= '0;
+    end else begin
       if (!peek_active & |lookup) begin
-        peek_die <= next_peek;
+        chosen_peek <= 1'b1;
+      end else if (grant_peek) begin
+        chosen_peek <= 1'b0;
       end
-      peek1_die <= peek_die;
-      peek2_die <= peek1_die;
+      peek1_valid <= grant_peek;
+      peek2_valid <= peek1_valid;
       for (int l = 0; l < DIES; l++) begin
         if (wr_valid & write_turn & (wr_die == 4'(l)) & (count[l] == 5'd0)) begin
-          stamp[l] <= wr_entry.stamp;
+          known[l] <= 1'b1;
+        end else if (grant_read & ({read_channel, read_die} == 4'(l))) begin
+          known[l] <= 1'b0;
         end else if (peek2_valid & (peek2_die == 4'(l))) begin
-          stamp[l] <= peek_stamp;
+          known[l] <= 1'b1;
         end
       end
     end
-
-    assign head_stamp = stamp;
-    assign head_known = known;
-  end else begin : no_stamps
-    assign peek_want = 1'b0;
-    assign peek_die = '0;
-    assign peek_head = '0;
-    assign peek_busy = 1'b0;
-    assign head_stamp = '0;
-    assign head_known = '0;
   end
+
+  always_ff @(posedge clk) begin
+    if (!peek_active & |lookup) begin
+      peek_die <= next_peek;
+    end
+    peek1_die <= peek_die;
+    peek2_die <= peek1_die;
+    for (int l = 0; l < DIES; l++) begin
+      if (wr_valid & write_turn & (wr_die == 4'(l)) & (count[l] == 5'd0)) begin
+        stamp[l] <= wr_entry.stamp;
+      end else if (peek2_valid & (peek2_die == 4'(l))) begin
+        stamp[l] <= peek_stamp;
+      end
+    end
+  end
+
+  assign head_stamp = stamp;
+  assign head_known = known;
 
   assign busy = wr_valid | |eligible | |serving | peek_busy;
 

@@ -1,9 +1,7 @@
 // Descriptor window that merges units into page operations for the die queues.
 module splitter
   import cowbell_pkg::*;
-#(
-  parameter int TRACKERS = 8
-) (
+(
   input  logic              clk,
   input  logic              rst,
   input  logic              clk_run,
@@ -546,82 +544,73 @@ module splitter
   end
 
   // ARRIVAL STAMPS
-  // With fewer trackers than dies, every operation takes a stamp from its channel's count when it
-  // opens. The arbiters compare stamps as ages behind stamp_next, which stays exact while the
-  // oldest operation not yet taken from a queue is less than 64 openings old. A unit that would
-  // open an operation waits while its channel's arbiter reports that operation near the limit.
-  if (TRACKERS < 8) begin : stamps
-    logic [7:0][5:0]        next;
-    logic [WINDOW-1:0][5:0] open_stamp;
-    logic [7:0]             hold;
-    logic [5:0]             closing_stamp;
+  // Every operation takes a stamp from its channel's count when it opens. The arbiters compare
+  // stamps as ages behind stamp_next, which stays exact while the oldest operation not yet taken
+  // from a queue is less than 64 openings old. A unit that would open an operation waits while its
+  // channel's arbiter reports that operation near the limit.
+  logic [7:0][5:0]        next;
+  logic [WINDOW-1:0][5:0] open_stamp;
+  logic [7:0]             hold;
+  logic [5:0]             closing_stamp;
 
-    assign stamp_wait = current_valid & opens & hold[current.channel];
+  assign stamp_wait = current_valid & opens & hold[current.channel];
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        next <= '0;
-        hold <= '0;
-      end else begin
-        hold <= stamp_hold;
-        if (go & opens) begin
-          next[current.channel] <= next[current.channel] + 6'd1;
-        end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next <= '0;
+      hold <= '0;
+    end else begin
+      hold <= stamp_hold;
+      if (go & opens) begin
+        next[current.channel] <= next[current.channel] + 6'd1;
       end
     end
-
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < WINDOW; i++) begin
-        if (go & opens & target[i]) begin
-          open_stamp[i] <= next[current.channel];
-        end
-      end
-    end
-
-    always_comb begin
-      closing_stamp = '0;
-      for (int i = 0; i < WINDOW; i++) begin
-        closing_stamp = closing_stamp | (close_select[i] ? open_stamp[i] : 6'd0);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      for (int q = 0; q < 4; q++) begin
-        if (queue_load[q]) begin
-          write_stamp[q] <= closing_stamp;
-        end
-      end
-    end
-
-    // Slots of each channel
-    always_comb begin
-      for (int c = 0; c < 8; c++) begin
-        for (int i = 0; i < WINDOW; i++) begin
-          pending_valid[c][i] = open_valid[i] & (open_op[i].channel == 3'(c));
-        end
-        for (int q = 0; q < 4; q++) begin
-          pending_valid[c][WINDOW + q] = wr_valid[q] & ({2'(q), wr_die[q][3]} == 3'(c));
-        end
-      end
-      for (int i = 0; i < WINDOW; i++) begin
-        pending_die[i] = open_op[i].die;
-        pending_stamp[i] = open_stamp[i];
-      end
-      for (int q = 0; q < 4; q++) begin
-        pending_die[WINDOW + q] = wr_die[q][2:0];
-        pending_stamp[WINDOW + q] = write_stamp[q];
-      end
-    end
-
-    assign stamp_next = next;
-  end else begin : no_stamps
-    assign stamp_wait = 1'b0;
-    assign write_stamp = '0;
-    assign stamp_next = '0;
-    assign pending_valid = '0;
-    assign pending_die = '0;
-    assign pending_stamp = '0;
   end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WINDOW; i++) begin
+      if (go & opens & target[i]) begin
+        open_stamp[i] <= next[current.channel];
+      end
+    end
+  end
+
+  always_comb begin
+    closing_stamp = '0;
+    for (int i = 0; i < WINDOW; i++) begin
+      closing_stamp = closing_stamp | (close_select[i] ? open_stamp[i] : 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (queue_load[q]) begin
+        write_stamp[q] <= closing_stamp;
+      end
+    end
+  end
+
+  // Slots of each channel
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int i = 0; i < WINDOW; i++) begin
+        pending_valid[c][i] = open_valid[i] & (open_op[i].channel == 3'(c));
+      end
+      for (int q = 0; q < 4; q++) begin
+        pending_valid[c][WINDOW + q] = wr_valid[q] & ({2'(q), wr_die[q][3]} == 3'(c));
+      end
+    end
+    for (int i = 0; i < WINDOW; i++) begin
+      pending_die[i] = open_op[i].die;
+      pending_stamp[i] = open_stamp[i];
+    end
+    for (int q = 0; q < 4; q++) begin
+      pending_die[WINDOW + q] = wr_die[q][2:0];
+      pending_stamp[WINDOW + q] = write_stamp[q];
+    end
+  end
+
+  assign stamp_next = next;
 
   assign busy = head_valid | current_valid | |open_valid | |wr_valid | tbl_valid;
 
