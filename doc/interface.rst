@@ -150,9 +150,8 @@ The FTL keeps these rules, and the block does not check them:
 - A tag is not used for a new command until the completion of its previous command has been taken
   on the completion port. A tag reused earlier corrupts both commands' order and completion.
 
-In a build with fewer than eight trackers per channel (``DIES`` below 8), ``desc_ready`` also stays low
-while an operation of any channel waits behind 60 to 63 later operations of its channel, until that
-operation is taken by a tracker. At ``DIES`` = 8 this never happens.
+``desc_ready`` also stays low while an operation of any channel waits behind 60 to 63 later operations
+of its channel, until that operation is taken by a tracker.
 
 Two commands may read the same page. Their units are read and streamed independently, because units
 of different commands never share a page operation.

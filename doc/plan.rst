@@ -89,20 +89,19 @@ send).
 
 The pick chooses one command per cycle for the channel, from at most one candidate per tracker, by
 age: whatever the candidates, the tracker whose oldest operation (its cache record, else its page
-record, else its head) reached the trackers first wins. Eligibility, age, grant, command register
-load and tracker update happen in one cycle. The command register loads when it is empty or when
+record, else its head) reached the block first wins. Eligibility, age, grant, command register load
+and tracker update happen in one cycle. The command register loads when it is empty or when
 ``ch<c>_cmd_ready`` takes its command, so the incoming ready drives the load enable directly.
 
-An operation arrives at its tracker when the tracker asks for it as its head, and leaves with the
-last unit of its cache record, so a tracker holds at most three, in arrival order. For each pair of
-trackers the arbiter counts, for each operation of the first, the operations of the second that
-arrived before it. A head request or a retire updates the counts, and the pick reads whether the first
-count is zero straight from the registers. Of two trackers that ask in the same cycle, the lower one
-ranks first. A tracker asks as soon as its head register is free and its die's queue holds an
-operation, so refills may return in any order and operations of dies without a waiting head still
-rank in the order they were queued. A tracker whose head register is still full when the next
-operation of its die is queued asks later, and that operation then ranks behind an operation of
-another die that was queued after it.
+Every operation takes a stamp when it opens in the splitter (see Arrival stamps below). It enters its
+tracker's order with its refill into the head register and leaves with the last unit of its cache
+record, so a tracker holds at most three, in arrival order. For each pair of trackers the arbiter
+counts, for each operation of the first, the operations of the second that are older. A refill sets
+the count of the new operation from its stamp against those of the other tracker's operations, and
+adds one to the counts of the other tracker's younger operations. A retire shifts or lowers the
+counts. The pick reads whether the first count is zero straight from the registers. At most one
+refill and one take happen in a channel's cycle. An operation therefore ranks by when it reached the
+block, whatever its tracker held at the time, and refills may return in any order.
 
 Tracker states and candidates:
 
@@ -179,7 +178,13 @@ grant can come in the cycle after that beat's transfer.
 
 A unit counts as landed once the first beat of its last word is in a gather register. The other beats
 of that word follow in the next three cycles and are written long before the stream reads the word,
-the last of the unit's 128 reads. A unit that is streamed as zeros is not read from the banks.
+the last of the unit's 128 reads. A unit of the wrong length is streamed as zeros and never read, so
+its port lands it in the cycle after its last beat reaches the input register, without waiting for
+its words to reach the banks. Otherwise a last word of one to three beats would wait for the four
+beats of the word ahead to drain, and stream up to 12 cycles after its last beat. The port still
+writes the unit's words. At most two of them are left in the port by then, and each waits for at most
+seven other ports' words at its bank, so they are written well before the stream's 128 beats of zeros
+free the slot.
 
 The delivery unit keeps per slot the tag, unit index, whether the unit is next in its command
 (``is_next``) and whether it has landed. ``is_next`` is looked up in the table when the slot is
@@ -202,6 +207,35 @@ so the oldest unstreamed unit is next in its command and at the head of its die,
 for every die it can always take slot 15. With fewer trackers the binding rules below see to it that
 the die holding that unit gets a tracker. Landing therefore cannot deadlock.
 
+Arrival stamps
+--------------
+
+Every operation takes a 6-bit stamp from its channel's count when it opens in the splitter, and the
+stamp travels in the queue entry. The arbiter compares ages, the channel's next stamp minus an
+operation's stamp, which are exact while no operation that is still open, waiting or queued is more
+than 63 openings old. The arbiter flags its channel when such an operation reaches an age of 60, and a
+unit that would open an operation on that channel then waits in the splitter's decision stage. While
+it waits, the idle close may also close the open operation of the unit's own die, since that may be
+the oldest one.
+
+The hold stops the descriptor port for every channel, since the splitter takes units in order, so a
+channel holds about 60 operations that wait behind its oldest one before intake stops. The flag that
+forms the hold runs from the die queues' head stamps through the arbiter to the splitter's hold
+register in one cycle.
+
+A refill is at most 62 openings old when it reaches its tracker. It was at most 61 while its ring
+showed its stamp, and the read and the refill take three more cycles, in which the channel's region
+keeps running because the tracker is waiting for the refill. An operation held by a tracker may grow
+older than 63 openings, for example while a die waits a long time for a slot. The arbiter keeps the
+stamps of each tracker's operations and marks one old in the cycle its age reaches 63, before the
+count wraps. A marked operation is older than every refill, and an unmarked one is ranked by its
+exact age.
+
+Each ring of ``die_queue`` keeps the stamp of its head entry. A write into an empty ring sets it. After
+a refill read the ring reads its next entry once more to learn the new head's stamp, ahead of other
+refill reads, and shows ``head_known`` low until the answer arrives. In between it keeps the old stamp,
+which is older than the true one, so the age check stays on the safe side.
+
 Fewer trackers than dies
 ------------------------
 
@@ -216,30 +250,14 @@ open operation. The rules are these:
 - A tracker in ``CACHE_READY`` with a page record whose head is held back by the second rule sends a
   cache end instead of waiting for the head, so it can drain and free.
 
-Every operation takes a 6-bit stamp from its channel's count when it opens in the splitter, and the
-stamp travels in the queue entry. The arbiter compares ages, the channel's next stamp minus an
-operation's stamp, which are exact while no operation that is still open, waiting or queued is more
-than 63 openings old. The arbiter flags its channel when such an operation reaches an age of 60, and a
-unit that would open an operation on that channel then waits in the splitter's decision stage. While
-it waits, the idle close may also close the open operation of the unit's own die, since that may be
-the oldest one.
-
-Each ring of ``die_queue`` keeps the stamp of its head entry. A write into an empty ring sets it. After
-a refill read the ring reads its next entry once more to learn the new head's stamp, ahead of other
-refill reads, and shows ``head_known`` low until the answer arrives. In between it keeps the old stamp,
-which is older than the true one, so the age check stays on the safe side. While an untracked die's
-head stamp is not known, no tracker binds, takes a head or frees for an older operation, and a tracker
-takes no head while its own ring's head stamp is unknown. A tracker whose die has no operation left
-frees at once. The arbiter registers the
-ages of its eight dies and takes its decisions from them a cycle later. Any operation opened in the
-meantime is younger than all of them and an untracked die keeps its oldest operation, so a decision
-taken late is still correct. A cache end decided from the held-back head is registered once more to
-keep it out of the pick's cycle. With ``DIES`` = 8 the stamps are 0 and none of this logic is built.
-
-The hold stops the descriptor port for every channel, since the splitter takes units in order, so
-with ``DIES`` below 8 a channel holds about 60 operations that wait behind its oldest one before
-intake stops. The flag that forms the hold runs from the die queues' head stamps through the arbiter
-to the splitter's hold register in one cycle. The layout is made at ``DIES`` = 4, where it is live.
+The rules compare the ages of the dies' oldest operations. While an untracked die's head stamp is not
+known, no tracker binds, takes a head or frees for an older operation, and a tracker takes no head
+while its own ring's head stamp is unknown. A tracker whose die has no operation left frees at once.
+The arbiter registers the ages of its eight dies and takes its decisions from them a cycle later. Any
+operation opened in the meantime is younger than all of them and an untracked die keeps its oldest
+operation, so a decision taken late is still correct. A cache end decided from the held-back head is
+registered once more to keep it out of the pick's cycle. With ``DIES`` = 8 none of this binding logic
+is built. The layout is made at ``DIES`` = 4.
 
 Internal links
 --------------
@@ -276,7 +294,7 @@ Queue entry (64 bits):
    * - 57:54
      - ``mask2``
    * - 63:58
-     - ``stamp`` (arrival stamp with ``DIES`` below 8, else 0)
+     - ``stamp`` (arrival stamp)
 
 .. list-table::
    :header-rows: 1
@@ -300,12 +318,12 @@ Queue entry (64 bits):
    * - ``splitter``, ``chan_arb``
      - ``stamp_next[5:0]``, ``pending_valid[7:0]``, ``pending_die[2:0]``, ``pending_stamp[5:0]``;
        ``stamp_hold`` back
-     - With ``DIES`` below 8: the channel's next stamp, and the operations not yet in a queue (slots 0
-       to 3 the open operations, 4 to 7 the queue write registers); ``stamp_hold`` stops new
-       operations on the channel
+     - The channel's next stamp, and the operations not yet in a queue (slots 0 to 3 the open
+       operations, 4 to 7 the queue write registers); ``stamp_hold`` stops new operations on the
+       channel
    * - ``die_queue``, ``chan_arb``
      - ``head_stamp[7:0][5:0]``, ``head_known[7:0]``
-     - With ``DIES`` below 8: stamp of each ring's head entry, and whether it is up to date
+     - Stamp of each ring's head entry, and whether it is up to date
    * - ``chan_arb``, ``landing``
      - ``pg_valid``, ``pg_slot[3:0]`` (landing to channel)
      - The channel's pre-granted slot, held until used
@@ -330,10 +348,14 @@ Queue entry (64 bits):
    * - ``landing``, ``delivery``
      - ``al_valid``, ``al_slot``, ``al_tag``, ``al_unit``
      - Slot allocated to a unit
+   * - ``landing_port``, ``landing``
+     - ``zu_valid``, ``zu_slot``
+     - The unit in slot ``zu_slot`` has ended with the wrong length and is landed, to be streamed as
+       zeros
    * - ``landing``, ``delivery``
      - ``ld_valid``, ``ld_slot``, ``ld_error``, ``ld_zero``
-     - Slot landed (at the first beat of its last word into a gather register, or at once for an
-       error unit)
+     - Slot landed (at the first beat of its last word into a gather register, at the port's
+       ``zu_valid`` for a unit of the wrong length, or at once for an error unit)
    * - ``landing``, ``delivery``
      - ``nx_req``, ``nx_tag``; ``nx_done``, ``nx_unit`` back
      - Next unit of a tag, for the slot 15 check
