@@ -387,7 +387,7 @@ module cowbell_tb;
     // The binding rule holds with fewer trackers than dies; with eight the order is the pick's.
     if (TRACKERS < 8 && read_order[channel] != expected) begin
       string text = "";
-      foreach (read_order[channel][i])
+      for (int i = 0; i < read_order[channel].size(); i++)
         text = {text, $sformatf(" %0d", read_order[channel][i])};
       bench_error($sformatf("ch%0d: array reads went to dies%s; the trackers' binding rule gives 7 2 4 0 1 6",
                             channel, text));
@@ -448,7 +448,7 @@ module cowbell_tb;
     seen = "";
     due = "";
     same = read_order[channel].size() == 8;
-    foreach (read_order[channel][i])
+    for (int i = 0; i < read_order[channel].size(); i++)
       seen = {seen, $sformatf(" %0d", read_order[channel][i])};
     foreach (arrival[i]) begin
       due = {due, $sformatf(" %0d", arrival[i])};
@@ -486,7 +486,7 @@ module cowbell_tb;
     core_cycles(1500);
     for (int c = 0; c < 8; c++) begin
       string seen = "";
-      foreach (read_order[c][i])
+      for (int i = 0; i < read_order[c].size(); i++)
         seen = {seen, $sformatf(" %0d", read_order[c][i])};
       $display("cowbell_tb: ch%0d array reads to dies%s in the first 1,500 cycles", c, seen);
       if (read_order[c].size() != 4)
@@ -565,7 +565,7 @@ module cowbell_tb;
     for (int c = 0; c < 8; c++) begin
       string seen = "";
       watch_outs[c] = 1'b0;
-      foreach (out_order[c][j])
+      for (int j = 0; j < out_order[c].size(); j++)
         seen = {seen, $sformatf(" op%0d/die%0d", out_order[c][j] % 8, out_order[c][j] / 8)};
       $display("cowbell_tb: ch%0d commands after the link freed:%s", c, seen);
       if (out_order[c] != expected)
