@@ -33,6 +33,8 @@ class bench_config;
   bit idle_noise = 0;          // random data on idle input cycles
   int dat_pause_beat[8];       // beat of each unit held back for dat_pause_cycles, or -1
   int dat_pause_cycles[8];
+  bit dat_hold[8];             // no new unit starts while set
+  int short_beats[unit_address_t];  // length of a short unit, else drawn from its address
 
   // HOST SIDE
   int          desc_gap_percent = 0;

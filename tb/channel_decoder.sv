@@ -88,9 +88,9 @@ module channel_decoder
         cfg.landed_count[CHANNEL]++;
         cfg.unit_landed_cycle[CHANNEL] = now;
         model.unit_landed(address, now);
-        if (kind == UNIT_DECODE_ERROR)
+        if (kind == UNIT_DECODE_ERROR || kind == UNIT_SHORT_DECODE_ERROR)
           cfg.expected_events[EVENT_DAT_ERR] = 1'b1;
-        if (kind == UNIT_SHORT)
+        if (kind == UNIT_SHORT || kind == UNIT_SHORT_DECODE_ERROR)
           cfg.expected_events[EVENT_DAT_LENGTH] = 1'b1;
         if (cfg.injected.exists(address))
           cfg.injected.delete(address);
@@ -98,14 +98,14 @@ module channel_decoder
     end
 
     // NEXT UNIT
-    if (!active && queue_address.size() > 0 && queue_start[0] <= now) begin
+    if (!active && queue_address.size() > 0 && queue_start[0] <= now && !cfg.dat_hold[CHANNEL]) begin
       address = queue_address.pop_front();
       void'(queue_start.pop_front());
       active = 1;
       beat = 0;
       paused = 0;
       kind = cfg.injected.exists(address) ? cfg.injected[address] : UNIT_GOOD;
-      length = kind == UNIT_SHORT ? short_length(address) : 512;
+      length = unit_beats(address, kind);
     end
 
     // NEXT BEAT
@@ -122,7 +122,7 @@ module channel_decoder
         dat_valid <= 1;
         dat_data <= decoder_beat(address, kind, beat);
         dat_last <= beat == length - 1;
-        dat_err <= kind == UNIT_DECODE_ERROR && beat == length - 1;
+        dat_err <= (kind == UNIT_DECODE_ERROR || kind == UNIT_SHORT_DECODE_ERROR) && beat == length - 1;
       end else begin
         dat_valid <= 0;
         dat_last <= cfg.idle_noise ? 1'(rng.word()) : 1'b0;

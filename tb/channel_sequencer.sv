@@ -103,7 +103,7 @@ module channel_sequencer
       cfg.decode_error_slots[slot]++;
     if (cfg.injected[address] == UNIT_SHORT) begin
       cfg.short_slots[slot]++;
-      length = short_length(address);
+      length = unit_beats(address, UNIT_SHORT);
       cfg.short_end_banks[((length - 1) / 4) % 8]++;
     end
   endfunction

@@ -10,6 +10,7 @@ class command_record;
   unit_kind_t    kind[$];
   longint        landed[$];
   longint        started[$];     // first stream beat valid
+  longint        finished[$];    // last stream beat transferred
 
   function void start(int units);
     busy = 1;
@@ -21,6 +22,7 @@ class command_record;
     kind.delete();
     landed.delete();
     started.delete();
+    finished.delete();
   endfunction
 
   function bit has_error();

@@ -16,7 +16,8 @@ package cowbell_tb_pkg;
     UNIT_DECODE_ERROR,
     UNIT_SHORT,
     UNIT_TIMEOUT,
-    UNIT_RETIRED_UNLESS_SENT
+    UNIT_RETIRED_UNLESS_SENT,
+    UNIT_SHORT_DECODE_ERROR
   } unit_kind_t;
 
   typedef enum int {
@@ -126,7 +127,7 @@ package cowbell_tb_pkg;
 
   // A unit that fails to decode is sent inverted, so that it is told apart from a good copy.
   function automatic logic [63:0] decoder_beat(unit_address_t address, unit_kind_t kind, int beat);
-    if (kind == UNIT_DECODE_ERROR)
+    if (kind == UNIT_DECODE_ERROR || kind == UNIT_SHORT_DECODE_ERROR)
       return ~landing_beat(address, beat);
     return landing_beat(address, beat);
   endfunction
@@ -139,7 +140,7 @@ package cowbell_tb_pkg;
 
   function automatic logic [255:0] stream_word(unit_address_t address, unit_kind_t kind, int word);
     logic [255:0] value;
-    if (kind == UNIT_SHORT || kind == UNIT_TIMEOUT)
+    if (kind == UNIT_SHORT || kind == UNIT_SHORT_DECODE_ERROR || kind == UNIT_TIMEOUT)
       return '0;
     for (int i = 0; i < 4; i++)
       value[64*i +: 64] = decoder_beat(address, kind, 4 * word + i);
@@ -181,6 +182,15 @@ package cowbell_tb_pkg;
   `include "bench_config.svh"
 
   bench_config cfg = new;
+
+  // Beats that the decoder sends for a unit, the last with dat_last
+  function automatic int unit_beats(unit_address_t address, unit_kind_t kind);
+    if (kind != UNIT_SHORT && kind != UNIT_SHORT_DECODE_ERROR)
+      return 512;
+    if (cfg.short_beats.exists(address))
+      return cfg.short_beats[address];
+    return short_length(address);
+  endfunction
 
   // Descriptors waiting for the FTL driver, in sending order
   logic [127:0] descriptor_queue[$];
