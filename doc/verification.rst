@@ -70,9 +70,11 @@ that die's command waits on the link. After a core reset the sequencer drops its
 
 The decoder returns each data-out as 512 beats in the order the data-outs were taken, with random
 gaps, set per channel where a run needs it. It can also hold back one chosen beat of each unit for
-a given number of cycles. Beat ``j`` of a unit is a 64-bit hash of its channel, die, plane, block,
-page, ``upos`` and ``j``, so every beat names its origin. A unit can be sent with ``dat_err`` (its
-data inverted, so that a good copy is told apart) or ended early by ``dat_last`` (a wrong length).
+a given number of cycles, or start no new unit while a run holds it. Beat ``j`` of a unit is a
+64-bit hash of its channel, die, plane, block, page, ``upos`` and ``j``, so every beat names its
+origin. A unit can be sent with ``dat_err`` (its data inverted, so that a good copy is told apart),
+ended early by ``dat_last`` (a wrong length, drawn from the address unless a run sets it), or
+both.
 
 The host side drives ``strm_tready`` and ``cpl_ready`` high, at random, toggling every cycle, or
 (``cpl_ready`` only) in long low stretches with short high ones between.
@@ -250,6 +252,13 @@ Runs
        register). Four rounds, each after one more command streamed with ``cpl_ready`` high, start at
        every count of started units modulo 4
      - Completion capacity of the delivery unit
+   * - ``test=short_unit``
+     - Single-unit commands, one at a time over all channels, that end at ``dat_last`` after 1 to 9,
+       129, 255 to 260 and 509 to 512 beats, each with and without ``dat_err``. Then, with
+       ``MERGE_IDLE`` = 1 and reads of 50 cycles, dies 0, 1 and 2 of a channel get a unit each in
+       consecutive cycles, and the second ends after 257 to 260 or 509 to 512 beats, half of them
+       with ``dat_err``. Every unit must stream within 10 cycles of its last landing beat
+     - Landing-to-stream latency of short units
 
 The errors run then sweeps every channel and die:
 
@@ -270,7 +279,7 @@ The errors run then sweeps every channel and die:
   to all channels, which land faster than the stream drains, until every landing slot has taken at
   least two of each (taken from the traced ``slot`` field of the data-outs, which is never checked).
 
-The six port runs drive one rule each at the ports, and each checks that its case really happened:
+The seven port runs drive one rule each at the ports, and each checks that its case really happened:
 
 - ``done_wait`` checks that the stray done bit was taken before the array read's transfer. The
   sequencer flags the data-out offered too early, and ``EVENTS`` is read at the end.
@@ -294,6 +303,12 @@ The six port runs drive one rule each at the ports, and each checks that its cas
   must carry ``ID``, or the written 0, and an error response to a read must carry 0. The run
   prints, for each sweep, the values of k that got an error response and those that got a normal
   one.
+- ``short_unit`` checks that every unit landed and streamed, and prints each unit's cycles from
+  its last landing beat to its first stream beat. Behind a full unit, three data-outs must have been
+  outstanding, the units must land in the order of their descriptors, and the first unit must have
+  finished streaming before the second landed. The decoder starts the third unit only once the
+  second streams, so that no beats move while the second waits. Each case is measured before any
+  failure is reported.
 
 The main bench builds the design with the bench defines of ``design.json`` (``COWBELL_DIES=4``). The
 extra bench ``bench-dies`` builds the other end of the range, ``COWBELL_DIES=8`` unless ``BENCH_DIES``
@@ -316,7 +331,7 @@ streams in order with its completion. Sign-off has two extra benches, one at ``C
 ``test=mix,seed=3``, ``test=mix,seed=4``, ``test=backpressure,seed=2``, and one at ``COWBELL_DIES=8``
 with ``test=mix,seed=3``, ``test=deadlock`` and ``test=merge``.
 
-Both benches run the six port runs. Sign-off takes at most twelve runs, so its list in
+Both benches run the seven port runs. Sign-off takes at most twelve runs, so its list in
 ``design.json`` joins the port runs to four of the main runs:
 ``test=latency+bank_trickle+bank_pause+bank_stream``, ``test=core_reset+reset_access``,
 ``test=deadlock+pick_order+trackers+pick_cache`` and ``test=gated_reset+done_wait``, and
@@ -396,8 +411,8 @@ Known gaps
 
 - A register write and a hardware event on one bit in the same cycle are not provoked, so the rule
   that the hardware wins is unchecked.
-- Units of 512 beats without ``dat_last``, and short units with ``dat_err``, are not sent, so of the
-  wrong-count rules of the interface specification only the short unit is checked.
+- Units of 512 beats without ``dat_last`` are not sent, so that wrong-count rule of the interface
+  specification is unchecked.
 - When an own ring response goes out is not checked beyond order, packet shape and a response within
   400 ring cycles.
 - Clock gating is checked only through function: nothing shows whether idle subtrees really stop.

@@ -27,7 +27,8 @@ BENCH_PORT_RUNS := test=done_wait \
                    test=bank_pause \
                    test=bank_stream \
                    test=pick_order \
-                   test=reset_access
+                   test=reset_access \
+                   test=short_unit
 
 # One entry a run: plusargs without the plus signs, separated by commas. A run may join several
 # tests with '+', as sign-off's list does to stay within twelve runs.

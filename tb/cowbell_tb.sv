@@ -1057,6 +1057,149 @@ module cowbell_tb;
     end_checks();
   endtask
 
+  // SHORT UNITS
+  // A unit that ends early at dat_last is streamed as zeros, and its first stream beat is due
+  // within LAND_TO_STREAM_CYCLES of its last landing beat, as for a full unit. The sweep takes
+  // lengths of every residue modulo 4, with and without dat_err on the last beat, first with
+  // each unit alone and then as the second of three data-outs outstanding on one channel.
+  string verdicts[$];   // failed checks of a sweep, reported once its last case has run
+
+  // The first error ends the run 64 cycles later, so a sweep reports its failures at the end.
+  task automatic report_verdicts();
+    foreach (verdicts[i])
+      bench_error(verdicts[i]);
+    verdicts.delete();
+  endtask
+
+  function automatic void mark_unit(unit_address_t unit, int beats, bit err);
+    unit_kind_t kind;
+    if (beats < 512)
+      kind = err ? UNIT_SHORT_DECODE_ERROR : UNIT_SHORT;
+    else
+      kind = err ? UNIT_DECODE_ERROR : UNIT_GOOD;
+    if (kind != UNIT_GOOD)
+      cfg.injected[unit] = kind;
+    if (beats < 512)
+      cfg.short_beats[unit] = beats;
+  endfunction
+
+  function automatic void check_land_to_stream(int tag, string what);
+    command_record record;
+    longint        delay;
+    record = model.commands[tag];
+    if (record.received != 1 || record.landed[0] < 0 || record.started[0] < 0) begin
+      bench_error($sformatf("%s: the unit of tag %0d did not land and stream", what, tag));
+      return;
+    end
+    delay = record.started[0] - record.landed[0];
+    $display("cowbell_tb: %s streamed %0d cycles after its last landing beat", what, delay);
+    if (delay > LAND_TO_STREAM_CYCLES)
+      verdicts.push_back($sformatf("%s streamed its first beat %0d cycles after its last landing beat, without contention (at most %0d)",
+                                   what, delay, LAND_TO_STREAM_CYCLES));
+  endfunction
+
+  function automatic string unit_text(int channel, int die, int beats, bit err);
+    return $sformatf("ch%0d die%0d unit of %0d beats%s", channel, die, beats,
+                     err ? " with dat_err" : "");
+  endfunction
+
+  // With nothing else in flight, the port takes a beat every other cycle.
+  task automatic short_alone(int serial, int beats, bit err);
+    int            channel;
+    int            die;
+    unit_address_t unit;
+    channel = (7 * serial + serial / 8) % 8;
+    die = (3 * (serial / 2) + serial % 2) % 8;
+    unit = address(channel, die, serial % 4, INJECT_BLOCK_BASE + serial, 60 + serial, serial % 4);
+    mark_unit(unit, beats, err);
+    cfg.dat_gap_channel[channel] = 0;
+    send_command(serial, '{unit});
+    wait_done(20000);
+    check_land_to_stream(serial, {unit_text(channel, die, beats, err), " alone"});
+  endtask
+
+  // Dies 0, 1 and 2 of the channel get a unit each in consecutive cycles, so that three
+  // data-outs are outstanding and the port takes a beat every cycle. The second unit is the one
+  // measured, and the first has streamed before it ends. The decoder starts the third only once
+  // the second streams, because its beats would otherwise move while the second waits for the
+  // stream.
+  task automatic short_behind_full(int serial, int channel, int beats, bit err);
+    unit_address_t units[3];
+    int            tag;
+    int            received;
+    int            landed_before;
+    int            peak;
+    int            waited;
+    command_record first;
+    command_record second;
+    command_record third;
+    tag = 100 + 3 * serial;
+    for (int d = 0; d < 3; d++)
+      units[d] = address(channel, d, 0, INJECT_BLOCK_BASE + 64 + serial, 70 + d, 0);
+    mark_unit(units[1], beats, err);
+    cfg.dat_gap_channel[channel] = 0;
+    received = model.descriptors;
+    landed_before = cfg.landed_count[channel];
+    for (int d = 0; d < 3; d++)
+      send_command(tag + d, '{units[d]});
+    while (model.descriptors < received + 3)
+      @(posedge core_clk);
+
+    // THIRD UNIT HELD
+    peak = 0;
+    waited = 0;
+    while (model.commands[tag + 1].started[0] < 0 && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+      if (cfg.landed_count[channel] == landed_before + 1)
+        cfg.dat_hold[channel] = 1;
+      if (cfg.landed_count[channel] < landed_before + 2 && cfg.dataout_outstanding[channel] > peak)
+        peak = cfg.dataout_outstanding[channel];
+    end
+    cfg.dat_hold[channel] = 0;
+    wait_done(20000);
+
+    // CASE CHECKS
+    first = model.commands[tag];
+    second = model.commands[tag + 1];
+    third = model.commands[tag + 2];
+    if (!(first.landed[0] < second.landed[0] && second.landed[0] < third.landed[0]))
+      bench_error($sformatf("ch%0d: the units of dies 0, 1 and 2 landed at cycles %0d, %0d and %0d, not in the order of their descriptors",
+                            channel, first.landed[0], second.landed[0], third.landed[0]));
+    else if (peak != 3)
+      bench_error($sformatf("testbench: ch%0d had at most %0d data-outs outstanding before the second unit landed, not three",
+                            channel, peak));
+    else if (first.finished[0] >= second.landed[0])
+      bench_error($sformatf("testbench: ch%0d's first unit streamed until cycle %0d, after the second landed at %0d",
+                            channel, first.finished[0], second.landed[0]));
+    else if (cfg.unit_offered_cycle[channel] <= second.started[0])
+      bench_error($sformatf("testbench: ch%0d's third unit was offered at cycle %0d, before the second streamed at %0d",
+                            channel, cfg.unit_offered_cycle[channel], second.started[0]));
+    check_land_to_stream(tag + 1, {unit_text(channel, 1, beats, err), " behind a full unit"});
+  endtask
+
+  task automatic run_short_unit();
+    int alone_beats[$] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 129, 255, 256, 257, 258, 259, 260, 509, 510,
+                           511, 512};
+    int behind_beats[$] = '{257, 258, 259, 260, 509, 510, 511, 512};
+
+    // ALONE
+    cfg.read_min = 40;
+    cfg.read_max = 40;
+    foreach (alone_beats[i])
+      for (int err = 0; err < 2; err++)
+        short_alone(2 * i + err, alone_beats[i], err);
+
+    // BEHIND A FULL UNIT
+    reg_write(REG_MERGE_IDLE, 32'd1);
+    cfg.read_min = 50;
+    cfg.read_max = 50;
+    foreach (behind_beats[i])
+      short_behind_full(i, (2 + 3 * i) % 8, behind_beats[i], i % 2);
+    report_verdicts();
+    end_checks();
+  endtask
+
   // CORE RESET
   task automatic run_core_reset();
     bit short_done;
@@ -2076,6 +2219,7 @@ module cowbell_tb;
       "trackers":     run_trackers();
       "pick_cache":   run_pick_cache();
       "cpl_hold":     run_cpl_hold();
+      "short_unit":   run_short_unit();
       default:        end_fail($sformatf("unknown test %s", name));
     endcase
   endtask
