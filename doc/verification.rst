@@ -64,9 +64,9 @@ that the block meant, so a missing cache end or a stale read shows up as wrong d
 drawn per command (tens to a few hundred cycles), cache busy times are short, and a die can be held
 busy, from its next read or from a later one, or given a one-off read time. Completion messages
 carry every finished die, or a random subset, and may be held back. A directed run can hold
-``ch<c>_cmd_ready`` low, or send a done bit for a die with nothing outstanding, for example while
-that die's command waits on the link. After a core reset the sequencer drops its work and keeps
-``ch<c>_cmd_ready`` low until its dies are idle.
+``ch<c>_cmd_ready`` low, at once or from the transfer of a chosen array read, or send a done bit
+for a die with nothing outstanding, for example while that die's command waits on the link. After
+a core reset the sequencer drops its work and keeps ``ch<c>_cmd_ready`` low until its dies are idle.
 
 The decoder returns each data-out as 512 beats in the order the data-outs were taken, with random
 gaps, set per channel where a run needs it. It can also hold back one chosen beat of each unit for
@@ -259,6 +259,13 @@ Runs
        consecutive cycles, and the second ends after 257 to 260 or 509 to 512 beats, half of them
        with ``dat_err``. Every unit must stream within 10 cycles of its last landing beat
      - Landing-to-stream latency of short units
+   * - ``test=pick_queued``
+     - ``CTRL`` = 6, ``MERGE_IDLE`` = 1 and reads of 40 cycles, with ``ch<c>_cmd_ready`` held low.
+       Die A gets pages 1, 2 and 3 at cycles 0, 40 and 80, and die B page 1 at cycle 120 with a read
+       of 3,000 cycles. The ready rises at cycle 200 and falls as A's third array read is taken,
+       and die C then gets a unit. The ready rises again 50 cycles after B's completion, and A's
+       data-out must go before B's. Three channels, each with other dies
+     - Oldest-first pick of an operation that waited behind its die's head
 
 The errors run then sweeps every channel and die:
 
@@ -279,7 +286,7 @@ The errors run then sweeps every channel and die:
   to all channels, which land faster than the stream drains, until every landing slot has taken at
   least two of each (taken from the traced ``slot`` field of the data-outs, which is never checked).
 
-The seven port runs drive one rule each at the ports, and each checks that its case really happened:
+The eight port runs drive one rule each at the ports, and each checks that its case really happened:
 
 - ``done_wait`` checks that the stray done bit was taken before the array read's transfer. The
   sequencer flags the data-out offered too early, and ``EVENTS`` is read at the end.
@@ -309,6 +316,13 @@ The seven port runs drive one rule each at the ports, and each checks that its c
   finished streaming before the second landed. The decoder starts the third unit only once the
   second streams, so that no beats move while the second waits. Each case is measured before any
   failure is reported.
+- ``pick_queued`` checks that the six commands before the ready falls are A's first array read,
+  B's array read, A's data-out, A's second array read and data-out and A's third array read, that
+  C's array read waits on the link and both reads have completed when the ready rises, and that
+  C's array read and the data-outs of A, B and C follow. C's array read may go first, since it
+  already waits on the link. The dies are 5, 2 and 7 on channel 3, 0, 6 and 3 on channel 6 and
+  7, 4 and 1 on channel 0, so B's number is below A's in two cases and above it in one, and the
+  three dies fit the four trackers of a ``DIES`` = 4 build.
 
 The main bench builds the design with the bench defines of ``design.json`` (``COWBELL_DIES=4``). The
 extra bench ``bench-dies`` builds the other end of the range, ``COWBELL_DIES=8`` unless ``BENCH_DIES``
@@ -331,7 +345,7 @@ streams in order with its completion. Sign-off has two extra benches, one at ``C
 ``test=mix,seed=3``, ``test=mix,seed=4``, ``test=backpressure,seed=2``, and one at ``COWBELL_DIES=8``
 with ``test=mix,seed=3``, ``test=deadlock`` and ``test=merge``.
 
-Both benches run the seven port runs. Sign-off takes at most twelve runs, so its list in
+Both benches run the eight port runs. Sign-off takes at most twelve runs, so its list in
 ``design.json`` joins the port runs to four of the main runs:
 ``test=latency+bank_trickle+bank_pause+bank_stream``, ``test=core_reset+reset_access``,
 ``test=deadlock+pick_order+trackers+pick_cache`` and ``test=gated_reset+done_wait``, and

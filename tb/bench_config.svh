@@ -24,6 +24,8 @@ class bench_config;
   int bus_hold_max = 0;
   int bus_hold_channel[8];     // cycles the bus stays busy after a data-out, or -1
   bit cmd_hold[8];             // ch<c>_cmd_ready low while set
+  int hold_after_read_die[8];  // cmd_hold is set by the array read of this die and page, or -1
+  int hold_after_read_page[8];
 
   // DECODER
   int dat_gap_percent = 2;
@@ -92,6 +94,7 @@ class bench_config;
   int     short_end_banks[8];      // short units by the bank of their last beat
   int     rb_messages[8];          // completion messages taken
   logic [7:0] rb_message_bits[8];  // done bits of the latest one
+  longint done_taken_cycle[8][8];  // latest message that ended a read of the die
   longint unit_offered_cycle[8];   // first beat of the latest unit offered
   longint unit_landed_cycle[8];    // its last beat taken
   int     unit_stalled_beats[8];   // cycles its beats were offered but not taken
@@ -104,6 +107,7 @@ class bench_config;
       bus_hold_channel[c] = -1;
       dat_gap_channel[c] = -1;
       dat_pause_beat[c] = -1;
+      hold_after_read_die[c] = -1;
       channel_enable[c] = 1;
     end
   endfunction

@@ -131,6 +131,11 @@ module channel_sequencer
     end
     cfg.op_count[CHANNEL][op]++;
     cfg.die_op_count[CHANNEL][die][op]++;
+    if (op == 0 && die == cfg.hold_after_read_die[CHANNEL] &&
+        int'(command[31:23]) == cfg.hold_after_read_page[CHANNEL]) begin
+      cfg.cmd_hold[CHANNEL] = 1;
+      cfg.hold_after_read_die[CHANNEL] = -1;
+    end
     if (outstanding[die])
       bench_error($sformatf("ch%0d: %s to die %0d before the completion of its previous read",
                             CHANNEL, op_name(op), die));
@@ -283,8 +288,10 @@ module channel_sequencer
       cfg.rb_messages[CHANNEL]++;
       cfg.rb_message_bits[CHANNEL] = rb_data[7:0];
       for (int d = 0; d < 8; d++)
-        if (rb_data[d] && outstanding[d] && finished[d])
+        if (rb_data[d] && outstanding[d] && finished[d]) begin
           outstanding[d] = 0;
+          cfg.done_taken_cycle[CHANNEL][d] = now;
+        end
       message = 0;
     end
 

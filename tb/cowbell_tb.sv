@@ -1200,6 +1200,192 @@ module cowbell_tb;
     end_checks();
   endtask
 
+  // PICK OF AN OPERATION QUEUED BEHIND ITS DIE'S HEAD
+  // With cache reads off and ch<c>_cmd_ready held low, die A gets three single-unit operations 40
+  // cycles apart and die B one 40 cycles after A's third. The link then opens, A's first two
+  // operations are read and sent out and B's read of 3,000 cycles starts, and the sequencer closes
+  // the link again as it takes A's third array read. Die C then gets an operation, whose array
+  // read waits on the link. When the link opens 50 cycles after B's completion, A's third
+  // operation and B's are both in their cache registers, and A's arrived first, so its data-out
+  // must go before B's. C's array read may go first, since it already waits on the link.
+  bit          watch_link[8];
+  logic [63:0] link_words[8][$];
+  longint      link_cycles[8][$];
+
+  always @(posedge core_clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (watch_link[c] && cmd_valid[c] === 1'b1 && cmd_ready[c] === 1'b1) begin
+        link_words[c].push_back(cmd_data[c]);
+        link_cycles[c].push_back(core_cycle);
+      end
+    end
+  end
+
+  function automatic logic [63:0] link_command(int op, int die, int page);
+    logic [63:0] word;
+    word = '0;
+    word[2:0] = 3'(op);
+    word[5:3] = 3'(die);
+    if (op == 0)
+      word[31:23] = 9'(page);
+    return word;
+  endfunction
+
+  // Op and die of every command, and the page of an array read
+  function automatic logic [63:0] link_key(logic [63:0] word);
+    return link_command(int'(word[2:0]), int'(word[5:3]), int'(word[31:23]));
+  endfunction
+
+  function automatic string link_text(logic [63:0] word);
+    if (word[2:0] == 3'd0)
+      return $sformatf("read/die%0d/page%0d", word[5:3], word[31:23]);
+    if (word[2:0] == 3'd3)
+      return $sformatf("out/die%0d", word[5:3]);
+    return $sformatf("op%0d/die%0d", word[2:0], word[5:3]);
+  endfunction
+
+  task automatic pick_queued_case(int channel, int die_a, int die_b, int die_c, int tag);
+    logic [63:0] due[$];
+    logic [63:0] after[$];
+    string       before_text;
+    bit          before_same;
+    string       after_text;
+    int          received;
+    int          waited;
+    int          out_a;
+    int          out_b;
+    int          read_c;
+    int          out_c;
+    longint      start;
+    longint      done_b;
+    longint      released;
+    cfg.read_min = 40;
+    cfg.read_max = 40;
+    cfg.read_once[channel][die_b] = 3000;
+    cfg.cmd_hold[channel] = 1;
+    link_words[channel].delete();
+    link_cycles[channel].delete();
+    watch_link[channel] = 1'b1;
+
+    // ARRIVALS
+    received = model.descriptors;
+    send_command(tag, '{address(channel, die_a, 0, 12'h7C0 + tag, 1, 0)});
+    while (model.descriptors == received)
+      @(posedge core_clk);
+    start = core_cycle;
+    for (int page = 2; page <= 3; page++) begin
+      while (core_cycle < start + 40 * (page - 1))
+        @(posedge core_clk);
+      send_command(tag + page - 1, '{address(channel, die_a, 0, 12'h7C0 + tag, page, 0)});
+    end
+    while (core_cycle < start + 120)
+      @(posedge core_clk);
+    send_command(tag + 3, '{address(channel, die_b, 0, 12'h7C0 + tag, 1, 0)});
+
+    // LINK OPEN UNTIL A'S THIRD ARRAY READ
+    while (core_cycle < start + 200)
+      @(posedge core_clk);
+    cfg.hold_after_read_die[channel] = die_a;
+    cfg.hold_after_read_page[channel] = 3;
+    cfg.cmd_hold[channel] = 0;
+    waited = 0;
+    while (!cfg.cmd_hold[channel] && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!cfg.cmd_hold[channel]) begin
+      bench_error($sformatf("ch%0d: die %0d's third array read did not go out within 2,000 cycles of the link opening",
+                            channel, die_a));
+      cfg.hold_after_read_die[channel] = -1;
+      cfg.cmd_hold[channel] = 1;
+    end
+    send_command(tag + 4, '{address(channel, die_c, 0, 12'h7C0 + tag, 1, 0)});
+
+    // BOTH READS DONE
+    waited = 0;
+    while (cfg.done_taken_cycle[channel][die_b] < start && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    done_b = cfg.done_taken_cycle[channel][die_b];
+    while (core_cycle < done_b + 50)
+      @(posedge core_clk);
+    if (done_b < start)
+      bench_error($sformatf("ch%0d: no completion of die %0d's read within 6,000 cycles", channel,
+                            die_b));
+    if (!(cmd_valid[channel] === 1'b1 && cmd_data[channel][5:0] === 6'(die_c * 8)))
+      bench_error($sformatf("testbench: ch%0d: die %0d's array read does not wait on the link",
+                            channel, die_c));
+    released = core_cycle;
+    cfg.cmd_hold[channel] = 0;
+    wait_done(20000);
+    watch_link[channel] = 1'b0;
+
+    // COMMANDS BEFORE THE LINK CLOSED
+    due = '{link_command(0, die_a, 1), link_command(0, die_b, 1), link_command(3, die_a, 0),
+            link_command(0, die_a, 2), link_command(3, die_a, 0), link_command(0, die_a, 3)};
+    before_text = "";
+    after_text = "";
+    before_same = 1;
+    for (int i = 0; i < link_words[channel].size(); i++) begin
+      string text;
+      text = $sformatf(" %s@%0d", link_text(link_words[channel][i]), link_cycles[channel][i] - start);
+      if (link_cycles[channel][i] < released) begin
+        before_text = {before_text, text};
+        if (i >= due.size() || link_key(link_words[channel][i]) != due[i])
+          before_same = 0;
+      end else begin
+        after_text = {after_text, text};
+        after.push_back(link_key(link_words[channel][i]));
+      end
+    end
+    $display("cowbell_tb: ch%0d commands, at cycles from die %0d's first arrival:%s", channel,
+             die_a, before_text);
+    $display("cowbell_tb: ch%0d commands after the link opened again at cycle %0d:%s", channel,
+             released - start, after_text);
+    if (!before_same || link_words[channel].size() != due.size() + after.size())
+      bench_error($sformatf("ch%0d: commands before the link closed were%s; due: read/die%0d/page1 read/die%0d/page1 out/die%0d read/die%0d/page2 out/die%0d read/die%0d/page3",
+                            channel, before_text, die_a, die_b, die_a, die_a, die_a, die_a));
+    else if (!(cfg.done_taken_cycle[channel][die_a] > link_cycles[channel][due.size() - 1] &&
+               cfg.done_taken_cycle[channel][die_a] < released))
+      bench_error($sformatf("testbench: ch%0d: die %0d's third read had not completed when the link opened",
+                            channel, die_a));
+
+    // COMMANDS AFTER IT OPENED AGAIN
+    out_a = -1;
+    out_b = -1;
+    read_c = -1;
+    out_c = -1;
+    foreach (after[i]) begin
+      if (after[i] == link_command(3, die_a, 0))
+        out_a = i;
+      if (after[i] == link_command(3, die_b, 0))
+        out_b = i;
+      if (after[i] == link_command(0, die_c, 1))
+        read_c = i;
+      if (after[i] == link_command(3, die_c, 0))
+        out_c = i;
+    end
+    if (after.size() != 4 || out_a < 0 || out_b < 0 || read_c < 0 || out_c < 0)
+      verdicts.push_back($sformatf("ch%0d: commands after the link opened again were%s; due: read/die%0d/page1 and the data-outs of dies %0d, %0d and %0d",
+                                   channel, after_text, die_c, die_a, die_b, die_c));
+    else if (out_b < out_a)
+      verdicts.push_back($sformatf("ch%0d: die %0d's data-out went out %0d cycles before die %0d's, although die %0d's operation arrived 40 cycles earlier and both reads had completed",
+                                   channel, die_b, link_cycles[channel][due.size() + out_a] -
+                                   link_cycles[channel][due.size() + out_b], die_a, die_a));
+  endtask
+
+  task automatic run_pick_queued();
+    reg_write(REG_CTRL, 32'h6);
+    reg_write(REG_MERGE_IDLE, 32'd1);
+    pick_queued_case(3, 5, 2, 7, 10);
+    pick_queued_case(6, 0, 6, 3, 20);
+    pick_queued_case(0, 7, 4, 1, 30);
+    report_verdicts();
+    reg_write(REG_CTRL, 32'h7);
+    end_checks();
+  endtask
+
   // CORE RESET
   task automatic run_core_reset();
     bit short_done;
@@ -2220,6 +2406,7 @@ module cowbell_tb;
       "pick_cache":   run_pick_cache();
       "cpl_hold":     run_cpl_hold();
       "short_unit":   run_short_unit();
+      "pick_queued":  run_pick_queued();
       default:        end_fail($sformatf("unknown test %s", name));
     endcase
   endtask
