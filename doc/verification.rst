@@ -264,7 +264,7 @@ Runs
        Die A gets pages 1, 2 and 3 at cycles 0, 40 and 80, and die B page 1 at cycle 120 with a read
        of 3,000 cycles. The ready rises at cycle 200 and falls as A's third array read is taken,
        and die C then gets a unit. The ready rises again 50 cycles after B's completion, and A's
-       data-out must go before B's. Three channels, each with other dies
+       third data-out must go before B's. Three channels, with different dies
      - Oldest-first pick of an operation that waited behind its die's head
 
 The errors run then sweeps every channel and die:
