@@ -387,7 +387,7 @@ module cowbell_tb;
     // The binding rule holds with fewer trackers than dies; with eight the order is the pick's.
     if (TRACKERS < 8 && read_order[channel] != expected) begin
       string text = "";
-      foreach (read_order[channel][i])
+      for (int i = 0; i < read_order[channel].size(); i++)
         text = {text, $sformatf(" %0d", read_order[channel][i])};
       bench_error($sformatf("ch%0d: array reads went to dies%s; the trackers' binding rule gives 7 2 4 0 1 6",
                             channel, text));
@@ -448,7 +448,7 @@ module cowbell_tb;
     seen = "";
     due = "";
     same = read_order[channel].size() == 8;
-    foreach (read_order[channel][i])
+    for (int i = 0; i < read_order[channel].size(); i++)
       seen = {seen, $sformatf(" %0d", read_order[channel][i])};
     foreach (arrival[i]) begin
       due = {due, $sformatf(" %0d", arrival[i])};
@@ -486,7 +486,7 @@ module cowbell_tb;
     core_cycles(1500);
     for (int c = 0; c < 8; c++) begin
       string seen = "";
-      foreach (read_order[c][i])
+      for (int i = 0; i < read_order[c].size(); i++)
         seen = {seen, $sformatf(" %0d", read_order[c][i])};
       $display("cowbell_tb: ch%0d array reads to dies%s in the first 1,500 cycles", c, seen);
       if (read_order[c].size() != 4)
@@ -565,7 +565,7 @@ module cowbell_tb;
     for (int c = 0; c < 8; c++) begin
       string seen = "";
       watch_outs[c] = 1'b0;
-      foreach (out_order[c][j])
+      for (int j = 0; j < out_order[c].size(); j++)
         seen = {seen, $sformatf(" op%0d/die%0d", out_order[c][j] % 8, out_order[c][j] / 8)};
       $display("cowbell_tb: ch%0d commands after the link freed:%s", c, seen);
       if (out_order[c] != expected)
@@ -1054,6 +1054,335 @@ module cowbell_tb;
         bench_error($sformatf("testbench: ch%0d's unit landed before ch%0d's streamed, so the stream was contended",
                               slow, fast));
     end
+    end_checks();
+  endtask
+
+  // SHORT UNITS
+  // A unit that ends early at dat_last is streamed as zeros, and its first stream beat is due
+  // within LAND_TO_STREAM_CYCLES of its last landing beat, as for a full unit. The sweep takes
+  // lengths of every residue modulo 4, with and without dat_err on the last beat, first with
+  // each unit alone and then as the second of three data-outs outstanding on one channel.
+  string verdicts[$];   // failed checks of a sweep, reported once its last case has run
+
+  // The first error ends the run 64 cycles later, so a sweep reports its failures at the end.
+  task automatic report_verdicts();
+    foreach (verdicts[i])
+      bench_error(verdicts[i]);
+    verdicts.delete();
+  endtask
+
+  function automatic void mark_unit(unit_address_t unit, int beats, bit err);
+    unit_kind_t kind;
+    if (beats < 512)
+      kind = err ? UNIT_SHORT_DECODE_ERROR : UNIT_SHORT;
+    else
+      kind = err ? UNIT_DECODE_ERROR : UNIT_GOOD;
+    if (kind != UNIT_GOOD)
+      cfg.injected[unit] = kind;
+    if (beats < 512)
+      cfg.short_beats[unit] = beats;
+  endfunction
+
+  function automatic void check_land_to_stream(int tag, string what);
+    command_record record;
+    longint        delay;
+    record = model.commands[tag];
+    if (record.received != 1 || record.landed[0] < 0 || record.started[0] < 0) begin
+      bench_error($sformatf("%s: the unit of tag %0d did not land and stream", what, tag));
+      return;
+    end
+    delay = record.started[0] - record.landed[0];
+    $display("cowbell_tb: %s streamed %0d cycles after its last landing beat", what, delay);
+    if (delay > LAND_TO_STREAM_CYCLES)
+      verdicts.push_back($sformatf("%s streamed its first beat %0d cycles after its last landing beat, without contention (at most %0d)",
+                                   what, delay, LAND_TO_STREAM_CYCLES));
+  endfunction
+
+  function automatic string unit_text(int channel, int die, int beats, bit err);
+    return $sformatf("ch%0d die%0d unit of %0d beats%s", channel, die, beats,
+                     err ? " with dat_err" : "");
+  endfunction
+
+  // With nothing else in flight, the port takes a beat every other cycle.
+  task automatic short_alone(int serial, int beats, bit err);
+    int            channel;
+    int            die;
+    unit_address_t unit;
+    channel = (7 * serial + serial / 8) % 8;
+    die = (3 * (serial / 2) + serial % 2) % 8;
+    unit = address(channel, die, serial % 4, INJECT_BLOCK_BASE + serial, 60 + serial, serial % 4);
+    mark_unit(unit, beats, err);
+    cfg.dat_gap_channel[channel] = 0;
+    send_command(serial, '{unit});
+    wait_done(20000);
+    check_land_to_stream(serial, {unit_text(channel, die, beats, err), " alone"});
+  endtask
+
+  // Dies 0, 1 and 2 of the channel get a unit each in consecutive cycles, so that three
+  // data-outs are outstanding and the port takes a beat every cycle. The second unit is the one
+  // measured, and the first has streamed before it ends. The decoder starts the third only once
+  // the second streams, because its beats would otherwise move while the second waits for the
+  // stream.
+  task automatic short_behind_full(int serial, int channel, int beats, bit err);
+    unit_address_t units[3];
+    int            tag;
+    int            received;
+    int            landed_before;
+    int            peak;
+    int            waited;
+    command_record first;
+    command_record second;
+    command_record third;
+    tag = 100 + 3 * serial;
+    for (int d = 0; d < 3; d++)
+      units[d] = address(channel, d, 0, INJECT_BLOCK_BASE + 64 + serial, 70 + d, 0);
+    mark_unit(units[1], beats, err);
+    cfg.dat_gap_channel[channel] = 0;
+    received = model.descriptors;
+    landed_before = cfg.landed_count[channel];
+    for (int d = 0; d < 3; d++)
+      send_command(tag + d, '{units[d]});
+    while (model.descriptors < received + 3)
+      @(posedge core_clk);
+
+    // THIRD UNIT HELD
+    peak = 0;
+    waited = 0;
+    while (model.commands[tag + 1].started[0] < 0 && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+      if (cfg.landed_count[channel] == landed_before + 1)
+        cfg.dat_hold[channel] = 1;
+      if (cfg.landed_count[channel] < landed_before + 2 && cfg.dataout_outstanding[channel] > peak)
+        peak = cfg.dataout_outstanding[channel];
+    end
+    cfg.dat_hold[channel] = 0;
+    wait_done(20000);
+
+    // CASE CHECKS
+    first = model.commands[tag];
+    second = model.commands[tag + 1];
+    third = model.commands[tag + 2];
+    if (!(first.landed[0] < second.landed[0] && second.landed[0] < third.landed[0]))
+      bench_error($sformatf("ch%0d: the units of dies 0, 1 and 2 landed at cycles %0d, %0d and %0d, not in the order of their descriptors",
+                            channel, first.landed[0], second.landed[0], third.landed[0]));
+    else if (peak != 3)
+      bench_error($sformatf("testbench: ch%0d had at most %0d data-outs outstanding before the second unit landed, not three",
+                            channel, peak));
+    else if (first.finished[0] >= second.landed[0])
+      bench_error($sformatf("testbench: ch%0d's first unit streamed until cycle %0d, after the second landed at %0d",
+                            channel, first.finished[0], second.landed[0]));
+    else if (cfg.unit_offered_cycle[channel] <= second.started[0])
+      bench_error($sformatf("testbench: ch%0d's third unit was offered at cycle %0d, before the second streamed at %0d",
+                            channel, cfg.unit_offered_cycle[channel], second.started[0]));
+    check_land_to_stream(tag + 1, {unit_text(channel, 1, beats, err), " behind a full unit"});
+  endtask
+
+  task automatic run_short_unit();
+    int alone_beats[$] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 129, 255, 256, 257, 258, 259, 260, 509, 510,
+                           511, 512};
+    int behind_beats[$] = '{257, 258, 259, 260, 509, 510, 511, 512};
+
+    // ALONE
+    cfg.read_min = 40;
+    cfg.read_max = 40;
+    foreach (alone_beats[i])
+      for (int err = 0; err < 2; err++)
+        short_alone(2 * i + err, alone_beats[i], err);
+
+    // BEHIND A FULL UNIT
+    reg_write(REG_MERGE_IDLE, 32'd1);
+    cfg.read_min = 50;
+    cfg.read_max = 50;
+    foreach (behind_beats[i])
+      short_behind_full(i, (2 + 3 * i) % 8, behind_beats[i], i % 2);
+    report_verdicts();
+    end_checks();
+  endtask
+
+  // PICK OF AN OPERATION QUEUED BEHIND ITS DIE'S HEAD
+  // With cache reads off and ch<c>_cmd_ready held low, die A gets three single-unit operations 40
+  // cycles apart and die B one 40 cycles after A's third. The link then opens, A's first two
+  // operations are read and sent out and B's read of 3,000 cycles starts, and the sequencer closes
+  // the link again as it takes A's third array read. Die C then gets an operation, whose array
+  // read waits on the link. When the link opens 50 cycles after B's completion, A's third
+  // operation and B's are both in their cache registers, and A's arrived first, so its data-out
+  // must go before B's. C's array read may go first, since it already waits on the link.
+  bit          watch_link[8];
+  logic [63:0] link_words[8][$];
+  longint      link_cycles[8][$];
+
+  always @(posedge core_clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (watch_link[c] && cmd_valid[c] === 1'b1 && cmd_ready[c] === 1'b1) begin
+        link_words[c].push_back(cmd_data[c]);
+        link_cycles[c].push_back(core_cycle);
+      end
+    end
+  end
+
+  function automatic logic [63:0] link_command(int op, int die, int page);
+    logic [63:0] word;
+    word = '0;
+    word[2:0] = 3'(op);
+    word[5:3] = 3'(die);
+    if (op == 0)
+      word[31:23] = 9'(page);
+    return word;
+  endfunction
+
+  // Op and die of every command, and the page of an array read
+  function automatic logic [63:0] link_key(logic [63:0] word);
+    return link_command(int'(word[2:0]), int'(word[5:3]), int'(word[31:23]));
+  endfunction
+
+  function automatic string link_text(logic [63:0] word);
+    if (word[2:0] == 3'd0)
+      return $sformatf("read/die%0d/page%0d", word[5:3], word[31:23]);
+    if (word[2:0] == 3'd3)
+      return $sformatf("out/die%0d", word[5:3]);
+    return $sformatf("op%0d/die%0d", word[2:0], word[5:3]);
+  endfunction
+
+  task automatic pick_queued_case(int channel, int die_a, int die_b, int die_c, int tag);
+    logic [63:0] due[$];
+    logic [63:0] after[$];
+    string       before_text;
+    bit          before_same;
+    string       after_text;
+    int          received;
+    int          waited;
+    int          out_a;
+    int          out_b;
+    int          read_c;
+    int          out_c;
+    longint      start;
+    longint      done_b;
+    longint      released;
+    cfg.read_min = 40;
+    cfg.read_max = 40;
+    cfg.read_once[channel][die_b] = 3000;
+    cfg.cmd_hold[channel] = 1;
+    link_words[channel].delete();
+    link_cycles[channel].delete();
+    watch_link[channel] = 1'b1;
+
+    // ARRIVALS
+    received = model.descriptors;
+    send_command(tag, '{address(channel, die_a, 0, 12'h7C0 + tag, 1, 0)});
+    while (model.descriptors == received)
+      @(posedge core_clk);
+    start = core_cycle;
+    for (int page = 2; page <= 3; page++) begin
+      while (core_cycle < start + 40 * (page - 1))
+        @(posedge core_clk);
+      send_command(tag + page - 1, '{address(channel, die_a, 0, 12'h7C0 + tag, page, 0)});
+    end
+    while (core_cycle < start + 120)
+      @(posedge core_clk);
+    send_command(tag + 3, '{address(channel, die_b, 0, 12'h7C0 + tag, 1, 0)});
+
+    // LINK OPEN UNTIL A'S THIRD ARRAY READ
+    while (core_cycle < start + 200)
+      @(posedge core_clk);
+    cfg.hold_after_read_die[channel] = die_a;
+    cfg.hold_after_read_page[channel] = 3;
+    cfg.cmd_hold[channel] = 0;
+    waited = 0;
+    while (!cfg.cmd_hold[channel] && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!cfg.cmd_hold[channel]) begin
+      bench_error($sformatf("ch%0d: die %0d's third array read did not go out within 2,000 cycles of the link opening",
+                            channel, die_a));
+      cfg.hold_after_read_die[channel] = -1;
+      cfg.cmd_hold[channel] = 1;
+    end
+    send_command(tag + 4, '{address(channel, die_c, 0, 12'h7C0 + tag, 1, 0)});
+
+    // BOTH READS DONE
+    waited = 0;
+    while (cfg.done_taken_cycle[channel][die_b] < start && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    done_b = cfg.done_taken_cycle[channel][die_b];
+    while (core_cycle < done_b + 50)
+      @(posedge core_clk);
+    if (done_b < start)
+      bench_error($sformatf("ch%0d: no completion of die %0d's read within 6,000 cycles", channel,
+                            die_b));
+    if (!(cmd_valid[channel] === 1'b1 && cmd_data[channel][5:0] === 6'(die_c * 8)))
+      bench_error($sformatf("testbench: ch%0d: die %0d's array read does not wait on the link",
+                            channel, die_c));
+    released = core_cycle;
+    cfg.cmd_hold[channel] = 0;
+    wait_done(20000);
+    watch_link[channel] = 1'b0;
+
+    // COMMANDS BEFORE THE LINK CLOSED
+    due = '{link_command(0, die_a, 1), link_command(0, die_b, 1), link_command(3, die_a, 0),
+            link_command(0, die_a, 2), link_command(3, die_a, 0), link_command(0, die_a, 3)};
+    before_text = "";
+    after_text = "";
+    before_same = 1;
+    for (int i = 0; i < link_words[channel].size(); i++) begin
+      string text;
+      text = $sformatf(" %s@%0d", link_text(link_words[channel][i]), link_cycles[channel][i] - start);
+      if (link_cycles[channel][i] < released) begin
+        before_text = {before_text, text};
+        if (i >= due.size() || link_key(link_words[channel][i]) != due[i])
+          before_same = 0;
+      end else begin
+        after_text = {after_text, text};
+        after.push_back(link_key(link_words[channel][i]));
+      end
+    end
+    $display("cowbell_tb: ch%0d commands, at cycles from die %0d's first arrival:%s", channel,
+             die_a, before_text);
+    $display("cowbell_tb: ch%0d commands after the link opened again at cycle %0d:%s", channel,
+             released - start, after_text);
+    if (!before_same || link_words[channel].size() != due.size() + after.size())
+      bench_error($sformatf("ch%0d: commands before the link closed were%s; due: read/die%0d/page1 read/die%0d/page1 out/die%0d read/die%0d/page2 out/die%0d read/die%0d/page3",
+                            channel, before_text, die_a, die_b, die_a, die_a, die_a, die_a));
+    else if (!(cfg.done_taken_cycle[channel][die_a] > link_cycles[channel][due.size() - 1] &&
+               cfg.done_taken_cycle[channel][die_a] < released))
+      bench_error($sformatf("testbench: ch%0d: die %0d's third read had not completed when the link opened",
+                            channel, die_a));
+
+    // COMMANDS AFTER IT OPENED AGAIN
+    out_a = -1;
+    out_b = -1;
+    read_c = -1;
+    out_c = -1;
+    foreach (after[i]) begin
+      if (after[i] == link_command(3, die_a, 0))
+        out_a = i;
+      if (after[i] == link_command(3, die_b, 0))
+        out_b = i;
+      if (after[i] == link_command(0, die_c, 1))
+        read_c = i;
+      if (after[i] == link_command(3, die_c, 0))
+        out_c = i;
+    end
+    if (after.size() != 4 || out_a < 0 || out_b < 0 || read_c < 0 || out_c < 0)
+      verdicts.push_back($sformatf("ch%0d: commands after the link opened again were%s; due: read/die%0d/page1 and the data-outs of dies %0d, %0d and %0d",
+                                   channel, after_text, die_c, die_a, die_b, die_c));
+    else if (out_b < out_a)
+      verdicts.push_back($sformatf("ch%0d: die %0d's data-out went out %0d cycles before die %0d's, although die %0d's operation arrived 40 cycles earlier and both reads had completed",
+                                   channel, die_b, link_cycles[channel][due.size() + out_a] -
+                                   link_cycles[channel][due.size() + out_b], die_a, die_a));
+  endtask
+
+  task automatic run_pick_queued();
+    reg_write(REG_CTRL, 32'h6);
+    reg_write(REG_MERGE_IDLE, 32'd1);
+    pick_queued_case(3, 5, 2, 7, 10);
+    pick_queued_case(6, 0, 6, 3, 20);
+    pick_queued_case(0, 7, 4, 1, 30);
+    report_verdicts();
+    reg_write(REG_CTRL, 32'h7);
     end_checks();
   endtask
 
@@ -2076,6 +2405,8 @@ module cowbell_tb;
       "trackers":     run_trackers();
       "pick_cache":   run_pick_cache();
       "cpl_hold":     run_cpl_hold();
+      "short_unit":   run_short_unit();
+      "pick_queued":  run_pick_queued();
       default:        end_fail($sformatf("unknown test %s", name));
     endcase
   endtask
