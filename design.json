@@ -64,13 +64,13 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=latency+bank_trickle+bank_pause+bank_stream",
+      "+test=latency+bank_trickle+bank_pause+bank_stream+short_unit",
       "+test=core_reset+reset_access",
       "+test=ring_reset",
       "+test=backpressure+cpl_hold",
       "+test=errors",
       "+test=merge",
-      "+test=deadlock+pick_order+trackers+pick_cache",
+      "+test=deadlock+pick_order+trackers+pick_cache+pick_queued",
       "+test=gated_reset+done_wait",
       "+test=mix +seed=1",
       "+test=mix +seed=2 +ctrl=4 +merge_idle=1"

@@ -345,10 +345,10 @@ streams in order with its completion. Sign-off has two extra benches, one at ``C
 ``test=mix,seed=3``, ``test=mix,seed=4``, ``test=backpressure,seed=2``, and one at ``COWBELL_DIES=8``
 with ``test=mix,seed=3``, ``test=deadlock`` and ``test=merge``.
 
-Both benches run the eight port runs. Sign-off takes at most twelve runs, so its list in
+Both benches run the port runs. Sign-off takes at most twelve runs, so its list in
 ``design.json`` joins the port runs to four of the main runs:
-``test=latency+bank_trickle+bank_pause+bank_stream``, ``test=core_reset+reset_access``,
-``test=deadlock+pick_order+trackers+pick_cache`` and ``test=gated_reset+done_wait``, and
+``test=latency+bank_trickle+bank_pause+bank_stream+short_unit``, ``test=core_reset+reset_access``,
+``test=deadlock+pick_order+trackers+pick_cache+pick_queued`` and ``test=gated_reset+done_wait``, and
 ``cpl_hold`` joins ``test=backpressure+cpl_hold``; ``trackers``, ``pick_cache`` and ``cpl_hold`` run in
 both benches too. Each test after the first starts
 from a core reset, a new reference model and the default settings of the models, as a run of its own

@@ -158,7 +158,7 @@ targets below take it, as in `make LEVEL=cowbell_1g place`. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | the twelve testbench runs and the six directed port runs in Verilator, and below eight trackers the five runs for fewer trackers |
+| `make bench` | the fifteen testbench runs and the eight directed port runs in Verilator, and below eight trackers the five runs for fewer trackers |
 | `make bench-dies` | the mix, deadlock, merge and port runs at the other end of the `DIES` range (`BENCH_DIES`, 8 while the default is 4) |
 | `make bench-sim` | the same runs in the simulator |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
