@@ -546,9 +546,12 @@ Floorplan
 Utilization is standard-cell area (with scan flip-flops and clock gates, before the tree and repair)
 plus macro area, over core area. The macros are 5 x 702.2 + 8 x 2,793 = 25,855 um2. With about 8,000
 um2 of cells, 48% gives a core of about 70,500 um2, near 290 x 243 um at 1.2:1. The outline is fixed
-from the measured area at the RTL freeze (``DIES`` = 4): 13,332 um2 of cells with scan flip-flops and
-clock gates and 25,855 um2 of macros take a core of 313.04 x 260.82 um (81,649 um2, 48.0%) in a die
-of 317.36 x 265.14 um (84,145 um2), with 2.16 um between core and die edge.
+from the measured area at the first RTL freeze (``DIES`` = 4): 13,332 um2 of cells with scan
+flip-flops and clock gates and 25,855 um2 of macros took a core of 313.04 x 260.82 um (81,649 um2,
+48.0%) in a die of 317.36 x 265.14 um (84,145 um2), with 2.16 um between core and die edge. The die
+stays at that size. The RTL of release 1.2 has 14,928 um2 of cells, which would fill that core to
+50.0%, so the core now reaches to 0.54 um (two rows) of the die edge: 316.28 x 264.06 um (83,516 um2)
+at 48.8%.
 
 The height beside the two bank rows (92.3 um) is split between the bands so that each holds its units'
 cells at the same density, beside the SRAMs that stand in it. The south band holds the arbiters, the

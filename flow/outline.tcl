@@ -21,11 +21,12 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core is the one measured at the first RTL freeze, 48% at about 1.2:1, and stays fixed so that the
-# die keeps its size between releases. Macro rows and pins still follow the cells.
-set core_width 313.038
-set core_height 260.82
-set margin 2.16
+# The die is the one measured at the first RTL freeze (48% at about 1.2:1) and stays fixed between
+# releases. The core reaches to two rows of its edge, so the larger RTL of later releases stays near
+# 48%. Macro rows and pins still follow the cells.
+set core_width 316.278
+set core_height 264.06
+set margin 0.54
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
