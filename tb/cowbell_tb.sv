@@ -1386,6 +1386,192 @@ module cowbell_tb;
     end_checks();
   endtask
 
+  // PICK AFTER A RETIREMENT OF THE OLDEST OPERATION
+  // With cache reads off, dies 0 to 3 (A to D) of a channel get one single-unit operation each, ten
+  // cycles apart, and die A then gets a second page. B and C read for 600 cycles, so they keep
+  // their trackers, and A and D for 40. The sequencer closes the link as it takes D's array read,
+  // so A's first data-out waits in the command register once A's read ends. Picking that data-out
+  // retires A's first operation and leaves its second as the head of an idle die. The link opens
+  // 30 cycles after D's completion, and D's data-out must then go before A's second array read,
+  // since D's operation arrived first.
+  longint desc_taken_at[256];   // cycle of each tag's latest descriptor transfer
+
+  always @(posedge core_clk)
+    if (desc_valid === 1'b1 && desc_ready === 1'b1)
+      desc_taken_at[desc_data[7:0]] <= core_cycle;
+
+  // Two channels run at a time. With more, the later data-outs wait for landing slots, and the
+  // order among them then follows which unit is granted the reserved slot.
+  task automatic pick_retire_round(int channels[$], int tag);
+    int          dies[5] = '{0, 1, 2, 3, 0};
+    int          pages[5] = '{1, 1, 1, 1, 2};
+    logic [63:0] due_before[$];
+    logic [63:0] due_after[$];
+    string       due_before_text;
+    string       due_after_text;
+    longint      start;
+    longint      closed[8];
+    longint      released[8];
+    longint      done_a[8];
+    longint      done_d[8];
+    bit          waiting_out_a[8];
+
+    foreach (channels[k]) begin
+      int c = channels[k];
+      cfg.read_once[c][1] = 600;
+      cfg.read_once[c][2] = 600;
+      cfg.hold_after_read_die[c] = 3;
+      cfg.hold_after_read_page[c] = 1;
+      closed[c] = -1;
+      released[c] = -1;
+      link_words[c].delete();
+      link_cycles[c].delete();
+      watch_link[c] = 1'b1;
+    end
+    start = core_cycle;
+
+    fork
+      // ARRIVALS
+      for (int wave = 0; wave < 5; wave++) begin
+        while (core_cycle < start + 10 * wave)
+          @(posedge core_clk);
+        foreach (channels[k])
+          send_command(tag + 8 * wave + channels[k],
+                       '{address(channels[k], dies[wave], 0, 12'h7E0 + channels[k], pages[wave], 0)});
+      end
+
+      // LINK CLOSED AND OPENED AGAIN
+      begin
+        int open_count = 0;
+        while (open_count < channels.size() && core_cycle < start + 3000) begin
+          @(posedge core_clk);
+          foreach (channels[k]) begin
+            int c = channels[k];
+            if (closed[c] < 0 && cfg.cmd_hold[c])
+              closed[c] = core_cycle;
+            if (released[c] >= 0 || closed[c] < 0 || cfg.done_taken_cycle[c][3] <= closed[c] ||
+                core_cycle < cfg.done_taken_cycle[c][3] + 30)
+              continue;
+            done_a[c] = cfg.done_taken_cycle[c][0];
+            done_d[c] = cfg.done_taken_cycle[c][3];
+            waiting_out_a[c] = cmd_valid[c] === 1'b1 && cmd_data[c][5:0] === 6'(0 * 8 + 3);
+            released[c] = core_cycle;
+            cfg.cmd_hold[c] = 0;
+            open_count++;
+          end
+        end
+      end
+    join
+
+    foreach (channels[k])
+      if (released[channels[k]] < 0) begin
+        bench_error($sformatf("ch%0d: the link did not close on die 3's array read, or die 3's read did not complete, within 3,000 cycles",
+                              channels[k]));
+        cfg.hold_after_read_die[channels[k]] = -1;
+        cfg.cmd_hold[channels[k]] = 0;
+      end
+    wait_done(20000);
+
+    // EXPECTED COMMANDS
+    due_before = '{link_command(0, 0, 1), link_command(0, 1, 1), link_command(0, 2, 1),
+                   link_command(0, 3, 1)};
+    due_after = '{link_command(3, 0, 0), link_command(3, 3, 0), link_command(0, 0, 2),
+                  link_command(3, 0, 0), link_command(3, 1, 0), link_command(3, 2, 0)};
+    due_before_text = "";
+    due_after_text = "";
+    foreach (due_before[i])
+      due_before_text = {due_before_text, " ", link_text(due_before[i])};
+    foreach (due_after[i])
+      due_after_text = {due_after_text, " ", link_text(due_after[i])};
+
+    foreach (channels[k]) begin
+      int          c = channels[k];
+      logic [63:0] before_release[$];
+      logic [63:0] after_release[$];
+      longint      after_cycles[$];
+      string       before_text;
+      string       after_text;
+      int          out_d;
+      int          read_a1;
+      watch_link[c] = 1'b0;
+      if (released[c] < 0)
+        continue;
+
+      // COMMANDS ON EITHER SIDE OF THE HOLD
+      before_text = "";
+      after_text = "";
+      for (int i = 0; i < link_words[c].size(); i++) begin
+        string text;
+        text = $sformatf(" %s@%0d", link_text(link_words[c][i]), link_cycles[c][i] - start);
+        if (link_cycles[c][i] < released[c]) begin
+          before_text = {before_text, text};
+          before_release.push_back(link_key(link_words[c][i]));
+        end else begin
+          after_text = {after_text, text};
+          after_release.push_back(link_key(link_words[c][i]));
+          after_cycles.push_back(link_cycles[c][i]);
+        end
+      end
+      $display("cowbell_tb: ch%0d commands, at cycles from the first arrival:%s", c, before_text);
+      $display("cowbell_tb: ch%0d commands after the link opened at cycle %0d:%s", c,
+               released[c] - start, after_text);
+
+      // CASE REACHED
+      // D's data-out and A's second array read must both be waiting when the link opens, and A's
+      // first data-out must be the command that the hold kept in the register.
+      if (before_release != due_before) begin
+        verdicts.push_back($sformatf("testbench: ch%0d: commands before the link opened were%s; due:%s",
+                                     c, before_text, due_before_text));
+        continue;
+      end
+      if (!(done_a[c] > link_cycles[c][3] && done_d[c] > link_cycles[c][3] &&
+            done_d[c] < released[c] && waiting_out_a[c]))
+        verdicts.push_back($sformatf("testbench: ch%0d: die 0's and die 3's reads had not both completed after the link closed, with die 0's data-out in the command register, when the link opened",
+                                     c));
+      if (!(desc_taken_at[tag + 32 + c] > desc_taken_at[tag + 24 + c] &&
+            desc_taken_at[tag + 32 + c] < released[c]))
+        verdicts.push_back($sformatf("testbench: ch%0d: die 0's second page was not taken after die 3's page and before the link opened",
+                                     c));
+      if (after_release.size() == 0 || after_release[0] != link_command(3, 0, 0)) begin
+        verdicts.push_back($sformatf("ch%0d: the first command after the link opened was not die 0's data-out:%s",
+                                     c, after_text));
+        continue;
+      end
+
+      // ORDER AFTER THE RETIREMENT
+      out_d = -1;
+      read_a1 = -1;
+      foreach (after_release[i]) begin
+        if (after_release[i] == link_command(3, 3, 0) && out_d < 0)
+          out_d = i;
+        if (after_release[i] == link_command(0, 0, 2) && read_a1 < 0)
+          read_a1 = i;
+      end
+      if (out_d < 0 || read_a1 < 0)
+        verdicts.push_back($sformatf("ch%0d: die 3's data-out or die 0's second array read is missing after the link opened:%s",
+                                     c, after_text));
+      else if (read_a1 < out_d)
+        verdicts.push_back($sformatf("ch%0d: die 0's second array read went %0d cycles before die 3's data-out, although die 3's operation arrived %0d cycles earlier and both were waiting",
+                                     c, after_cycles[out_d] - after_cycles[read_a1],
+                                     desc_taken_at[tag + 32 + c] - desc_taken_at[tag + 24 + c]));
+      else if (after_release != due_after)
+        verdicts.push_back($sformatf("ch%0d: commands after the link opened were%s; due:%s", c,
+                                     after_text, due_after_text));
+    end
+  endtask
+
+  task automatic run_pick_retire(int tag = 40);
+    reg_write(REG_CTRL, 32'h6);
+    reg_write(REG_MERGE_IDLE, 32'd1);
+    cfg.read_min = 40;
+    cfg.read_max = 40;
+    for (int pair = 0; pair < 4; pair++)
+      pick_retire_round('{2 * pair, 2 * pair + 1}, tag);
+    report_verdicts();
+    reg_write(REG_CTRL, 32'h7);
+    end_checks();
+  endtask
+
   // CORE RESET
   task automatic run_core_reset();
     bit short_done;
@@ -2407,6 +2593,7 @@ module cowbell_tb;
       "cpl_hold":     run_cpl_hold();
       "short_unit":   run_short_unit();
       "pick_queued":  run_pick_queued();
+      "pick_retire":  run_pick_retire();
       default:        end_fail($sformatf("unknown test %s", name));
     endcase
   endtask
