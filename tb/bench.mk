@@ -29,7 +29,8 @@ BENCH_PORT_RUNS := test=done_wait \
                    test=pick_order \
                    test=reset_access \
                    test=short_unit \
-                   test=pick_queued
+                   test=pick_queued \
+                   test=pick_retire
 
 # One entry a run: plusargs without the plus signs, separated by commas. A run may join several
 # tests with '+', as sign-off's list does to stay within twelve runs.
