@@ -266,6 +266,13 @@ Runs
        and die C then gets a unit. The ready rises again 50 cycles after B's completion, and A's
        third data-out must go before B's. Three channels, with different dies
      - Oldest-first pick of an operation that waited behind its die's head
+   * - ``test=pick_retire``
+     - ``CTRL`` = 6 and ``MERGE_IDLE`` = 1. Dies 0, 1, 2 and 3 of a channel get a unit each, ten
+       cycles apart, with reads of 40, 600, 600 and 40 cycles, and die 0 gets a second page ten
+       cycles after die 3. ``ch<c>_cmd_ready`` falls as die 3's array read is taken and rises 30
+       cycles after die 3's completion, while die 0's data-out waits in the command register. Die
+       3's data-out must then go before die 0's second array read. Every channel, two at a time
+     - Oldest-first pick after a tracker retires its oldest operation
 
 The errors run then sweeps every channel and die:
 
@@ -286,7 +293,7 @@ The errors run then sweeps every channel and die:
   to all channels, which land faster than the stream drains, until every landing slot has taken at
   least two of each (taken from the traced ``slot`` field of the data-outs, which is never checked).
 
-The eight port runs drive one rule each at the ports, and each checks that its case really happened:
+The nine port runs drive one rule each at the ports, and each checks that its case really happened:
 
 - ``done_wait`` checks that the stray done bit was taken before the array read's transfer. The
   sequencer flags the data-out offered too early, and ``EVENTS`` is read at the end.
@@ -323,6 +330,14 @@ The eight port runs drive one rule each at the ports, and each checks that its c
   already waits on the link. The dies are 5, 2 and 7 on channel 3, 0, 6 and 3 on channel 6 and
   7, 4 and 1 on channel 0, so B's number is below A's in two cases and above it in one, and the
   three dies fit the four trackers of a ``DIES`` = 4 build.
+- ``pick_retire`` checks each channel's whole command sequence: the four array reads in arrival
+  order before the ready rises, then die 0's data-out, die 3's data-out, die 0's second array read
+  and the data-outs of dies 0, 1 and 2. It also checks that the reads of dies 0 and 3 completed
+  while the link was closed, and that die 0's second page was taken after die 3's page and before
+  the ready rose, so that both commands were waiting. Dies 0 and 3 have trackers 0 and 3 at both
+  ends of the ``DIES`` range, because below eight trackers the dies bind in the order in which their
+  operations arrive. Two channels run at a time. With more, the later data-outs wait for landing
+  slots, and their order then follows which unit is granted the reserved slot.
 
 The main bench builds the design with the bench defines of ``design.json`` (``COWBELL_DIES=4``). The
 extra bench ``bench-dies`` builds the other end of the range, ``COWBELL_DIES=8`` unless ``BENCH_DIES``
@@ -348,11 +363,10 @@ with ``test=mix,seed=3``, ``test=deadlock`` and ``test=merge``.
 Both benches run the port runs. Sign-off takes at most twelve runs, so its list in
 ``design.json`` joins the port runs to four of the main runs:
 ``test=latency+bank_trickle+bank_pause+bank_stream+short_unit``, ``test=core_reset+reset_access``,
-``test=deadlock+pick_order+trackers+pick_cache+pick_queued`` and ``test=gated_reset+done_wait``, and
-``cpl_hold`` joins ``test=backpressure+cpl_hold``; ``trackers``, ``pick_cache`` and ``cpl_hold`` run in
-both benches too. Each test after the first starts
-from a core reset, a new reference model and the default settings of the models, as a run of its own
-would.
+``test=deadlock+pick_order+trackers+pick_cache+pick_queued+pick_retire`` and
+``test=gated_reset+done_wait``, and ``cpl_hold`` joins ``test=backpressure+cpl_hold``; ``trackers``,
+``pick_cache`` and ``cpl_hold`` run in both benches too. Each test after the first starts from a core
+reset, a new reference model and the default settings of the models, as a run of its own would.
 
 Figures
 -------
