@@ -70,7 +70,7 @@
       "+test=backpressure+cpl_hold",
       "+test=errors",
       "+test=merge",
-      "+test=deadlock+pick_order+trackers+pick_cache+pick_queued",
+      "+test=deadlock+pick_order+trackers+pick_cache+pick_queued+pick_retire",
       "+test=gated_reset+done_wait",
       "+test=mix +seed=1",
       "+test=mix +seed=2 +ctrl=4 +merge_idle=1"
