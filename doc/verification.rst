@@ -271,7 +271,9 @@ Runs
        cycles apart, with reads of 40, 600, 600 and 40 cycles, and die 0 gets a second page ten
        cycles after die 3. ``ch<c>_cmd_ready`` falls as die 3's array read is taken and rises 30
        cycles after die 3's completion, while die 0's data-out waits in the command register. Die
-       3's data-out must then go before die 0's second array read. Every channel, two at a time
+       3's data-out must then go before die 0's second array read. A second round swaps the last
+       two arrivals, and die 0's second array read must then go first. Every channel, two at a
+       time
      - Oldest-first pick after a tracker retires its oldest operation
 
 The errors run then sweeps every channel and die:
@@ -331,10 +333,10 @@ The nine port runs drive one rule each at the ports, and each checks that its ca
   7, 4 and 1 on channel 0, so B's number is below A's in two cases and above it in one, and the
   three dies fit the four trackers of a ``DIES`` = 4 build.
 - ``pick_retire`` checks each channel's whole command sequence: the four array reads in arrival
-  order before the ready rises, then die 0's data-out, die 3's data-out, die 0's second array read
-  and the data-outs of dies 0, 1 and 2. It also checks that the reads of dies 0 and 3 completed
-  while the link was closed, and that die 0's second page was taken after die 3's page and before
-  the ready rose, so that both commands were waiting. Dies 0 and 3 have trackers 0 and 3 at both
+  order before the ready rises, then die 0's data-out, die 3's data-out and die 0's second array
+  read in arrival order, and the data-outs of dies 0, 1 and 2. It also checks that the reads of dies
+  0 and 3 completed while the link was closed, and that the last two pages were taken in their
+  round's order before the ready rose, so that both commands were waiting. Dies 0 and 3 have trackers 0 and 3 at both
   ends of the ``DIES`` range, because below eight trackers the dies bind in the order in which their
   operations arrive. Two channels run at a time. With more, the later data-outs wait for landing
   slots, and their order then follows which unit is granted the reserved slot.

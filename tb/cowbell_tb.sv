@@ -1393,7 +1393,8 @@ module cowbell_tb;
   // so A's first data-out waits in the command register once A's read ends. Picking that data-out
   // retires A's first operation and leaves its second as the head of an idle die. The link opens
   // 30 cycles after D's completion, and D's data-out must then go before A's second array read,
-  // since D's operation arrived first.
+  // since D's operation arrived first. A second round swaps the last two arrivals, so A's second
+  // page comes before D's, and A's second array read must then go first.
   longint desc_taken_at[256];   // cycle of each tag's latest descriptor transfer
 
   always @(posedge core_clk)
@@ -1402,9 +1403,11 @@ module cowbell_tb;
 
   // Two channels run at a time. With more, the later data-outs wait for landing slots, and the
   // order among them then follows which unit is granted the reserved slot.
-  task automatic pick_retire_round(int channels[$], int tag);
-    int          dies[5] = '{0, 1, 2, 3, 0};
-    int          pages[5] = '{1, 1, 1, 1, 2};
+  task automatic pick_retire_round(int channels[$], int tag, bit second_a_first);
+    int          dies[5] = second_a_first ? '{0, 1, 2, 0, 3} : '{0, 1, 2, 3, 0};
+    int          pages[5] = second_a_first ? '{1, 1, 1, 2, 1} : '{1, 1, 1, 1, 2};
+    int          tag_a1 = tag + 8 * (second_a_first ? 3 : 4);
+    int          tag_d = tag + 8 * (second_a_first ? 4 : 3);
     logic [63:0] due_before[$];
     logic [63:0] due_after[$];
     string       due_before_text;
@@ -1475,8 +1478,12 @@ module cowbell_tb;
     // EXPECTED COMMANDS
     due_before = '{link_command(0, 0, 1), link_command(0, 1, 1), link_command(0, 2, 1),
                    link_command(0, 3, 1)};
-    due_after = '{link_command(3, 0, 0), link_command(3, 3, 0), link_command(0, 0, 2),
-                  link_command(3, 0, 0), link_command(3, 1, 0), link_command(3, 2, 0)};
+    if (second_a_first)
+      due_after = '{link_command(3, 0, 0), link_command(0, 0, 2), link_command(3, 3, 0),
+                    link_command(3, 0, 0), link_command(3, 1, 0), link_command(3, 2, 0)};
+    else
+      due_after = '{link_command(3, 0, 0), link_command(3, 3, 0), link_command(0, 0, 2),
+                    link_command(3, 0, 0), link_command(3, 1, 0), link_command(3, 2, 0)};
     due_before_text = "";
     due_after_text = "";
     foreach (due_before[i])
@@ -1530,8 +1537,9 @@ module cowbell_tb;
                                      c));
       if (!(desc_taken_at[tag + 32 + c] > desc_taken_at[tag + 24 + c] &&
             desc_taken_at[tag + 32 + c] < released[c]))
-        verdicts.push_back($sformatf("testbench: ch%0d: die 0's second page was not taken after die 3's page and before the link opened",
-                                     c));
+        verdicts.push_back($sformatf("testbench: ch%0d: %s was not taken after %s and before the link opened",
+                                     c, second_a_first ? "die 3's page" : "die 0's second page",
+                                     second_a_first ? "die 0's second page" : "die 3's page"));
       if (after_release.size() == 0 || after_release[0] != link_command(3, 0, 0)) begin
         verdicts.push_back($sformatf("ch%0d: the first command after the link opened was not die 0's data-out:%s",
                                      c, after_text));
@@ -1550,10 +1558,14 @@ module cowbell_tb;
       if (out_d < 0 || read_a1 < 0)
         verdicts.push_back($sformatf("ch%0d: die 3's data-out or die 0's second array read is missing after the link opened:%s",
                                      c, after_text));
-      else if (read_a1 < out_d)
+      else if (!second_a_first && read_a1 < out_d)
         verdicts.push_back($sformatf("ch%0d: die 0's second array read went %0d cycles before die 3's data-out, although die 3's operation arrived %0d cycles earlier and both were waiting",
                                      c, after_cycles[out_d] - after_cycles[read_a1],
-                                     desc_taken_at[tag + 32 + c] - desc_taken_at[tag + 24 + c]));
+                                     desc_taken_at[tag_a1 + c] - desc_taken_at[tag_d + c]));
+      else if (second_a_first && out_d < read_a1)
+        verdicts.push_back($sformatf("ch%0d: die 3's data-out went %0d cycles before die 0's second array read, although die 0's operation arrived %0d cycles earlier and both were waiting",
+                                     c, after_cycles[read_a1] - after_cycles[out_d],
+                                     desc_taken_at[tag_d + c] - desc_taken_at[tag_a1 + c]));
       else if (after_release != due_after)
         verdicts.push_back($sformatf("ch%0d: commands after the link opened were%s; due:%s", c,
                                      after_text, due_after_text));
@@ -1565,8 +1577,9 @@ module cowbell_tb;
     reg_write(REG_MERGE_IDLE, 32'd1);
     cfg.read_min = 40;
     cfg.read_max = 40;
-    for (int pair = 0; pair < 4; pair++)
-      pick_retire_round('{2 * pair, 2 * pair + 1}, tag);
+    for (int order = 0; order < 2; order++)
+      for (int pair = 0; pair < 4; pair++)
+        pick_retire_round('{2 * pair, 2 * pair + 1}, tag, order == 1);
     report_verdicts();
     reg_write(REG_CTRL, 32'h7);
     end_checks();
