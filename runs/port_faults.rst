@@ -242,3 +242,114 @@ The 1.0 GHz grade was laid out again from the mended RTL (``make grade``, layout
 +38.2 ps at SS and hold +23.0 / +10.2 ps (SS / FF) in the flow's own timing, hold buffers 5.72%;
 every own check passed and failed on its bad input. Its sign-off run was not made again.
 
+
+Short units and queued operations
+---------------------------------
+
+Two cases of the landing and pick faults were left by the mends above, both at the ports of the RTL
+of commit dc76efe at ``DIES`` = 4 and 8. A unit that ends inside its last word streamed up to 12
+cycles after its last landing beat: a last word of one to three beats waited for the four beats of
+the word ahead to drain before it could ask for its bank. An operation queued while its die's head
+register was full ranked from the cycle its tracker asked for it, behind later operations of other
+dies. Two bench runs were written from the specification for them, and a third for the new pick
+logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - On the RTL of commit dc76efe
+     - On the mended RTL
+   * - ``short_unit``, units alone (one data-out outstanding, a beat every other cycle)
+     - 11 cycles for 5, 9, 129, 257 and 509 beats, with and without ``dat_err``; 9 for the others
+     - 8 cycles for every length from 1 to 9, 129, 255 to 260 and 509 to 512
+   * - ``short_unit``, second of three data-outs (a beat every cycle)
+     - 12 cycles for 257 and 509 beats, 11 for 258 and 510, 10 for 259 and 511, 9 for 260 and 512
+     - 8 cycles, and 9 for 512 beats with ``dat_err``, which is read from the banks
+   * - ``pick_queued``, three channels
+     - B's data-out 9 cycles before A's third, on every channel
+     - A's third data-out first, on every channel
+   * - ``pick_retire``, every channel, both orders of the last two arrivals
+     - passes (written after the mend)
+     - passes
+
+The mends:
+
+- Landing: a unit of the wrong length is streamed as zeros and never read, so its port now lands it
+  in the cycle after its last beat reaches the input register (``zu_valid``, ``zu_slot``), and the
+  bank path no longer lands such a unit. Its words still drain to the banks before the stream's 128
+  zero beats free the slot.
+- Pick: every operation takes its stamp when it opens in the splitter, at every ``DIES``. A refill
+  enters its tracker's order with the count of the other trackers' operations that are older by
+  stamp, and adds one to the counts of their younger operations. Each tracker keeps the stamps of
+  its up to three operations and marks one old at 63 openings, before the count wraps, so a long-held
+  operation stays ahead of every refill. The age hold that kept waiting operations under 64 openings
+  at ``DIES`` below 8 is now built at 8 too, and a tracker waiting for a refill keeps its region's
+  clock running, which keeps a refill at most 62 openings old when it is ranked.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells after synthesis
+     - Registers
+     - Standard cells at the floorplan (um2)
+     - Utilization
+   * - dc76efe, 313.04 x 260.82 um core
+     - 84,432
+     - 21,862
+     - 14,040
+     - 48.9%
+   * - mended, same core
+     - 90,983
+     - 22,654
+     - 14,928
+     - 50.0% (``check-floorplan`` FAIL, target 48 +- 1)
+   * - mended, 316.28 x 264.06 um core
+     - 90,983
+     - 22,654
+     - 14,928
+     - 48.8%
+
+The arbiters take 85% of the growth (about 88 um2 each, from 591 to 679 um2), the landing ports
+10 um2 each. With the old core the floorplan check failed, and at 48% the die would have grown to
+about 87,500 um2, over the specification's 85,000. The die therefore keeps its 317.36 x 265.14 um,
+and the core reaches to 0.54 um (two rows) of its edge instead of 2.16 um. Nothing but pins stands
+in that margin; the pins, macro rows and grade coordinates follow the new core.
+
+Layouts
+~~~~~~~
+
+Built by ``make place``, ``make handoff-a0`` and ``make -k signoff-builds`` on commit 5ebd46f, in the
+flow's own timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Placed setup (ps)
+     - Global route setup SS (ps)
+     - Routed setup SS (ps)
+     - Hold SS / FF (ps)
+     - Hold buffers
+     - Overflow edges
+   * - A0 d4-9
+     - -11.4
+     - +48.4
+     - +86.8
+     - +18.4 / +11.2
+     - 7.58%
+     - 79 (``runs/congestion_a0_d4_9.png``)
+   * - grade g1-5, at 1.0 ns
+     - not reported
+     - +40.1
+     - +29.7
+     - +27.2 / +10.6
+     - 3.80%
+     - 21
+
+The router reported 0 violations on both. B0's ECO on d4-9 locked all 147,535 A0 cells and 24,380
+registers and placed 104 cells, with no move in legalization.

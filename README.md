@@ -5,13 +5,13 @@ controller. It takes 4 KiB read descriptors from the FTL, merges them into page 
 issues array reads, cache reads, cache ends and data-outs to eight channel sequencers, lands the
 decoded units in eight 256x256 SRAM banks and streams every command's units in order on a 256-bit
 AXI4-Stream. It is one flat block in ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), with 13
-SRAM macros and 84,432 cells after synthesis at `DIES` = 4. It is delivered as two steppings: A0, and
+SRAM macros and 90,983 cells after synthesis at `DIES` = 4. It is delivered as two steppings: A0, and
 B0, an ECO on A0's routed layout under the sign-off rules issued after A0. A third level, the 1.0 GHz
 speed grade `cowbell_1g`, is the same RTL laid out again at 1.0 GHz under B0's rules in A0's outline.
 
 ![Layout by unit](doc/images/layout_units.png)
 
-The picture is the routed A0 layout d4-8, which commit dc76efe and later build, drawn from its final
+The picture is the routed A0 layout d4-9, which commit 5ebd46f and later build, drawn from its final
 DEF by `make picture-units` without the signal layers: the eight landing banks in two rows of four
 with a 24 um pin channel in each mirrored pair, the four die-queue SRAMs under the lower row, the
 table SRAM at the north-east corner, the VDD and VSS strap pairs on M9, and the standard cells shaded
@@ -23,33 +23,32 @@ by the unit that holds them. `make picture-routed` draws the same layout with it
 This is **release 1.2, in progress and not signed off**. The RTL was mended for four faults at the
 ports (a done bit taken while its command still waits for the link, a landing bank held while one
 decoder's beats trickle in, a pick order by last grant rather than arrival, a register access met by
-a core reset answered normally), each with a bench run that failed on the RTL of commit aa3b528 and
-passes now at `DIES` = 4 and 8. A0 was laid out again from that RTL (layout d4-8, commit dc76efe and
-later), B0 redone by its ECO on d4-8, and the 1.0 GHz grade laid out again (layout g1-4). The B0 ECO
-now keeps every A0 register, and its own check fails on a moved or resized register
-(`runs/port_faults.rst`).
+a core reset answered normally), and then for two cases that those mends left: a unit that ends
+inside its last word streamed up to 12 cycles after its last landing beat, and an operation queued
+behind its die's full head register ranked behind later operations of other dies. Each has a bench
+run that fails on the RTL before its mend and passes now at `DIES` = 4 and 8, and a ninth port run,
+`pick_retire`, checks the pick after a tracker retires its oldest operation. The pick now ranks
+operations by the stamps they take on reaching the block, at every `DIES`, which brought synthesis
+to 90,983 cells. The die keeps its size and the core now reaches to two rows of its edge, at 48.8%.
+A0 was laid out again (layout d4-9), B0 redone by its ECO on d4-9, and the 1.0 GHz grade laid out
+again (layout g1-5) (`runs/port_faults.rst`, Short units and queued operations).
 
-What stands, from runs on commits 2affc3d to 52b7c37, whose layouts a `make signoff-builds` of a
-clean clone of commit c2b1c8a rebuilt bit for bit (`runs/port_faults.rst`):
+What stands, from `make -k signoff-builds` on commit 5ebd46f and `signoff run signoff/cowbell.toml
+--only design,bench,mutants` on commit 0faa98a:
 
-| Item | A0 (d4-8) | B0 (ECO on d4-8) | 1.0 GHz grade (g1-4) |
+| Item | A0 (d4-9) | B0 (ECO on d4-9) | 1.0 GHz grade (g1-5) |
 |---|---|---|---|
-| Whole sign-off run | OPEN: 27 checks passed, `mutants` open at 83.3% (25 of 30) against 85% (record run, commit 2affc3d; figures equal to the earlier record) | OPEN: 28 checks passed, `mutants` open at 83.3% (25 of 30) against 85% (record run, commit 2affc3d) | not run on the mended RTL; `mutants` alone: 86.7% (26 of 30), passed |
-| Mutants, main bench alone | 83.3% (25 of 30), control 95% (`--only mutants`, commit 2affc3d) | reads as A0's | 86.7% (26 of 30), control 100% |
-| Setup / hold at the worst corner | +104.8 / +10.5 ps (sign-off) | +104.3 / +5.5 ps (sign-off) | +38.2 / +10.2 ps in the flow's own timing |
-| Max transition | 120 ps limit; `electrical` 13 of 13 | 88.5 ps against 90 ps; `electrical` 13 of 13 | |
-| Cells changed by the ECO | | 69 buffers added of 137,452 cells (0.050%), none moved, resized or removed; all 23,595 registers kept (`check-eco`) | |
+| Whole sign-off run | not yet run on d4-9 | not yet run | not yet run |
+| Mutants, main bench alone | 86.7% (26 of 30), control 90% (18 of 20); bench 16 of 16 | reads as A0's | not run on this RTL |
+| Setup / hold at the worst corner, flow's own timing | +86.8 / +11.2 ps | not read yet | +29.7 / +10.6 ps at 1.0 ns |
+| Cells changed by the ECO | | 104 of 147,535 A0 cells placed, none moved; all 24,380 registers kept (`check-eco`) | |
 | Own checks of layout and netlist, and their bad inputs | pass | pass | pass |
-| Utilization at floorplan, 313.04 x 260.82 um core | 48.9% | same outline | 49.0% |
-| Power on the workload; cell area | 104.5 mW; 17,486 um2 (sign-off) | 104.5 mW; 17,491 um2 (sign-off) | |
-| Global route overflow | 88 edges over by one track (`runs/congestion_a0_d4_8.png`) | the same | |
+| Utilization at floorplan, 316.28 x 264.06 um core | 48.8% | same outline | 48.8% |
+| Hold buffers; global route overflow | 7.58%; 79 edges over by one track (`runs/congestion_a0_d4_9.png`) | | 3.80%; 21 edges |
 
-Open: the mutant check of A0 and B0 reads 83.3% (25 of 30) against 85% and is listed in
-`signoff/pending`, so no release run can pass. Of the five survivors, two change no output in any
-reachable state by reading of the RTL, two only shift timing that no rule of the specification
-bounds, and one changes the order in which landing ports take a bank, which the specification leaves
-free (`runs/port_faults.rst`, Mutants). No whole sign-off run of the mended design has ended SIGNOFF
-PASS, and no release run has been made.
+Open: no whole sign-off run of d4-9, its ECO or g1-5 has been made, and no release run. The
+previous layouts (d4-8, its ECO, g1-4) were built from the RTL of commit dc76efe, which the two
+later mends replace; their record runs are in `runs/port_faults.rst` and `runs/signoff.csv`.
 
 The table below holds release 1.1's figures: A0 and B0 on layout d4-7 and the grade on g1-3, all from
 the RTL of commit aa3b528, which commit 7a34215 builds. One `make -k signoff
@@ -103,19 +102,20 @@ share of power and IR drop, are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit dc76efe, the last commit that changes `rtl/`, at `DIES` = 4. Later RTL
-changes need a reason from a report, a review or a failing test. The core stays at the first
-freeze's 313.04 x 260.82 um, which the outline takes at 48% utilization and about 1.2:1; the mended
-RTL fills it to 48.9%, and at 48% its die would exceed the specification's 85,000 um2. The 1.0 GHz
-grade synthesizes the same RTL.
+The RTL is frozen at commit d0f503c, the last commit that changes `rtl/`, at `DIES` = 4. Later RTL
+changes need a reason from a report, a review or a failing test. The die stays at the first
+freeze's 317.36 x 265.14 um, which the outline took at 48% utilization and about 1.2:1. The mended
+RTL would fill that freeze's core to 50.0%, and at 48% its die would exceed the specification's
+85,000 um2, so the core reaches to 0.54 um of the die edge. The 1.0 GHz grade synthesizes the same
+RTL.
 
 | Figure | Value |
 |---|---|
-| Cells after synthesis | 84,432, 21,862 registers (81,232 at commit aa3b528; the specification's first estimate was about 50,000) |
-| Standard-cell area with scan flip-flops and clock gates, at the floorplan | 14,040 um2 |
+| Cells after synthesis | 90,983, 22,654 registers (84,432 at commit dc76efe and 81,232 at commit aa3b528; the specification's first estimate was about 50,000) |
+| Standard-cell area with scan flip-flops and clock gates, at the floorplan | 14,928 um2 |
 | Macro area (13 SRAMs) | 25,855 um2 |
-| Core | 313.04 x 260.82 um, 81,647 um2 (48.9%) |
-| Die | 317.36 x 265.14 um, 84,145 um2 |
+| Core | 316.28 x 264.06 um, 83,516 um2 (48.8%) |
+| Die | 317.36 x 265.14 um, 84,144 um2 |
 
 ## Hand-off
 
@@ -158,7 +158,7 @@ targets below take it, as in `make LEVEL=cowbell_1g place`. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | the fifteen testbench runs and the eight directed port runs in Verilator, and below eight trackers the five runs for fewer trackers |
+| `make bench` | the fifteen testbench runs and the nine directed port runs in Verilator, and below eight trackers the five runs for fewer trackers |
 | `make bench-dies` | the mix, deadlock, merge and port runs at the other end of the `DIES` range (`BENCH_DIES`, 8 while the default is 4) |
 | `make bench-sim` | the same runs in the simulator |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
@@ -199,27 +199,23 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 
 ## Open items
 
-- Mutants: on A0's RTL (commit dc76efe) the main bench catches 25 of 30 (83.3%, under the 85% bar),
-  listed in `signoff/pending` for A0 and B0. The bench runs `pick_cache` and `cpl_hold` caught two of
-  the seven survivors of the record run (the lowered count of a retiring pair and the delivery
-  unit's `record_write + 1`). The five left: the shifted count of an arriving operation (channel 6)
-  and the registered enable of die queue 3's SRAM change no output in any reachable state, by reading
-  of the RTL; the front region's clock-gate enable and one write slot's die compare in channel 5's
-  tracker age logic shift timing only; a bit of landing's bank pointer changes the order in which
-  ports take a bank, which the specification leaves free. Port traces of sign-off's mutated netlist
-  against the unmutated one agree with that reading (`runs/port_faults.rst`, Mutants). No check
-  grounded in the specification or the plan was found for them, so A0 and B0 cannot be signed off
-  on this draw.
-- Global route leaves 88 gcell edges over the adjusted capacity by one track in A0 (d4-8; 80 in
-  d4-7), and 32 in the grade g1-3, all with free tracks; detailed routing is clean (`runs/a0_closure.rst`,
-  `runs/grade_closure.rst`). Three attempts on each layout did not reach none; the rest lie at the
-  bank seam, the SRAM pin edges and the channels' port entries that A0's outline fixes. No region
-  holds the plan's datapath placement (read multiplexer north, write paths south); no worst path or
-  overflow of the grade points at it.
-- The grade is not signed off: its whole sign-off has not been run on the mended RTL (layout g1-4).
-  Its mutant check on the current bench passes alone (86.7%, 26 of 30): `cpl_hold` now checks the
-  start rate while completions are held back, which catches `record_write + 1` at both periods, and
-  the errors run's slot goal catches the write-slot mutant at 1.0 ns.
+- Mutants: on the mended RTL the main bench catches 26 of 30 (86.7%) and 18 of 20 in control logic.
+  Of the four left, three are those of the earlier draw that change no output or only timing or a
+  free order (die queue 3's SRAM enable, the front region's clock-gate enable, a bit of landing's
+  bank pointer; `runs/port_faults.rst`, Mutants). The fourth writes a stamp of 0 into a tracker's
+  second operation when its oldest retires while it holds three (channel 4); no run gives a tracker
+  three operations and then ranks its third against a refill, so that case is not checked at the
+  ports.
+- Global route leaves 79 gcell edges over the adjusted capacity by one track in A0 (d4-9; 88 in
+  d4-8), and 21 in the grade g1-5, all with free tracks; detailed routing is clean
+  (`runs/port_faults.rst`, `runs/a0_closure.rst`, `runs/grade_closure.rst`). Earlier attempts on each
+  layout did not reach none; the rest lie at the bank seam, the SRAM pin edges and the channels' port
+  entries that A0's outline fixes. No region holds the plan's datapath placement (read multiplexer
+  north, write paths south); no worst path or overflow of the grade points at it.
+- The grade is not signed off: its whole sign-off and its mutant check have not been run on the
+  RTL of commit d0f503c (layout g1-5).
+- The ordering model (`model/ordering.m`) still ranks trackers by their last grant. It was not
+  brought up to the pick by arrival stamps, and not run again for it.
 - Hold buffers left in the grade (5.20% of its cell area) are mostly on input ports, whose minimum
   input delay of 0 counts from an early reference register, and in front of the SRAMs, whose
   typical-only views ask 50 ps of hold at every pin (`runs/hold_buffers_a0.rst`). The chain order
@@ -228,9 +224,10 @@ the tools named in `tools/README.rst`, which also gives their versions and which
   order's logic and the early clock of the enable registers, not wire (`runs/gate_enable_paths.rst`).
   The RTL changes that would shorten them are proposed there and not made.
 - Under the bench's random mix the block streamed about one unit per microsecond at `DIES` = 4 and at
-  8 on the RTL of commit aa3b528, against seven at the stream's peak; on the mended RTL the mix run of
-  seed 1 streams 1.73 units per us (sign-off's record run on d4-8), and the other seeds were not
-  measured again. The landing beat counts point to landed units that are not
+  8 on the RTL of commit aa3b528, against seven at the stream's peak; on the RTL of commit dc76efe the mix run of
+  seed 1 streamed 1.73 units per us (sign-off's record run on d4-8), and on that of commit d0f503c
+  2.06 (sign-off's bench in the mutant run on commit 0faa98a); the other seeds were not measured
+  again. The landing beat counts point to landed units that are not
   next in their command holding the landing slots; the slots themselves were not traced
   (`runs/read_rate.rst`). The specification sets no random-read rate.
 - A flat synthesis saves 2,800 cells at `DIES` = 4 but renames every instance; it is not taken
