@@ -6,7 +6,7 @@ read descriptors as page operations for 64 dies (eight ONFI channels of eight di
 array reads, cache reads, cache ends and data-outs to the eight channel sequencers, lands the decoded
 units in a striped landing buffer and streams every command's units in order. It is one flat block in
 ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), with 13 SRAM macros. The specification's first
-estimate was about 50,000 cells. The planned size is the synthesized count at ``DIES`` = 4, 84,432
+estimate was about 50,000 cells. The planned size is the synthesized count at ``DIES`` = 4, 90,983
 cells, since no value of ``DIES`` comes nearer (the sweep is in ``runs/dies_choice.rst``). What the
 ports and registers show is in the interface specification; this note covers the inside.
 

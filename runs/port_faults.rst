@@ -352,4 +352,7 @@ flow's own timing:
      - 21
 
 The router reported 0 violations on both. B0's ECO on d4-9 locked all 147,535 A0 cells and 24,380
-registers and placed 104 cells, with no move in legalization.
+registers and placed 104 cells, with no move in legalization; its own timing under the B0
+constraints reads setup +86.8 ps and hold +13.4 / +6.2 ps (SS / FF), with no pin over its limit.
+Every own check of the three layouts passed and failed on its bad input. On the old core, before the
+outline change, the same RTL reached global route at +44.0 ps with 49 edges over.
