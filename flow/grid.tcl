@@ -82,6 +82,45 @@ foreach from [lrange $bounds 0 end-1] to [lrange $bounds 1 end] {
 }
 set centres [lsort -real [concat $centres $filled]]
 
+# CLEARANCE AT MACRO EDGES
+# A strap that covers the end of the rails at a macro's halo, or the end of a macro's M4 stripes, with
+# part of its width gets via stacks only a few hundred nm wide there, whose M5 fill breaks the deck's
+# M5.W.3 rule. Such a pair moves clear of the edge by the smaller step. The first strap of a pair is
+# centred at the pair's offset, the second one a strap and a spacing further east.
+set edges {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set left [expr {double([$box xMin]) / $dbu}]
+  set right [expr {double([$box xMax]) / $dbu}]
+  lappend edges [expr {$left - $halo}] [expr {$left + 0.048}] [expr {$right - 0.048}] [expr {$right + $halo}]
+}
+set clearance 0.1
+for {set pass 0} {$pass < 4} {incr pass} {
+  set moved 0
+  set cleared {}
+  foreach centre $centres {
+    foreach along [list 0.0 [expr {$strap_width + $pair_spacing}]] {
+      set middle [expr {$centre - $pair_width / 2 + $along}]
+      set low [expr {$middle - $strap_width / 2}]
+      set high [expr {$middle + $strap_width / 2}]
+      foreach edge $edges {
+        if {$edge > $low - $clearance && $edge < $high + $clearance} {
+          set east [expr {$edge + $clearance - $low}]
+          set west [expr {$high - $edge + $clearance}]
+          set step [expr {$east < $west ? $east : -$west}]
+          set centre [expr {$centre + $step}]
+          set low [expr {$low + $step}]
+          set high [expr {$high + $step}]
+          incr moved
+        }
+      }
+    }
+    lappend cleared $centre
+  }
+  set centres $cleared
+  if {$moved == 0} { break }
+}
+
 # CORE GRID
 # Via stacks through M7 keep their M7 landing to the minimum width: as wide as the M9 strap, 2,877 of
 # them broke the deck's 640 nm limit on M7's horizontal width (M7.W.2), which the stock grid, ending
