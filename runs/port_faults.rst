@@ -356,3 +356,28 @@ registers and placed 104 cells, with no move in legalization; its own timing und
 constraints reads setup +86.8 ps and hold +13.4 / +6.2 ps (SS / FF), with no pin over its limit.
 Every own check of the three layouts passed and failed on its bad input. On the old core, before the
 outline change, the same RTL reached global route at +44.0 ps with 49 edges over.
+
+Sign-off run of d4-9
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cowbell.toml -j 12 --record`` on commit cfe1459 (layout d4-9, 7,043 s): SIGNOFF
+FAIL, 27 checks passed and ``drc`` failed. Setup +103.2 ps and hold +9.2 ps at the worst corner, 104.8
+mW on the workload, cell area 18,539 um2, ``gatesim`` 24 of 24, ``mutants`` 86.7% (26 of 30) and 95%
+in control logic, ``bench`` 16 of 16 (excerpt in ``runs/signoff_excerpt_d4_9.txt``). The run rewrote
+A0's rows of ``runs/signoff.csv``.
+
+::
+
+   FAIL  drc          3 of 4 items passed, 4859 s
+           fail rule/M5.W.3: 102 of 'M5 horizontal width may not be an even integer multiple of its
+           minimum width' at (135.80, 249.93) in cowbell, (135.80, 249.99) in cowbell, (178.91, 83.73)
+           in cowbell and 99 more; stock blocks have none
+
+Every marker lies on a via stack of the supply grid under an M9 strap that covers an edge with part
+of its width. At x = 135.8 the VDD strap of the pair at 138.9 um overlaps the east end of bank 1's and
+bank 5's M4 supply stripes (136.085 um) by 0.573 um; at x = 178.9 the VSS strap of the pair at 178.4
+um ends 0.525 um over the rails, which stop at bank 2's and bank 6's halo (179.225 um). There the
+stacks are one cut wide, and the grid's 54 nm M5 fill around them is 0.48 um long. The wider core had
+moved the macros and the straps that are placed between them; the drc check of d4-8 had passed. In
+the floorplan database of d4-9, 749 M5 fills shorter than 1 um stood at four strap
+positions (x = 103.1, 135.8, 178.9 and 238.8 um).

@@ -3,22 +3,22 @@ cowbell,bench_idle_from_ns,6928
 cowbell,bench_idle_to_ns,11371.6
 cowbell,bench_land_to_stream_cycles,9
 cowbell,bench_load_from_ns,258
-cowbell,bench_load_to_ns,33570.5
-cowbell,bench_read_units_per_us,1.731
+cowbell,bench_load_to_ns,37824.6
+cowbell,bench_read_units_per_us,2.058
 cowbell,bench_stream_cycles_per_unit,128
-cowbell,cell_area_um2,17485.8
-cowbell,core_area_um2,81646.6
+cowbell,cell_area_um2,18539.5
+cowbell,core_area_um2,83516.4
 cowbell,die_area_um2,84144.3
 cowbell,excepted_endpoints,676
 cowbell,exceptions,24
-cowbell,hold_slack_ns,0.010523
+cowbell,hold_slack_ns,0.009212
 cowbell,max_delays_ns,11.111
 cowbell,period_ns,1.111
-cowbell,power_mw,104.476
-cowbell,setup_slack_ns,0.104819
-cowbell,synth_cells,84419
-cowbell,timed_endpoints,97218
-cowbell,wire_length_um,952713
+cowbell,power_mw,104.836
+cowbell,setup_slack_ns,0.103204
+cowbell,synth_cells,90970
+cowbell,timed_endpoints,100372
+cowbell,wire_length_um,993731
 cowbell_1g,bench_idle_from_ns,5678
 cowbell_1g,bench_idle_to_ns,9677.5
 cowbell_1g,bench_land_to_stream_cycles,9
