@@ -381,3 +381,47 @@ stacks are one cut wide, and the grid's 54 nm M5 fill around them is 0.48 um lon
 moved the macros and the straps that are placed between them; the drc check of d4-8 had passed. In
 the floorplan database of d4-9, 749 M5 fills shorter than 1 um stood at four strap
 positions (x = 103.1, 135.8, 178.9 and 238.8 um).
+
+Grid clearance and layout d4-10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid now moves a strap pair clear of every macro's halo edge and of the ends of its M4 stripes,
+by the smaller step plus 0.1 um, before the straps are drawn (``flow/grid.tcl``, Clearance at macro
+edges). Four pairs moved (105.0 to 104.6, 138.9 to 139.6, 178.4 to 179.1 and 240.8 to 240.2 um, as
+the grid prints them), and the floorplan database then held no M5 fill shorter than 1 um, against 749 before.
+
+A0, B0 and the grade were built again from commit 1871472 in a clean clone (``make -k
+signoff-builds``); every own check passed and failed on its bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Routed setup SS (ps)
+     - Hold SS / FF (ps)
+     - Hold buffers
+     - Overflow edges
+     - Final DEF MD5
+   * - A0 d4-10
+     - +29.4
+     - +21.7 / +12.6
+     - 7.93%
+     - 41 (``runs/congestion_a0_d4_10.png``)
+     - aafdd8faa9cadc76226711ed9f925d12
+   * - B0 on d4-10 (61 cells placed, all 24,380 registers kept)
+     - +29.4
+     - +16.7 / +7.6 (B0 constraints)
+     - as A0's, and 61 cells
+     - not read
+     - fb2ffce389566cbc3157d9545005e785
+   * - grade g1-6, at 1.0 ns
+     - +38.2
+     - +16.8 / +9.9
+     - 4.78%
+     - 32
+     - 019246f7d3262dfb18d56211fa1b67ba
+
+``signoff run signoff/cowbell.toml --only drc`` on d4-10 (1,891 s): ``drc`` 3 of 3, on 173 of
+the 864 windows. Setup fell from +86.8 to +29.4 ps in the flow's own timing, with the placement
+that the moved straps gave; no whole sign-off run was made on d4-10, so A0's recorded figures in
+``runs/signoff.csv`` are those of d4-9.

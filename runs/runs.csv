@@ -93,6 +93,9 @@ b0_d4-8_slew5,cowbell B0 on d4-8 (8 buffers added) routed,"ECO; sign-off --recor
 b0_d4-8_slew12,cowbell B0 on d4-8 (69 buffers added) routed,"ECO; sign-off --record (commit 2affc3d): OPEN, 28 checks passed, mutants 83.3% pending; ECO's own timing setup +102.2 ps hold +6.2 ps",104.3,0.0,5.5,,0,17491.2,port_faults.rst
 g1-4,cowbell_1g (mended RTL) routed,"final; flow's own timing; sign-off --only mutants (commit 816d662): 86.7%; whole run not made",38.2,0.0,10.2,,0,18137.2,port_faults.rst
 core_fixed_d4_9,cowbell (90983 cells),"floorplan on the first freeze's 313.04 x 260.82 um core: check-floorplan FAIL, utilization 50.0% (target 48 +- 1); global route +44.0 ps, 49 edges over",44.0,0.0,7.8,49 (flow's global route),,18154.7,port_faults.rst
-d4-9,cowbell (90983 cells) routed,"final on the 316.28 x 264.06 um core (48.8%); flow's own timing; sign-off not yet run",86.8,0.0,11.2,79 (flow's global route),0,18527.5,port_faults.rst
+d4-9,cowbell (90983 cells) routed,"final on the 316.28 x 264.06 um core (48.8%); sign-off --record (commit cfe1459): FAIL on drc alone (M5.W.3, 102 markers), 27 checks passed",103.2,0.0,9.2,79 (flow's global route),0,18539.5,port_faults.rst
 b0_d4-9,cowbell B0 on d4-9 (104 cells placed) routed,"ECO; ECO's own timing; sign-off not yet run",86.8,0.0,6.2,,0,,port_faults.rst
 g1-5,cowbell_1g (90949 cells) routed,"final in A0's new core; flow's own timing; sign-off not yet run",29.7,0.0,10.6,21 (flow's global route),0,18723.7,port_faults.rst
+d4-10,cowbell (90983 cells) routed,"final; grid straps clear of macro edges; flow's own timing; sign-off --only drc: pass (3 of 3); whole run not made",29.4,0.0,12.6,41 (flow's global route),0,18548.8,port_faults.rst
+b0_d4-10,cowbell B0 on d4-10 (61 cells placed) routed,"ECO; ECO's own timing; sign-off not yet run",29.4,0.0,7.6,,0,,port_faults.rst
+g1-6,cowbell_1g (90949 cells) routed,"final in A0's core, grid straps clear of macro edges; flow's own timing; sign-off not yet run",38.2,0.0,9.9,32 (flow's global route),0,19078.0,port_faults.rst
