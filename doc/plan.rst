@@ -572,7 +572,9 @@ and 15.9 um north. The split is computed from the placed units' areas at the flo
 - West: ``ring_node``, ``regs`` and the ring pins. East: clock, reset and scan pins; the clock root and
   ``clk_ctrl`` sit at the die centre.
 - Layers: signals on M1 to M7. Power on M1 rails and straps on M8 and M9, at most 40 um apart for each
-  net, with a VDD and a VSS strap over every pin channel and row segment between macros.
+  net, with a VDD and a VSS strap over every pin channel and row segment between macros. No M9 strap
+  covers a macro's halo edge or the end of its M4 stripes with part of its width, since the via stacks
+  there would be one cut wide and their M5 fill breaks the deck's M5.W.3 rule.
 
 Timing budgets
 --------------
