@@ -422,6 +422,9 @@ signoff-builds``); every own check passed and failed on its bad input.
      - 019246f7d3262dfb18d56211fa1b67ba
 
 ``signoff run signoff/cowbell.toml --only drc`` on d4-10 (1,891 s): ``drc`` 3 of 3, on 173 of
-the 864 windows. Setup fell from +86.8 to +29.4 ps in the flow's own timing, with the placement
+the 864 windows. ``--only grid,ir``: ``grid`` 7 of 7 and ``ir`` 2 of 2, with a static drop of 2.71%
+(18.9 mV) against 1.70% on d4-9 and the 3% limit. The pair at 178.4 um moved east, off the rails that
+end at bank 2's halo, since that step was the smaller one, so that row piece lost a VSS strap; moving
+such a pair onto the rails instead would keep the drop nearer d4-9's and was not tried. Setup fell from +86.8 to +29.4 ps in the flow's own timing, with the placement
 that the moved straps gave; no whole sign-off run was made on d4-10, so A0's recorded figures in
 ``runs/signoff.csv`` are those of d4-9.

@@ -11,7 +11,7 @@ speed grade `cowbell_1g`, is the same RTL laid out again at 1.0 GHz under B0's r
 
 ![Layout by unit](doc/images/layout_units.png)
 
-The picture is the routed A0 layout d4-9, which commit 5ebd46f and later build, drawn from its final
+The picture is the routed A0 layout d4-10, which commit 1871472 and later build, drawn from its final
 DEF by `make picture-units` without the signal layers: the eight landing banks in two rows of four
 with a 24 um pin channel in each mirrored pair, the four die-queue SRAMs under the lower row, the
 table SRAM at the north-east corner, the VDD and VSS strap pairs on M9, and the standard cells shaded
@@ -30,25 +30,31 @@ run that fails on the RTL before its mend and passes now at `DIES` = 4 and 8, an
 `pick_retire`, checks the pick after a tracker retires its oldest operation. The pick now ranks
 operations by the stamps they take on reaching the block, at every `DIES`, which brought synthesis
 to 90,983 cells. The die keeps its size and the core now reaches to two rows of its edge, at 48.8%.
-A0 was laid out again (layout d4-9), B0 redone by its ECO on d4-9, and the 1.0 GHz grade laid out
-again (layout g1-5) (`runs/port_faults.rst`, Short units and queued operations).
+A0 was laid out again from it (layout d4-9). Its whole sign-off run failed on `drc` alone: M9 straps
+that cover a macro edge with part of their width got one-cut via stacks whose M5 fill breaks
+M5.W.3. The grid now moves such strap pairs clear of the edges, and A0 was laid out once more
+(layout d4-10), with B0 redone by its ECO on d4-10 and the 1.0 GHz grade laid out again in its core
+(layout g1-6) (`runs/port_faults.rst`, Short units and queued operations).
 
-What stands, from `make -k signoff-builds` on commit 5ebd46f and `signoff run signoff/cowbell.toml
---only design,bench,mutants` on commit 0faa98a:
+What stands, from `make -k signoff-builds` in a clean clone of commit 1871472, the sign-off runs
+named in the table, and `signoff run signoff/cowbell.toml --only design,bench,mutants` on commit
+0faa98a (the same RTL and bench):
 
-| Item | A0 (d4-9) | B0 (ECO on d4-9) | 1.0 GHz grade (g1-5) |
+| Item | A0 | B0 (ECO) | 1.0 GHz grade |
 |---|---|---|---|
-| Whole sign-off run | not yet run on d4-9 | not yet run | not yet run |
-| Mutants, main bench alone | 86.7% (26 of 30), control 90% (18 of 20); bench 16 of 16 | reads as A0's | not run on this RTL |
-| Setup / hold at the worst corner, flow's own timing | +86.8 / +11.2 ps | not read yet | +29.7 / +10.6 ps at 1.0 ns |
-| Cells changed by the ECO | | 104 of 147,535 A0 cells placed, none moved; all 24,380 registers kept (`check-eco`) | |
+| Layout | d4-10 | ECO on d4-10: 61 cells placed, all 24,380 registers kept (`check-eco`) | g1-6 |
+| Whole sign-off run | not yet run on d4-10; on d4-9 (`--record`, commit cfe1459): FAIL on `drc` alone, 27 checks passed | not yet run | not yet run |
+| `drc`; `grid`, `ir` | d4-10: 3 of 3 (`--only drc`); 7 of 7 and 2 of 2, static drop 2.71% against 3% (`--only grid,ir`); d4-9: 102 M5.W.3 markers, drop 1.70% | | |
+| Mutants, main bench alone | 86.7% (26 of 30), control 95% (d4-9 run) | reads as A0's | not run on this RTL |
+| Setup / hold at the worst corner | d4-9 sign-off: +103.2 / +9.2 ps; d4-10 flow: +29.4 / +12.6 ps | d4-10, ECO's own timing: +29.4 / +7.6 ps | g1-6 flow: +38.2 / +9.9 ps at 1.0 ns |
+| Power on the workload; cell area | d4-9 sign-off: 104.8 mW; 18,539 um2 | | |
 | Own checks of layout and netlist, and their bad inputs | pass | pass | pass |
 | Utilization at floorplan, 316.28 x 264.06 um core | 48.8% | same outline | 48.8% |
-| Hold buffers; global route overflow | 7.58%; 79 edges over by one track (`runs/congestion_a0_d4_9.png`) | | 3.80%; 21 edges |
+| Hold buffers; global route overflow | d4-10: 7.93%; 41 edges over by one track (`runs/congestion_a0_d4_10.png`) | | g1-6: 4.78%; 32 edges |
 
-Open: no whole sign-off run of d4-9, its ECO or g1-5 has been made, and no release run. The
-previous layouts (d4-8, its ECO, g1-4) were built from the RTL of commit dc76efe, which the two
-later mends replace; their record runs are in `runs/port_faults.rst` and `runs/signoff.csv`.
+Open: no whole sign-off run of d4-10, its ECO or g1-6 has been made, and no release run; A0's
+recorded figures in `runs/signoff.csv` are those of d4-9, so `--record` runs of the new layouts
+must come before a release run.
 
 The table below holds release 1.1's figures: A0 and B0 on layout d4-7 and the grade on g1-3, all from
 the RTL of commit aa3b528, which commit 7a34215 builds. One `make -k signoff
@@ -92,7 +98,7 @@ Figures of A0 and B0 marked "sign-off" come from the whole sign-off runs `signof
 signoff/cowbell.toml --record` (A0) and `signoff run signoff/cowbell_b0.toml --record` (B0) on
 layout d4-7, which commits ff828dc to 7a34215 rebuild, and the release 1.0.1 and 1.1 runs
 from the clean clones of commits 844cccf and 7a34215 gave the same figures (run records `runs/a0_closure.rst`,
-`runs/b0_eco.rst` and `runs/signoff_whole.rst`, excerpts in `runs/signoff_excerpt.txt` (d4-7) and `runs/signoff_excerpt_d4_8.txt` (d4-8, release 1.2 so far); the figures
+`runs/b0_eco.rst` and `runs/signoff_whole.rst`, excerpts in `runs/signoff_excerpt.txt` (d4-7), `runs/signoff_excerpt_d4_8.txt` (d4-8) and `runs/signoff_excerpt_d4_9.txt` (d4-9); the figures
 of `runs/signoff.csv` at commit 7a34215, which now holds the record runs of d4-8). The grade's figures marked "sign-off" come from its whole run `signoff run
 signoff/cowbell_1g.toml --record` (SIGNOFF FAIL on `mutants` alone) on layout g1-3, which commits
 5978c7f and later build; its bench figures from `signoff run signoff/cowbell_1g.toml --only
@@ -206,14 +212,17 @@ the tools named in `tools/README.rst`, which also gives their versions and which
   second operation when its oldest retires while it holds three (channel 4); no run gives a tracker
   three operations and then ranks its third against a refill, so that case is not checked at the
   ports.
-- Global route leaves 79 gcell edges over the adjusted capacity by one track in A0 (d4-9; 88 in
-  d4-8), and 21 in the grade g1-5, all with free tracks; detailed routing is clean
+- Global route leaves 41 gcell edges over the adjusted capacity by one track in A0 (d4-10; 79 in
+  d4-9, 88 in d4-8), and 32 in the grade g1-6, all with free tracks; detailed routing is clean
   (`runs/port_faults.rst`, `runs/a0_closure.rst`, `runs/grade_closure.rst`). Earlier attempts on each
   layout did not reach none; the rest lie at the bank seam, the SRAM pin edges and the channels' port
   entries that A0's outline fixes. No region holds the plan's datapath placement (read multiplexer
   north, write paths south); no worst path or overflow of the grade points at it.
+- The supply drop of d4-10 reads 2.71% against the 3% limit (1.70% on d4-9): one strap pair moved
+  off the rails that end at a bank's halo, where moving it onto them would have kept its row piece
+  fed (`runs/port_faults.rst`, Grid clearance and layout d4-10).
 - The grade is not signed off: its whole sign-off and its mutant check have not been run on the
-  RTL of commit d0f503c (layout g1-5).
+  RTL of commit d0f503c (layout g1-6).
 - The ordering model (`model/ordering.m`) still ranks trackers by their last grant. It was not
   brought up to the pick by arrival stamps, and not run again for it.
 - Hold buffers left in the grade (5.20% of its cell area) are mostly on input ports, whose minimum
