@@ -99,7 +99,7 @@ signoff/cowbell.toml --record` (A0) and `signoff run signoff/cowbell_b0.toml --r
 layout d4-7, which commits ff828dc to 7a34215 rebuild, and the release 1.0.1 and 1.1 runs
 from the clean clones of commits 844cccf and 7a34215 gave the same figures (run records `runs/a0_closure.rst`,
 `runs/b0_eco.rst` and `runs/signoff_whole.rst`, excerpts in `runs/signoff_excerpt.txt` (d4-7), `runs/signoff_excerpt_d4_8.txt` (d4-8) and `runs/signoff_excerpt_d4_9.txt` (d4-9); the figures
-of `runs/signoff.csv` at commit 7a34215, which now holds the record runs of d4-8). The grade's figures marked "sign-off" come from its whole run `signoff run
+of `runs/signoff.csv` at commit 7a34215, which now holds A0's record run of d4-9 and B0's of its ECO on d4-8). The grade's figures marked "sign-off" come from its whole run `signoff run
 signoff/cowbell_1g.toml --record` (SIGNOFF FAIL on `mutants` alone) on layout g1-3, which commits
 5978c7f and later build; its bench figures from `signoff run signoff/cowbell_1g.toml --only
 lock,design,bench` (16 of 16 at 1.0 ns). The others come from the project's own checks of the same
