@@ -391,7 +391,9 @@ edges). Four pairs moved (105.0 to 104.6, 138.9 to 139.6, 178.4 to 179.1 and 240
 the grid prints them), and the floorplan database then held no M5 fill shorter than 1 um, against 749 before.
 
 A0, B0 and the grade were built again from commit 1871472 in a clean clone (``make -k
-signoff-builds``); every own check passed and failed on its bad input.
+signoff-builds``). Every own check of A0 and the grade passed and failed on its bad input, and so did
+B0's ECO, final, route, scan-shift and reset checks; B0's idle-power and equivalence checks were
+still running when this record was written.
 
 .. list-table::
    :header-rows: 1

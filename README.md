@@ -48,7 +48,7 @@ named in the table, and `signoff run signoff/cowbell.toml --only design,bench,mu
 | Mutants, main bench alone | 86.7% (26 of 30), control 95% (d4-9 run) | reads as A0's | not run on this RTL |
 | Setup / hold at the worst corner | d4-9 sign-off: +103.2 / +9.2 ps; d4-10 flow: +29.4 / +12.6 ps | d4-10, ECO's own timing: +29.4 / +7.6 ps | g1-6 flow: +38.2 / +9.9 ps at 1.0 ns |
 | Power on the workload; cell area | d4-9 sign-off: 104.8 mW; 18,539 um2 | | |
-| Own checks of layout and netlist, and their bad inputs | pass | pass | pass |
+| Own checks of layout and netlist, and their bad inputs | pass | ECO, final, route, scan-shift and reset checks pass; idle power and equivalence were still running in that build | pass |
 | Utilization at floorplan, 316.28 x 264.06 um core | 48.8% | same outline | 48.8% |
 | Hold buffers; global route overflow | d4-10: 7.93%; 41 edges over by one track (`runs/congestion_a0_d4_10.png`) | | g1-6: 4.78%; 32 edges |
 
