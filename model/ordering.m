@@ -15,7 +15,7 @@ const
 -- SWITCHES
   CACHE_END_SKIPPED: false;     -- broken: page record read as the cache record without a cache end
   RESERVED_PREGRANTED: false;   -- broken: the reserved slot joins the pre-grant pool (review R4)
-  REQUEST_BY_AGE: false;        -- broken: the reserved slot is asked for by the oldest candidate
+  REQUEST_BY_AGE: false;        -- the reserved slot is asked for by the oldest candidate, not in turn
   ASKED_UNIT_TAKES_PREGRANT: false; -- broken: a unit named in a request may use a new pre-grant
   BIND_BY_AGE: false;           -- with fewer trackers than dies, bind and refill by queue age
   CACHE_END_WAITS: false;       -- broken: a tracker whose head is held back waits for it
@@ -92,7 +92,6 @@ type
   end;
 
   channel_record_t: record
-    older: tracker_t;           -- tracker granted least recently
     pregrant: slot_ref_t;
     request: request_state_t;
     request_tracker: tracker_t;
@@ -491,6 +490,26 @@ begin
   return true;
 end;
 
+-- RANK
+-- Operation numbers are given in the order in which operations open in the splitter, so they are
+-- the arrival stamps. A tracker holds its operations oldest first.
+function Oldest(c: channel_t; k: tracker_t): op_ref_t;
+begin
+  alias t: trackers[c][k] do
+    if t.cache != NO_OP then
+      return t.cache;
+    elsif t.page != NO_OP then
+      return t.page;
+    end;
+    return t.head;
+  end;
+end;
+
+function RanksAhead(c: channel_t; j: tracker_t; k: tracker_t): boolean;
+begin
+  return Oldest(c, j) < Oldest(c, k);
+end;
+
 -- ISSUE
 procedure Allocate(s: slot_t; t: tag_t; u: unit_t);
 begin
@@ -655,7 +674,6 @@ ruleset s: scenario_t do
         trackers[c][k].page := NO_OP;
         trackers[c][k].cache := NO_OP;
       end;
-      channels[c].older := 0;
       channels[c].pregrant := NO_SLOT;
       channels[c].request := RS_IDLE;
       channels[c].rotate := 0;
@@ -783,12 +801,18 @@ end;
 function RequestCandidate(c: channel_t): tracker_ref_t;
 var
   k: tracker_t;
+  best: tracker_ref_t;
 begin
   if REQUEST_BY_AGE then
-    k := channels[c].older;
-  else
-    k := channels[c].rotate;
+    best := NO_TRACKER;
+    for j: tracker_t do
+      if NeedsSlot(c, j) & (best = NO_TRACKER | RanksAhead(c, j, best)) then
+        best := j;
+      end;
+    end;
+    return best;
   end;
+  k := channels[c].rotate;
   for i: tracker_t do
     if NeedsSlot(c, k) then
       return k;
@@ -833,18 +857,20 @@ ruleset c: channel_t do
   end;
 
   -- PICK
+  -- The eligible tracker whose oldest operation arrived first is granted.
   rule "pick"
     exists k: tracker_t do Eligible(c, k) end
   ==>
   var
-    k: tracker_t;
+    k: tracker_ref_t;
   begin
-    k := channels[c].older;
-    while !Eligible(c, k) do
-      k := (k + 1) % TRACKERS;
+    k := NO_TRACKER;
+    for j: tracker_t do
+      if Eligible(c, j) & (k = NO_TRACKER | RanksAhead(c, j, k)) then
+        k := j;
+      end;
     end;
     Issue(c, k);
-    channels[c].older := (k + 1) % TRACKERS;
     ReleaseUnused();
     Settle();
   end;
