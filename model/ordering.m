@@ -19,6 +19,7 @@ const
   ASKED_UNIT_TAKES_PREGRANT: false; -- broken: a unit named in a request may use a new pre-grant
   BIND_BY_AGE: false;           -- with fewer trackers than dies, bind and refill by queue age
   CACHE_END_WAITS: false;       -- broken: a tracker whose head is held back waits for it
+  PICK_BY_LAST_GRANT: false;    -- broken: the pick ranks trackers by their last grant, not by arrival
 
 -- DERIVED
   ALL_DIES: CHANNELS * DIES;
@@ -92,6 +93,7 @@ type
   end;
 
   channel_record_t: record
+    last_grant: tracker_t;      -- tracker after the last one granted, with PICK_BY_LAST_GRANT only
     pregrant: slot_ref_t;
     request: request_state_t;
     request_tracker: tracker_t;
@@ -506,7 +508,13 @@ begin
 end;
 
 function RanksAhead(c: channel_t; j: tracker_t; k: tracker_t): boolean;
+var
+  first: tracker_t;
 begin
+  if PICK_BY_LAST_GRANT then
+    first := channels[c].last_grant;
+    return (j + TRACKERS - first) % TRACKERS < (k + TRACKERS - first) % TRACKERS;
+  end;
   return Oldest(c, j) < Oldest(c, k);
 end;
 
@@ -673,6 +681,9 @@ ruleset s: scenario_t do
         trackers[c][k].head := NO_OP;
         trackers[c][k].page := NO_OP;
         trackers[c][k].cache := NO_OP;
+      end;
+      if PICK_BY_LAST_GRANT then
+        channels[c].last_grant := 0;
       end;
       channels[c].pregrant := NO_SLOT;
       channels[c].request := RS_IDLE;
@@ -870,7 +881,13 @@ ruleset c: channel_t do
         k := j;
       end;
     end;
+    for j: tracker_t do
+      assert !Eligible(c, j) | Oldest(c, k) <= Oldest(c, j) "an eligible older operation passed over";
+    end;
     Issue(c, k);
+    if PICK_BY_LAST_GRANT then
+      channels[c].last_grant := (k + 1) % TRACKERS;
+    end;
     ReleaseUnused();
     Settle();
   end;
