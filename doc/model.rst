@@ -49,7 +49,7 @@ The model contains:
 - the splitter with one open operation per die, merging by the next-unit rule and closing at any time
   for ``MERGE_IDLE``, and die queues of two entries that keep arrival order;
 - trackers with ``IDLE``, ``ARRAY_BUSY``, ``PAGE_READY``, ``CACHE_BUSY``, ``CACHE_READY`` and
-  ``FAILED``, the head, page and cache records, and the pick by age;
+  ``FAILED``, the head, page and cache records, and the pick by arrival;
 - each die's page and cache registers as the sequencer changes them, and its completion message;
 - pre-grants of the ordinary slots, requests for the reserved slot checked against the table's next
   unit, and the channel's landing order;
@@ -57,6 +57,13 @@ The model contains:
   landed units that are next, and completions;
 - the ready timeout as an event that may hit one die in a run (die 0 in scenarios 0 and 1, any die
   in scenario 2, none in scenario 3), after which the die's units retire as error units.
+
+The pick grants, among the eligible trackers of a channel, the one whose oldest operation (its cache
+record, else its page record, else its head) arrived first, whatever its tracker held when the
+operation was queued. Operations are numbered in the order in which they open in the splitter, which
+is where the design gives them their stamps. The numbering runs over both channels, so on each
+channel it follows arrival and the pick compares the numbers directly. They stand for the arrival
+stamps, and the comparison for the arbiter's order counts.
 
 Every message is checked against the state that receives it. A completion for a tracker that has
 no read outstanding and beats for a slot that expects none are errors. The properties are these.
@@ -76,10 +83,15 @@ no read outstanding and beats for a slot that expects none are errors. The prope
    * - Order
      - A command's units stream in unit order. A slot has ``is_next`` exactly when its unit is the
        table's next unit. The reserved slot only ever holds a next unit. A completion follows the
-       last unit and is posted once.
+       last unit and is posted once. The pick grants no tracker while an eligible tracker of the
+       same channel holds an older operation.
    * - Deadlock
      - From every reachable state a state in which every command has completed can be reached
        (Rumur ``liveness``), which covers hangs and endless request loops.
+
+The pick's assertion restates the rule by which the model picks, so it cannot fail while the pick is
+the one above. It shows where the pick by last grant departs from it (``PICK_BY_LAST_GRANT`` below)
+and guards later changes of the pick.
 
 Cycle model
 -----------
@@ -121,6 +133,9 @@ while the current unit streams.
 Runs
 ----
 
+The figures are from one ``make model`` on commit b28b002, with four threads while other jobs ran on
+the machine.
+
 .. list-table::
    :header-rows: 1
 
@@ -129,29 +144,33 @@ Runs
      - Time
      - Result
    * - Message model
-     - 2,764,685
-     - 164 s
+     - 1,673,228
+     - 113 s
      - No error
    * - Message model, one tracker per channel, age binding
      - 436,734
-     - 19 s
+     - 22 s
      - No error
    * - Cycle model
      - 134,698
-     - 105 s
+     - 148 s
      - No error
 
-The whole ``make model`` takes about five minutes. Exploration uses four threads (the figures above
-are from a run with three), and most of the time goes into the liveness proof, which Rumur runs on one
-thread. States are 479 bits in the message model.
+The whole ``make model`` took 5 min 11 s. Each run has its own five-minute limit, and the longest
+took 148 s. Most of the time goes into the liveness proof, which Rumur runs on one thread. States
+are 479 bits in the message model. With the pick by last grant the same checks on commit 2e8ee51
+took the message model through 2,764,685 states and also passed. The one-tracker run is the same
+under both picks, since one tracker leaves the pick no choice.
 
 Broken variants
 ~~~~~~~~~~~~~~~
 
-Each switch below is a constant at the top of its model, off in ``make model``. We ran each one to
-show that the properties can fail. The message model runs without the timeout here so that the
-traces are short. The state count is the number explored up to the error, which changes from run to
-run with the order in which the threads reach it.
+Each switch below is a constant at the top of its model, off in ``make model``. A message model run
+here is the model of ``make model`` on commit b28b002 with only the named constants changed, the
+timeout included, and the same Rumur and compiler settings. One run was made for each. Where the
+result is a failed assertion, the state count is the number explored up to the error, which changes
+from run to run with the order in which the threads reach it. A deadlock is found by the liveness
+proof after the whole state space has been explored.
 
 .. list-table::
    :header-rows: 1
@@ -159,27 +178,38 @@ run with the order in which the threads reach it.
    * - Model and switch
      - Result
      - States
-   * - Message, ``RESERVED_PREGRANTED`` (R4), scenario 0
-     - Deadlock
-     - 207,216
-   * - Message, ``CACHE_END_SKIPPED``
-     - Data-out for a page that is not in the cache register
-     - 2,057
-   * - Message, ``REQUEST_BY_AGE``
+   * - Message, ``PICK_BY_LAST_GRANT``
+     - Older eligible operation passed over, scenario 2
+     - 263
+   * - Message, ``RESERVED_PREGRANTED`` (R4)
      - Deadlock in scenario 0
-     - 811,354
+     - 1,105,508
+   * - Message, ``CACHE_END_SKIPPED``
+     - Data-out for a page that is not in the cache register, scenario 3
+     - 792
+   * - Message, ``REQUEST_BY_AGE``
+     - No error
+     - 1,663,718
+   * - Message, ``REQUEST_BY_AGE`` on commit 2e8ee51 (pick by last grant)
+     - Deadlock in scenario 0
+     - 2,752,461
    * - Message, ``ASKED_UNIT_TAKES_PREGRANT``
      - Deadlock in scenario 0
-     - 1,240,393
-   * - Message, ``TRACKERS`` = 1 with the plan's binding
-     - Deadlock in scenario 2
-     - 196,121
-   * - Message, ``TRACKERS`` = 1, age of queued operations only
-     - Deadlock in scenario 2
-     - 199,845
-   * - Message, ``TRACKERS`` = 1, age binding, ``CACHE_END_WAITS`` (with the timeout)
+     - 2,875,752
+   * - Message, ``CACHE_END_WAITS``
+     - No error (a tracker for every die never holds a head back)
+     - 1,673,228
+   * - Message, ``TRACKERS`` = 1, ``BIND_BY_AGE`` and ``CACHE_END_WAITS``
      - Deadlock in scenario 3
      - 436,734
+   * - Message, ``TRACKERS`` = 1 without ``BIND_BY_AGE`` (first untracked die with a queued
+       operation)
+     - Deadlock in scenario 2
+     - 761,099
+   * - Message, ``TRACKERS`` = 1, ``BIND_BY_AGE`` on the age of queued operations only (a die's open
+       operation counts as none)
+     - Deadlock in scenario 2
+     - 779,855
    * - Cycle, ``LOOKUP_ASSIGNS``
      - Released unit lost
      - 361
@@ -193,20 +223,25 @@ run with the order in which the threads reach it.
      - No error
      - 108,133
 
-The two lookup variants fail with either release timing.
+The cycle model has not changed since its rows were taken, and they were not run again. The two
+lookup variants fail with either release timing. ``REQUEST_BY_AGE`` no longer fails, as explained
+under Findings.
 
 Findings
 --------
 
-Four of the counterexamples are faults or gaps of the plan, and the rest confirm that the models
-catch the faults put in on purpose.
+Four of the counterexamples are faults or gaps of the plan (the first of them only under a pick by
+last grant), and the rest confirm that the models catch the faults put in on purpose.
 
 Reserved slot request (plan silent, needs a rule)
   The plan says that a channel asks for slot 15 with the tag and unit of a data-out candidate, but
-  not which one. If it asks with the pick's oldest candidate, a refusal changes no age, so the same
-  refused unit is asked for again and again while the next unit on the channel's other die never is.
-  We chose that after a refusal the channel names the candidate of the next tracker in round-robin
-  order from the refused one.
+  not which one. We chose that after a refusal the channel names the candidate of the next tracker in
+  round-robin order from the refused one. Asking with the pick's oldest candidate instead hung while
+  the model's pick ranked by last grant: a refusal changes no grant, so the same refused unit was
+  asked for again and again while the next unit on the channel's other die never was. Ranked by
+  arrival it no longer hangs. The oldest unstreamed unit of the block is next in its command, and
+  when it is a data-out candidate no tracker of its channel holds an older operation, so its channel
+  names it. Both rules pass, and the round robin stays.
 
 Pre-grant during a request (plan silent, needs a rule)
   When a slot is pre-granted to a channel while its request is outstanding, the named unit can go out
@@ -233,6 +268,14 @@ Stream gap between units of one command (plan's timing wrong)
   waiting unit starts on the cycle after the previous unit's last beat. A long command streams at
   under one unit per 128 cycles. Releasing the successor at a unit's first read removes the gap, and
   the cycle model passes with it.
+
+Pick by arrival (plan's rule, now modelled)
+  The pick by arrival passes every property in all four scenarios. The pick by last grant passed
+  them as well, so in the model the order in which a channel sends its commands decides neither
+  ownership, data, unit order nor completion. Only the pick's assertion tells the two apart. With
+  ``PICK_BY_LAST_GRANT`` it fails in scenario 2: B0 opens on die 1, A0 on die 0, and A1 on die 1
+  closes B0's operation, so both trackers of channel 0 hold an array read. The pick by last grant
+  starts at tracker 0 and sends A0's read ahead of B0's, which arrived first.
 
 Deliberate faults caught
   The reserved slot pre-granted like the others hangs in the R4 scenario. A missing cache end is
@@ -295,6 +338,11 @@ Each counterexample becomes a directed case of the testbench. Sizes are the desi
      - As in the R4 case, with the die holding unit 0 held busy past ``READY_TIMEOUT``.
      - Unit 0 retires through slot 15 as an error unit, the other units stream in order, and the
        completion has ``err`` set.
+   * - Array reads in arrival order
+     - One unit on a die of high number, then one on a die of lower number of the same channel,
+       both dies idle, with ``ch<c>_cmd_ready`` low until both are queued.
+     - The first unit's array read goes first (``test=pick_order`` in Cowbell-FRS verification,
+       Runs).
 
 Decisions for the plan
 ----------------------
@@ -354,8 +402,9 @@ it). A unit lands in one step rather than beat by beat, the stream is always rea
 queue refills the head at once. ``DIE_FAILED`` is never cleared, so a late completion after a
 clear and a new read is not modelled. At most one die times out per run, and only die 0 in scenarios
 0 and 1. Operation numbers stand for the arrival stamps and never wrap, so the design's 6-bit stamps,
-the wait for a stamp in the splitter, the head stamp lookup in the die queues and the cycle by which
-the arbiter's ages lag are not modelled. The scenarios fix the placement and the order of the descriptors. Timing is free, but
+the age hold in the splitter, the mark of a held operation 63 openings old, the arbiter's order
+counts, the head stamp lookup in the die queues and the cycle by which the arbiter's ages lag are
+not modelled. The scenarios fix the placement and the order of the descriptors. Timing is free, but
 placements that no scenario lists are not explored.
 
 The cycle model leaves out the channels and trackers (units are allocated in any order, which covers
