@@ -223,8 +223,11 @@ the tools named in `tools/README.rst`, which also gives their versions and which
   fed (`runs/port_faults.rst`, Grid clearance and layout d4-10).
 - The grade is not signed off: its whole sign-off and its mutant check have not been run on the
   RTL of commit d0f503c (layout g1-6).
-- The ordering model (`model/ordering.m`) still ranks trackers by their last grant. It was not
-  brought up to the pick by arrival stamps, and not run again for it.
+- The ordering model (`model/ordering.m`) picks by arrival as the arbiter does, ranking each tracker
+  by the opening order of its oldest operation, and `make model` passes (1,673,228 states on commit
+  b28b002); a switch that restores the pick by last grant is caught by the pick's assertion. The
+  model leaves out the 6-bit stamp wrap, the age hold and the arbiter's order counts, and its
+  request-by-age switch no longer finds a hang under the arrival pick (`doc/model.rst`).
 - Hold buffers left in the grade (5.20% of its cell area) are mostly on input ports, whose minimum
   input delay of 0 counts from an early reference register, and in front of the SRAMs, whose
   typical-only views ask 50 ps of hold at every pin (`runs/hold_buffers_a0.rst`). The chain order
