@@ -57,5 +57,5 @@ cowbell_b0,period_ns,1.111
 cowbell_b0,power_mw,104.683
 cowbell_b0,setup_slack_ns,0.045993
 cowbell_b0,synth_cells,90970
-cowbell_b0,timed_endpoints,97218
+cowbell_b0,timed_endpoints,100372
 cowbell_b0,wire_length_um,991212
