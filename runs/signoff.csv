@@ -19,26 +19,26 @@ cowbell,setup_slack_ns,0.045993
 cowbell,synth_cells,90970
 cowbell,timed_endpoints,100372
 cowbell,wire_length_um,991160
-cowbell_1g,bench_idle_from_ns,5678
-cowbell_1g,bench_idle_to_ns,9677.5
+cowbell_1g,bench_idle_from_ns,6918
+cowbell_1g,bench_idle_to_ns,10917.5
 cowbell_1g,bench_land_to_stream_cycles,9
-cowbell_1g,bench_load_from_ns,218
-cowbell_1g,bench_load_to_ns,34081.5
-cowbell_1g,bench_read_units_per_us,1.272
+cowbell_1g,bench_load_from_ns,248
+cowbell_1g,bench_load_to_ns,30608.5
+cowbell_1g,bench_read_units_per_us,1.741
 cowbell_1g,bench_stream_cycles_per_unit,128
-cowbell_1g,cell_area_um2,16991.9
-cowbell_1g,core_area_um2,81646.6
+cowbell_1g,cell_area_um2,19088.7
+cowbell_1g,core_area_um2,83516.4
 cowbell_1g,die_area_um2,84144.3
 cowbell_1g,excepted_endpoints,676
 cowbell_1g,exceptions,24
-cowbell_1g,hold_slack_ns,0.006222
+cowbell_1g,hold_slack_ns,0.006583
 cowbell_1g,max_delays_ns,11
 cowbell_1g,period_ns,1
-cowbell_1g,power_mw,116.086
-cowbell_1g,setup_slack_ns,0.03265
-cowbell_1g,synth_cells,81312
-cowbell_1g,timed_endpoints,92306
-cowbell_1g,wire_length_um,964626
+cowbell_1g,power_mw,118.393
+cowbell_1g,setup_slack_ns,0.046881
+cowbell_1g,synth_cells,90936
+cowbell_1g,timed_endpoints,100372
+cowbell_1g,wire_length_um,1.01706e+06
 cowbell_b0,bench_idle_from_ns,6928
 cowbell_b0,bench_idle_to_ns,11371.6
 cowbell_b0,bench_land_to_stream_cycles,9
