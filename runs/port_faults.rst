@@ -430,3 +430,81 @@ end at bank 2's halo, since that step was the smaller one, so that row piece los
 such a pair onto the rails instead would keep the drop nearer d4-9's and was not tried. Setup fell from +86.8 to +29.4 ps in the flow's own timing, with the placement
 that the moved straps gave; no whole sign-off run was made on d4-10, so A0's recorded figures in
 ``runs/signoff.csv`` are those of d4-9.
+
+Recorded figures of d4-10, its ECO and g1-6
+-------------------------------------------
+
+The layouts above were judged in part with ``signoff run ... --record --only`` in clean clones of
+commit 2e8ee51 whose build folder held them (every stage's inputs had the same content as at commit
+1871472; only the grade's floorplan and placement were made again, since the header of its
+coordinates file had changed, and gave the same final DEF). Each run renews only its checks' figures
+in ``runs/signoff.csv``:
+
+- A0: ``design, size, routing, slack, power`` and then ``placement``. Every check passed.
+- B0: ``design, size, bench, routing, slack, power``, then ``placement``, then
+  ``constrained, exceptions``. Every check passed.
+- Grade: ``design, size, bench, routing, slack, power``, then ``placement, constrained,
+  exceptions``. Every check passed.
+
+Two runs of ``placement, corners, parasitics`` were stopped before they ended, since ``placement``
+alone gives the area figures; they wrote nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 d4-10
+     - B0 on d4-10
+     - grade g1-6
+   * - Setup slack at sign-off (ps)
+     - +46.0
+     - +46.0
+     - +46.9 (at 1.0 ns)
+   * - Hold slack at sign-off (ps)
+     - +12.1
+     - +7.1
+     - +6.6
+   * - Power on the workload (mW)
+     - 104.67
+     - 104.68
+     - 118.39
+   * - Cell area (um2)
+     - 18,561
+     - 18,566
+     - 19,089
+   * - Wire length (um)
+     - 991,160
+     - 991,212
+     - 1,017,100
+   * - Bench: read units per us (mix, seed 1)
+     - 2.058 (d4-9's run, same RTL and bench)
+     - 2.058
+     - 1.741
+
+Sign-off's setup slack of d4-10 (+46.0 ps) lies above the flow's own final report (+29.4 ps) and
+below d4-9's (+103.2 ps).
+
+Release run of release 1.2
+--------------------------
+
+``make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`` ran in a clean clone of commit 7912af1
+whose build folder held the layouts above. The make ran ``signoff-builds`` again first: the handoff
+views and every own check of A0, B0 and the grade, with their bad inputs, passed as before, and no
+layout stage was redone. B0's recorded timed endpoints and the grade's rows were renewed by the runs
+above while the release run went on, and the clone was moved forward during B0's run, to commit
+989fd11 (B0's rows) and then to 622349e (the grade's rows), before B0's and the grade's ``record``
+checks read them; the commits in between change ``runs/signoff.csv``, the message model and
+documents, none of which a check reads besides ``record``.
+
+- A0: **SIGNOFF PASS**, 29 checks passed, 5,048 s; ``record`` 22 of 22. Setup +46.0 ps (func, SS, from
+  ``ch5_cmd_ready`` to a pair count of channel 5's arbiter), hold +12.1 ps (FF), max transition
+  92.9 ps, IR drop 2.11% (VDD) and 2.71% (VSS), ``drc`` 3 of 3, mutants 86.7% and 95%, coverage
+  99.9% of lines and 99.7% of branches.
+- B0: **SIGNOFF PASS**, 30 checks passed, 6,939 s; ``frozen`` 9 of 9, ``record`` 22 of 22. Setup
+  +46.0 ps (the same path), hold +7.1 ps (FF), max transition 88.0 ps (limit 90), IR drop 2.11% and
+  2.70%, ``drc`` 3 of 3, mutants 86.7% and 95%.
+- Grade: stopped unfinished about 20 minutes in, at the end of the working time, after ``lock``,
+  ``size``, ``design``, ``structure``, ``grid``, ``equiv`` and ``crossings`` had passed; the stop
+  ended the mutant check's compile (shown as an error). The grade is not signed off on this RTL.
+
+Excerpts: ``runs/signoff_excerpt_release_1_2.txt``.

@@ -99,3 +99,6 @@ g1-5,cowbell_1g (90949 cells) routed,"final in A0's new core; flow's own timing;
 d4-10,cowbell (90983 cells) routed,"final; grid straps clear of macro edges; flow's own timing; sign-off --only drc: pass (3 of 3); whole run not made",29.4,0.0,12.6,41 (flow's global route),0,18548.8,port_faults.rst
 b0_d4-10,cowbell B0 on d4-10 (61 cells placed) routed,"ECO; ECO's own timing; sign-off not yet run",29.4,0.0,7.6,,0,,port_faults.rst
 g1-6,cowbell_1g (90949 cells) routed,"final in A0's core, grid straps clear of macro edges; flow's own timing; sign-off not yet run",38.2,0.0,9.9,32 (flow's global route),0,19078.0,port_faults.rst
+d4-10 release,cowbell (90983 cells) routed,"release 1.2 run (make -k signoff --release, clean clone of 7912af1): SIGNOFF PASS, 29 checks",46.0,0.0,12.1,41 (flow's global route),0,18560.7,port_faults.rst
+b0_d4-10 release,cowbell B0 on d4-10 (61 cells placed) routed,"release 1.2 run: SIGNOFF PASS, 30 checks",46.0,0.0,7.1,,0,18565.7,port_faults.rst
+g1-6 record,cowbell_1g (90949 cells) routed,"sign-off --record --only runs pass (design size bench routing slack power placement constrained exceptions); release run stopped unfinished",46.9,0.0,6.6,32 (flow's global route),0,19088.7,port_faults.rst

@@ -20,91 +20,65 @@ by the unit that holds them. `make picture-routed` draws the same layout with it
 
 ## Status
 
-This is **release 1.2, in progress and not signed off**. The RTL was mended for four faults at the
-ports (a done bit taken while its command still waits for the link, a landing bank held while one
-decoder's beats trickle in, a pick order by last grant rather than arrival, a register access met by
-a core reset answered normally), and then for two cases that those mends left: a unit that ends
-inside its last word streamed up to 12 cycles after its last landing beat, and an operation queued
-behind its die's full head register ranked behind later operations of other dies. Each has a bench
-run that fails on the RTL before its mend and passes now at `DIES` = 4 and 8, and a ninth port run,
-`pick_retire`, checks the pick after a tracker retires its oldest operation. The pick now ranks
-operations by the stamps they take on reaching the block, at every `DIES`, which brought synthesis
-to 90,983 cells. The die keeps its size and the core now reaches to two rows of its edge, at 48.8%.
-A0 was laid out again from it (layout d4-9). Its whole sign-off run failed on `drc` alone: M9 straps
-that cover a macro edge with part of their width got one-cut via stacks whose M5 fill breaks
-M5.W.3. The grid now moves such strap pairs clear of the edges, and A0 was laid out once more
-(layout d4-10), with B0 redone by its ECO on d4-10 and the 1.0 GHz grade laid out again in its core
-(layout g1-6) (`runs/port_faults.rst`, Short units and queued operations).
+This is **release 1.2**. The RTL was mended for four faults at the ports (a done bit taken while its
+command still waits for the link, a landing bank held while one decoder's beats trickle in, a pick
+order by last grant rather than arrival, a register access met by a core reset answered normally),
+and then for two cases that those mends left: a unit that ends inside its last word streamed up to
+12 cycles after its last landing beat, and an operation queued behind its die's full head register
+ranked behind later operations of other dies. Each has a bench run that fails on the RTL before its
+mend and passes now at `DIES` = 4 and 8, and a ninth port run, `pick_retire`, checks the pick after a
+tracker retires its oldest operation. The pick ranks operations by the stamps they take on reaching
+the block, at every `DIES`, which brought synthesis to 90,983 cells; the die keeps its size and the
+core reaches to two rows of its edge, at 48.8%. A0 was laid out again from it (layout d4-10, whose
+grid keeps M9 straps clear of macro edges after d4-9 failed `drc`), B0 redone by its ECO on d4-10,
+and the 1.0 GHz grade laid out again in A0's core (layout g1-6) (`runs/port_faults.rst`).
 
-What stands, from `make -k signoff-builds` in a clean clone of commit 1871472, the sign-off runs
-named in the table, and `signoff run signoff/cowbell.toml --only design,bench,mutants` on commit
-0faa98a (the same RTL and bench):
+`make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10` in a clean clone of commit 7912af1 ended
+**SIGNOFF PASS** for A0 (29 checks, record 22 of 22) and B0 (30 checks, `frozen` 9 of 9, record 22 of 22). The clone's build folder held
+the layouts that `make -k signoff-builds` had built in a clean clone of commit 1871472, whose stages'
+inputs have the same content (the make rebuilds a stage only when that content changes; it redid the
+grade's floorplan and placement, since a comment in its coordinates file had changed, and got the
+same final DEF), and the make ran every own check of the three levels again. B0's and the grade's recorded figures were renewed by `--record --only` runs on the same build while the release run went on, and the clone moved forward to commit 622349e during B0's run, before B0's record check read them; the commits in between change only the run table, the message model and documents (`runs/port_faults.rst`, Release run of release 1.2). The
+grade's run was stopped unfinished at the end of the working time, so the grade is not signed off on this RTL. Excerpts: `runs/signoff_excerpt_release_1_2.txt`.
 
-| Item | A0 | B0 (ECO) | 1.0 GHz grade |
-|---|---|---|---|
-| Layout | d4-10 | ECO on d4-10: 61 cells placed, all 24,380 registers kept (`check-eco`) | g1-6 |
-| Whole sign-off run | not yet run on d4-10; on d4-9 (`--record`, commit cfe1459): FAIL on `drc` alone, 27 checks passed | not yet run | not yet run |
-| `drc`; `grid`, `ir` | d4-10: 3 of 3 (`--only drc`); 7 of 7 and 2 of 2, static drop 2.71% against 3% (`--only grid,ir`); d4-9: 102 M5.W.3 markers, drop 1.70% | | |
-| Mutants, main bench alone | 86.7% (26 of 30), control 95% (d4-9 run) | reads as A0's | not run on this RTL |
-| Setup / hold at the worst corner | d4-9 sign-off: +103.2 / +9.2 ps; d4-10 flow: +29.4 / +12.6 ps | d4-10, ECO's own timing: +29.4 / +7.6 ps | g1-6 flow: +38.2 / +9.9 ps at 1.0 ns |
-| Power on the workload; cell area | d4-9 sign-off: 104.8 mW; 18,539 um2 | | |
-| Own checks of layout and netlist, and their bad inputs | pass | ECO, final, route, scan-shift and reset checks pass; idle power and equivalence were still running in that build | pass |
-| Utilization at floorplan, 316.28 x 264.06 um core | 48.8% | same outline | 48.8% |
-| Hold buffers; global route overflow | d4-10: 7.93%; 41 edges over by one track (`runs/congestion_a0_d4_10.png`) | | g1-6: 4.78%; 32 edges |
-
-Open: no whole sign-off run of d4-10, its ECO or g1-6 has been made, and no release run; A0's
-recorded figures in `runs/signoff.csv` are those of d4-9, so `--record` runs of the new layouts
-must come before a release run.
-
-The table below holds release 1.1's figures: A0 and B0 on layout d4-7 and the grade on g1-3, all from
-the RTL of commit aa3b528, which commit 7a34215 builds. One `make -k signoff
-SIGNOFF_FLAGS=--release` on a clean clone of commit 7a34215 rebuilt all three layouts bit for bit
-and ended **SIGNOFF PASS** for A0 (29 checks) and B0 (30 checks); the grade's release run was
-stopped unfinished, and its recorded run failed on `mutants` alone at 83.3% (`runs/signoff_whole.rst`).
-
-| Target | Limit | A0 | B0 | 1.0 GHz grade (g1-3) | Source |
+| Target | Limit | A0 (d4-10) | B0 (ECO on d4-10) | 1.0 GHz grade (g1-6) | Source |
 |---|---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks (recorded run); release 1.1 run PASS, 29 checks, lock 3 of 3, record 22 of 22 | PASS: 29 checks (recorded run); release 1.1 run PASS, 30 checks, lock 3 of 3, record 22 of 22 | FAIL: 27 checks passed, `mutants` 83.3% (listed in `signoff/pending`); release 1.1 run stopped unfinished, 22 checks passed, `mutants` failed the same | sign-off |
-| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +112.3 ps (func), +4,951 ps (shift) | +112.3 ps (func), +4,951 ps (shift) | +32.6 ps (func) at 1.0 ns, +4,893 ps (shift) | sign-off |
-| Hold WNS at SS / TT / FF | uncertainty 5 ps (A0), 10 ps (B0, grade) | +22.7 / +17.4 / +10.6 ps | +17.7 / +12.4 / +5.6 ps | +26.3 / +16.2 / +6.2 ps | sign-off |
-| Max transition | 120 ps (A0), 90 ps (B0, grade) | 88.2 ps at SS (a data pin); `electrical` 13 of 13 | 88.2 ps at SS (the same data pin); `electrical` 13 of 13 | 79.6 ps at SS; `electrical` 13 of 13 | sign-off |
-| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 40.7 ps (sign-off); 41.3 ps (own tree check) | 40.7 ps (sign-off) | 52.5 ps (own tree check); 41.2 ps (sign-off) | sign-off, `check-tree` |
-| Skew at port registers; gated subtrees | sign-off's clock checks; subtree means within 30 ps | port skew 23.2 ps, `clocks` 16 of 16; subtree means 13.6 ps apart | port skew 23.2 ps, `clocks` 16 of 16 | port skew 32.6 ps, `clocks` 16 of 16; subtree means 7.7 ps apart | sign-off, `check-tree` |
-| Static IR drop per rail | <= 3% | 1.47% (10.3 mV), fed at the 19 VDD and 20 VSS M9 strap pins | 1.47% (10.3 mV) | 1.90% (13.3 mV), with the SRAMs' stated power scaled to 1.0 GHz | sign-off |
-| DRC, LVS | no class beyond a stock block's | pass (0 markers beyond the stock classes); LVS 7 of 7 | pass; LVS 7 of 7 | pass (0 markers beyond the stock classes); LVS 7 of 7 | sign-off |
-| Routing | no router violation, open or short | 0 violations | 0 violations | 0 violations | sign-off, `check-route` |
-| Frozen layout against A0 | ports, pins, outline, clock tree, logic, M8 and M9 unchanged |  | pass (8 of 8) |  | sign-off |
-| Cells added, resized or swapped; largest move | <= 3% of A0's; <= 2 um |  | 6 buffers added of 132,514 cells (0.005%); 0 um |  | `check-eco` |
-| Equivalence with the RTL | proved | `equiv`, `rtl` pass; routed netlist proved | `equiv`, `rtl` pass; routed netlist proved | routed netlist proved; `equiv`, `rtl` pass | sign-off, `equivalence-a0`, `-b0`, `-1g` |
-| Idle standard-cell power against full load | <= 15% | 4.1% (0.88 of 21.5 mW at TT) | 4.1% | 3.9% (1.04 of 26.7 mW at TT, 1.0 ns) | `idle-power`, `idle-power-b0` |
-| Power on the workload | no limit | 102.3 mW at TT, 81.3 mW of it the SRAMs' stated power | 102.3 mW at TT | 116.1 mW at TT, 90.1 mW of it the SRAMs' stated power | sign-off |
-| SLVT share of cells | <= 35% | 4.7% | 4.7% | 7.5% | `check-final`, `check-final-b0` |
-| Hold buffers, share of cell area | <= 10% | 7.12% | 7.12% | 5.20% | `check-final`, `check-final-b0` |
-| Utilization at floorplan | 48% | 48.0% | same outline | 48.0% in A0's core | `check-floorplan` |
+| Whole sign-off run | SIGNOFF PASS | release run PASS, 29 checks, record 22 of 22 | release run PASS, 30 checks, record 22 of 22 | not run on this RTL | sign-off |
+| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 | +46.0 ps (func, from `ch5_cmd_ready`), +4,880 ps (shift) | +46.0 ps (func), +4,880 ps (shift) | +46.9 ps (func) at 1.0 ns | sign-off |
+| Hold WNS at SS / TT / FF | uncertainty 5 ps (A0), 10 ps (B0, grade) | +25.5 / +18.5 / +12.1 ps | +20.6 / +13.6 / +7.1 ps | +6.6 ps (worst corner) | sign-off |
+| Max transition | 120 ps (A0), 90 ps (B0, grade) | 92.9 ps at SS; `electrical` 13 of 13 | 88.0 ps at SS; `electrical` 13 of 13 | not read | sign-off |
+| Clock-pin slew at TT | <= 55 ps (plan), 60 ps (sign-off) | 42.0 ps (sign-off); 44.1 ps (own tree check) | 42.0 ps (sign-off) | 48.0 ps (own tree check) | sign-off, `check-tree` |
+| Skew at port registers; gated subtrees | sign-off's clock checks; subtree means within 30 ps | port skew 22.3 ps, `clocks` 16 of 16; subtree means 12.2 ps apart | port skew 22.3 ps, `clocks` 16 of 16 | subtree means 15.8 ps apart | sign-off, `check-tree` |
+| Static IR drop per rail | <= 3% | VDD 2.11%, VSS 2.71% (18.9 mV), fed at the 19 VDD and 20 VSS M9 strap pins | VDD 2.11%, VSS 2.70% (18.9 mV) | not run | sign-off |
+| DRC, LVS | no class beyond a stock block's | pass (173 of 864 windows); LVS 7 of 7 | pass (173 of 864 windows); LVS 7 of 7 | not run | sign-off |
+| Routing | no router violation, open or short | 0 violations | 0 violations | 0 violations (routing 6 of 6) | sign-off, `check-route` |
+| Frozen layout against A0 | ports, pins, outline, clock tree, logic, M8 and M9 unchanged |  | pass (9 of 9) |  | sign-off |
+| Cells added, resized or swapped; largest move | <= 3% of A0's; <= 2 um |  | 61 of 147,888 A0 cells (0.041%); 0 um; 0 of 24,380 registers changed |  | `check-eco` |
+| Equivalence with the RTL | proved | `equiv`, `rtl` pass; routed netlist proved | `equiv`, `rtl` pass; routed netlist proved | routed netlist proved | sign-off, `equivalence-a0`, `-b0`, `-1g` |
+| Idle standard-cell power against full load | <= 15% | 3.5% (0.853 of 24.40 mW at TT) | 3.5% (0.853 of 24.41 mW) | 3.8% (1.109 of 29.58 mW at TT, 1.0 ns) | `idle-power`, `idle-power-b0` |
+| Power on the workload | no limit | 104.7 mW at TT | 104.7 mW at TT | 118.4 mW at TT | sign-off |
+| SLVT share of cells | <= 35% | 2.8% | 2.8% | 4.3% | `check-final`, `check-final-b0` |
+| Hold buffers, share of cell area | <= 10% | 7.93% | 7.93% | 4.78% | `check-final`, `check-final-b0` |
+| Utilization at floorplan | 48% (target 48 +- 1 in the own check) | 48.8% | same outline | 48.8% in A0's core | `check-floorplan` |
 | Die area | 83,300 to 85,000 um2 (goal) | 84,144 um2 | same outline | A0's outline | sign-off |
-| Scan chains | 16 | 16 holding all 20,694 registers; 25,984 bits shifted without error | the same | the same, ordered by clock leaf | `scan-shift`, `scan-shift-b0` |
+| Scan chains | 16 | 16 holding all 22,654 scan registers; 28,064 bits shifted without error | the same | the same | `scan-shift`, `scan-shift-b0` |
 | Control outputs after reset | never unknown | none unknown in the four-state run | the same | the same | `reset-x`, `reset-x-b0` |
-| Coverage, lines / branches | >= 90% / 90% | 99.7% / 99.5% | 99.7% / 99.5% | 99.7% / 99.5% | sign-off |
-| Mutants caught, all / control | >= 85% / 70% | 86.7% (26 of 30) / 95% (19 of 20), by the main bench alone | 86.7% (26 of 30) / 100% (20 of 20), by the main bench alone | 83.3% (25 of 30), under the bar / 95% (19 of 20) | sign-off |
-| Bench run time | under 40 s | 19.2 s | 17.7 s | 18.3 s | sign-off |
+| Coverage, lines / branches | >= 90% / 90% | 99.9% / 99.7% | 99.9% / 99.7% | not run on this RTL | sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 86.7% (26 of 30) / 95% (19 of 20), by the main bench alone | 86.7% (26 of 30) / 95% (19 of 20), by the main bench alone | not run on this RTL | sign-off |
 | Stream rate, backlogged | <= 128 cycles a unit | 128 | the same | 128 at 1.0 ns | sign-off (bench run `workload`) |
 | Last landing beat to first stream beat | <= 10 cycles | 9 | the same | 9 | sign-off (bench run `latency`) |
-| Random-read rate, all dies busy | no limit | 1.13 units per us (mix, seed 1); 1.02 at `DIES` = 4 and 1.00 at 8 over seeds 1 to 6 | the same | 1.27 units per us (mix, seed 1, 1.0 ns) | sign-off, `runs/read_rate.rst` |
-| Setup WNS after placement, ideal clocks | within 5% of the period (-55.6 ps; -50 ps at 1.0 ns) | +25.2 ps | the same | +35.5 ps | `place-report` |
-| Global route overflow | none (plan) | 80 edges over the adjusted capacity by one track, all with free tracks | the same | 32 edges over by one track, all with free tracks | `runs/congestion_a0_final.png`, `runs/congestion_g1_3.png` |
-| Cells after synthesis | plan: 81,232; locked ceiling 100,000 (1.5x allowed) | 81,232 (sign-off counts 81,219) | the same | 81,325 | `make synth`, sign-off |
+| Random-read rate, all dies busy | no limit | 2.06 units per us (mix, seed 1) | the same | 1.74 units per us (mix, seed 1, 1.0 ns) | sign-off, `runs/read_rate.rst` |
+| Global route overflow | none (plan) | 41 edges over the adjusted capacity by one track, all with free tracks | the same | 32 edges over by one track | `runs/congestion_a0_d4_10.png` |
+| Cells after synthesis | at most 1.5 times the 100,000 that the limits plan | 90,983 (sign-off counts 90,970; 90,154 without buffers and ties) | the same | 90,936 (sign-off) | `make synth`, sign-off |
 
-Figures of A0 and B0 marked "sign-off" come from the whole sign-off runs `signoff run
-signoff/cowbell.toml --record` (A0) and `signoff run signoff/cowbell_b0.toml --record` (B0) on
-layout d4-7, which commits ff828dc to 7a34215 rebuild, and the release 1.0.1 and 1.1 runs
-from the clean clones of commits 844cccf and 7a34215 gave the same figures (run records `runs/a0_closure.rst`,
-`runs/b0_eco.rst` and `runs/signoff_whole.rst`, excerpts in `runs/signoff_excerpt.txt` (d4-7), `runs/signoff_excerpt_d4_8.txt` (d4-8) and `runs/signoff_excerpt_d4_9.txt` (d4-9); the figures
-of `runs/signoff.csv` at commit 7a34215, which now holds A0's record run of d4-9 and B0's of its ECO on d4-8). The grade's figures marked "sign-off" come from its whole run `signoff run
-signoff/cowbell_1g.toml --record` (SIGNOFF FAIL on `mutants` alone) on layout g1-3, which commits
-5978c7f and later build; its bench figures from `signoff run signoff/cowbell_1g.toml --only
-lock,design,bench` (16 of 16 at 1.0 ns). The others come from the project's own checks of the same
-layouts. The SRAM views are typical only, so every timing figure through a macro, and the macros'
-share of power and IR drop, are estimates.
+A0's and B0's figures marked "sign-off" come from the release run above; the grade's from
+`signoff run signoff/cowbell_1g.toml --record --only` runs on the same build (design, size, bench,
+routing, slack, power; placement, constrained, exceptions), which renewed its rows of
+`runs/signoff.csv` (`runs/port_faults.rst`, Recorded figures of d4-10, its ECO and g1-6). The others
+come from the project's own checks that the release run's make ran. The SRAM views are typical only,
+so every timing figure through a macro, and the macros' share of power and IR drop, are estimates.
+Release 1.1's figures (layouts d4-7 and g1-3, RTL of commit aa3b528, which commit 7a34215 builds)
+are in `runs/signoff_whole.rst`; their excerpts are in `runs/signoff_excerpt.txt`.
 
 ## RTL freeze
 
@@ -221,8 +195,10 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 - The supply drop of d4-10 reads 2.71% against the 3% limit (1.70% on d4-9): one strap pair moved
   off the rails that end at a bank's halo, where moving it onto them would have kept its row piece
   fed (`runs/port_faults.rst`, Grid clearance and layout d4-10).
-- The grade is not signed off: its whole sign-off and its mutant check have not been run on the
-  RTL of commit d0f503c (layout g1-6).
+- The grade is not signed off on this RTL: its `--record --only` runs pass (design, size, bench,
+  routing, slack, power, placement, constrained, exceptions), but its whole run in the release make
+  was stopped unfinished, and its mutant, coverage, gate-level, drc, lvs and ir checks have not been
+  run on layout g1-6.
 - The ordering model (`model/ordering.m`) picks by arrival as the arbiter does, ranking each tracker
   by the opening order of its oldest operation, and `make model` passes (1,673,228 states on commit
   b28b002); a switch that restores the pick by last grant is caught by the pick's assertion. The
@@ -238,7 +214,7 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 - Under the bench's random mix the block streamed about one unit per microsecond at `DIES` = 4 and at
   8 on the RTL of commit aa3b528, against seven at the stream's peak; on the RTL of commit dc76efe the mix run of
   seed 1 streamed 1.73 units per us (sign-off's record run on d4-8), and on that of commit d0f503c
-  2.06 (sign-off's bench in the mutant run on commit 0faa98a); the other seeds were not measured
+  2.06 (sign-off's bench in the release 1.2 run); the other seeds were not measured
   again. The landing beat counts point to landed units that are not
   next in their command holding the landing slots; the slots themselves were not traced
   (`runs/read_rate.rst`). The specification sets no random-read rate.
