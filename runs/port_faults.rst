@@ -503,7 +503,7 @@ documents, none of which a check reads besides ``record``.
 - B0: **SIGNOFF PASS**, 30 checks passed, 6,939 s; ``frozen`` 9 of 9, ``record`` 22 of 22. Setup
   +46.0 ps (the same path), hold +7.1 ps (FF), max transition 88.0 ps (limit 90), IR drop 2.11% and
   2.70%, ``drc`` 3 of 3, mutants 86.7% and 95%.
-- Grade: stopped unfinished about 20 minutes in, at the end of the working time, after ``lock``,
+- Grade: stopped unfinished about 20 minutes in, since it could not end before this record was written, after ``lock``,
   ``size``, ``design``, ``structure``, ``grid``, ``equiv`` and ``crossings`` had passed; the stop
   ended the mutant check's compile (shown as an error). The grade is not signed off on this RTL.
 

@@ -39,7 +39,7 @@ the layouts that `make -k signoff-builds` had built in a clean clone of commit 1
 inputs have the same content (the make rebuilds a stage only when that content changes; it redid the
 grade's floorplan and placement, since a comment in its coordinates file had changed, and got the
 same final DEF), and the make ran every own check of the three levels again. B0's and the grade's recorded figures were renewed by `--record --only` runs on the same build while the release run went on, and the clone moved forward to commit 622349e during B0's run, before B0's record check read them; the commits in between change only the run table, the message model and documents (`runs/port_faults.rst`, Release run of release 1.2). The
-grade's run was stopped unfinished at the end of the working time, so the grade is not signed off on this RTL. Excerpts: `runs/signoff_excerpt_release_1_2.txt`.
+grade's run was stopped unfinished, about 20 minutes in, since it could not end before this record was written, so the grade is not signed off on this RTL. Excerpts: `runs/signoff_excerpt_release_1_2.txt`.
 
 | Target | Limit | A0 (d4-10) | B0 (ECO on d4-10) | 1.0 GHz grade (g1-6) | Source |
 |---|---|---|---|---|---|
