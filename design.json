@@ -69,7 +69,7 @@
       "+test=ring_reset",
       "+test=backpressure+cpl_hold",
       "+test=errors",
-      "+test=merge",
+      "+test=merge+pair_join",
       "+test=deadlock+pick_order+trackers+pick_cache+pick_queued+pick_retire",
       "+test=gated_reset+done_wait",
       "+test=mix +seed=1",

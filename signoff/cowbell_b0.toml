@@ -151,4 +151,4 @@ files = ["tb/cowbell_tb_pkg.sv", "tb/handshake_checker.sv", "tb/channel_sequence
 inc = ["tb"]
 defines = ["COWBELL_DIES=8"]
 timescale = "1ns/1ps"
-plusargs = ["+test=deadlock", "+test=merge", "+test=mix +seed=3"]
+plusargs = ["+test=deadlock", "+test=merge+pair_join", "+test=mix +seed=3"]

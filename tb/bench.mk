@@ -42,6 +42,7 @@ BENCH_RUNS ?= test=workload \
               test=backpressure \
               test=errors \
               test=merge \
+              test=pair_join \
               test=deadlock \
               test=gated_reset \
               test=mix,seed=1 \
@@ -71,6 +72,7 @@ BENCH_DIES_RUNS ?= test=mix,seed=3 \
                    test=pick_cache \
                    test=cpl_hold \
                    test=merge \
+                   test=pair_join \
                    $(BENCH_PORT_RUNS) \
                    $(if $(filter 8,$(BENCH_DIES)),,$(BENCH_FEW_TRACKER_RUNS))
 BENCH_MAIN_RUNS := $(BENCH_RUNS) $(if $(filter 8,$(BENCH_RTL_DIES)),,$(BENCH_FEW_TRACKER_RUNS))

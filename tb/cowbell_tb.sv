@@ -2363,6 +2363,127 @@ module cowbell_tb;
     end_checks();
   endtask
 
+  // PAIRING BEHIND A JOIN
+  // The splitter decides on a unit while the unit ahead of it is placed, against the operation as
+  // that unit leaves it. Here a unit on the other plane of the page comes right behind a unit that
+  // joins an open operation. Unpaired, the operation must take it as its partner half, so the die
+  // gets one two-plane read. Already paired, the operation must close and the unit open one of its
+  // own, so a single-plane read follows the two-plane one. Each case has zero to three operations of
+  // other channels open ahead of it, so that it takes each place of the window in turn, and every
+  // other place last held an operation paired the other way.
+  bit     watch_descs;
+  longint desc_cycles[$];
+
+  always @(posedge core_clk) begin
+    if (watch_descs && desc_valid === 1'b1 && desc_ready === 1'b1)
+      desc_cycles.push_back(core_cycle);
+  end
+
+  task automatic pair_join_other(int channel, bit paired, int tag, int page);
+    unit_address_t units[$];
+    units.push_back(address(channel, 2, 0, 12'h7F0, page, 0));
+    if (paired)
+      units.push_back(address(channel, 2, 1, 12'h7F0, page, 0));
+    send_command(tag, units);
+  endtask
+
+  task automatic pair_join_case(int place, bit paired, int tag);
+    unit_address_t units[$];
+    int            channel;
+    int            count;
+    int            reads;
+    int            received;
+    string         seen;
+    string         state;
+    string         due;
+    string         cycles;
+    bit            together;
+    logic [63:0]   read_words[$];
+    channel = 2 * place + int'(paired);
+
+    // OTHER PLACES
+    for (int i = 0; i < 4; i++)
+      pair_join_other((channel + 1 + i) % 8, !paired, tag + i, 100 + channel);
+    wait_done(20000);
+
+    // CASE
+    link_words[channel].delete();
+    watch_link[channel] = 1'b1;
+    desc_cycles.delete();
+    watch_descs = 1'b1;
+    received = model.descriptors;
+    for (int i = 0; i < place; i++)
+      pair_join_other((channel + 1 + i) % 8, !paired, tag + 4 + i, 110 + channel);
+    while (model.descriptors < received + place * (paired ? 1 : 2))
+      @(posedge core_clk);
+    core_cycles(20);
+    if (paired)
+      units = '{address(channel, 1, 0, 12'h7E0 + channel, 20, 0),
+                address(channel, 1, 1, 12'h7E0 + channel, 20, 0),
+                address(channel, 1, 1, 12'h7E0 + channel, 20, 1),
+                address(channel, 1, 0, 12'h7E0 + channel, 20, 1)};
+    else
+      units = '{address(channel, 1, 0, 12'h7E0 + channel, 20, 0),
+                address(channel, 1, 0, 12'h7E0 + channel, 20, 1),
+                address(channel, 1, 1, 12'h7E0 + channel, 20, 0)};
+    send_command(tag + 7, units);
+    wait_done(20000);
+    watch_link[channel] = 1'b0;
+    watch_descs = 1'b0;
+
+    // The following unit must have met the join in the splitter.
+    count = desc_cycles.size();
+    together = count >= units.size();
+    cycles = "";
+    for (int i = count - units.size(); i < count; i++) begin
+      if (i < 0)
+        continue;
+      cycles = {cycles, $sformatf(" %0d", desc_cycles[i])};
+      if (i > count - units.size() && desc_cycles[i] != desc_cycles[i - 1] + 1)
+        together = 0;
+    end
+    if (!together)
+      bench_error($sformatf("ch%0d: the case's descriptors were taken at cycles%s, not in consecutive cycles",
+                            channel, cycles));
+
+    seen = "";
+    for (int i = 0; i < link_words[channel].size(); i++) begin
+      logic [63:0] word;
+      word = link_words[channel][i];
+      if (word[2:0] > 3'd1 || word[5:3] != 3'd1)
+        continue;
+      read_words.push_back(word);
+      if (word[6])
+        seen = {seen, $sformatf(" two-plane/%0d+%0d", word[8:7], word[10:9])};
+      else
+        seen = {seen, $sformatf(" plane%0d", word[8:7])};
+    end
+    reads = read_words.size();
+    if (paired) begin
+      state = "paired";
+      due = "a two-plane read of planes 0 and 1, then a read of plane 0";
+    end else begin
+      state = "unpaired";
+      due = "one two-plane read of planes 0 and 1";
+    end
+    $display("cowbell_tb: pair_join place %0d, %s: reads of die 1:%s", place, state, seen);
+    if (reads != (paired ? 2 : 1) ||
+        read_words[0][6] != 1'b1 || read_words[0][8:7] != 2'd0 || read_words[0][10:9] != 2'd1 ||
+        (paired && (read_words[1][6] != 1'b0 || read_words[1][8:7] != 2'd0)))
+      bench_error($sformatf("ch%0d, place %0d, %s: die 1 got reads%s, where the case gives %s",
+                            channel, place, state, seen, due));
+  endtask
+
+  task automatic run_pair_join(int tag = 48);
+    reg_write(REG_MERGE_IDLE, 32'd100);
+    cfg.read_min = 40;
+    cfg.read_max = 60;
+    for (int place = 0; place < 4; place++)
+      for (int paired = 0; paired < 2; paired++)
+        pair_join_case(place, paired[0], tag + 8 * (2 * place + paired));
+    end_checks();
+  endtask
+
   // DEADLOCK
   task automatic deadlock_round(int channel, int die, int tag);
     unit_address_t units[$];
@@ -2587,6 +2708,7 @@ module cowbell_tb;
       "backpressure": run_backpressure();
       "errors":       run_errors();
       "merge":        run_merge();
+      "pair_join":    run_pair_join();
       "deadlock":     run_deadlock();
       "gated_reset":  run_gated_reset();
       "mix":          run_mix();
