@@ -185,6 +185,14 @@ Runs
        page; four queued pages of one die; two operations of one die and nothing after; two commands
        on one page; cache and pairs switched off; 100 commands on three tags and four dies
      - R1, R2, R5, cache end
+   * - ``test=pair_join``
+     - ``MERGE_IDLE`` = 100 and reads of 40 to 60 cycles. Die 1 of a channel gets a unit on the
+       other plane of a page in the cycle after a unit that joins the die's open operation. When
+       that operation is unpaired (planes 0, 0, 1), the die must get one two-plane read of planes 0
+       and 1. When it is already paired (planes 0, 1, 1, 0), the die must get that read and then a
+       read of plane 0. Each case follows zero to three open operations of other channels, and the
+       window's other places last held operations paired the other way
+     - Pair decided behind a join, R5
    * - ``test=deadlock``
      - Two rounds of a 24-unit command over all channels whose unit 0 waits 4,000 cycles on one die,
        with a 16-unit command behind it; then striped random commands; below eight trackers, the
@@ -341,10 +349,18 @@ The nine port runs drive one rule each at the ports, and each checks that its ca
   operations arrive. Two channels run at a time. With more, the later data-outs wait for landing
   slots, and their order then follows which unit is granted the reserved slot.
 
+``pair_join`` checks that the units of each case were taken in consecutive cycles. The splitter
+decides on a unit in the cycle after its transfer at the earliest, so each unit then meets the
+decision on the unit ahead of it, which is the case the run aims at. Which place of the window an
+operation takes is not seen at the ports. The RTL fills its lowest free place first, so the open
+operations sent just before a case take the places below it, and the eight cases cover each place
+both paired and unpaired. A copy of the splitter that reads the joined operation's pair flag from
+any other place fails the run at that place (``runs/pair_join.rst``).
+
 The main bench builds the design with the bench defines of ``design.json`` (``COWBELL_DIES=4``). The
 extra bench ``bench-dies`` builds the other end of the range, ``COWBELL_DIES=8`` unless ``BENCH_DIES``
-names another value, and runs ``test=mix,seed=3``, ``test=deadlock`` and ``test=merge``, which send
-work to all eight dies of the channels (R8, S3). Five runs need fewer trackers than dies and join
+names another value, and runs ``test=mix,seed=3``, ``test=deadlock``, ``test=merge`` and
+``test=pair_join``, which send work to all eight dies of the channels (R8, S3). Five runs need fewer trackers than dies and join
 whichever build has them. In ``test=attach`` dies 7, 2, 4 and 0 of a channel take its four trackers,
 die 7 queues a second operation, and then die 1 and die 6 get an operation each, die 1's first; the
 array reads must go to dies 7, 2, 4, 0, 1 and 6 in that order, as the plan's binding rule gives (the
@@ -360,15 +376,16 @@ dies of that channel. In ``test=ageopen`` ``MERGE_IDLE`` is 3,000, a unit of die
 operations open on dies 1 to 3, and a new page then arrives for die 0. Both pass when every unit
 streams in order with its completion. Sign-off has two extra benches, one at ``COWBELL_DIES=4`` with
 ``test=mix,seed=3``, ``test=mix,seed=4``, ``test=backpressure,seed=2``, and one at ``COWBELL_DIES=8``
-with ``test=mix,seed=3``, ``test=deadlock`` and ``test=merge``.
+with ``test=mix,seed=3``, ``test=deadlock`` and ``test=merge+pair_join``.
 
 Both benches run the port runs. Sign-off takes at most twelve runs, so its list in
 ``design.json`` joins the port runs to four of the main runs:
 ``test=latency+bank_trickle+bank_pause+bank_stream+short_unit``, ``test=core_reset+reset_access``,
 ``test=deadlock+pick_order+trackers+pick_cache+pick_queued+pick_retire`` and
-``test=gated_reset+done_wait``, and ``cpl_hold`` joins ``test=backpressure+cpl_hold``; ``trackers``,
-``pick_cache`` and ``cpl_hold`` run in both benches too. Each test after the first starts from a core
-reset, a new reference model and the default settings of the models, as a run of its own would.
+``test=gated_reset+done_wait``, ``cpl_hold`` joins ``test=backpressure+cpl_hold`` and ``pair_join``
+joins ``test=merge+pair_join``; ``trackers``, ``pick_cache``, ``cpl_hold`` and ``pair_join`` run in
+both benches too. Each test after the first starts from a core reset, a new reference model and the
+default settings of the models, as a run of its own would.
 
 Figures
 -------
@@ -455,5 +472,6 @@ Known gaps
 - Scan is held off in the functional bench, and ``scan_out`` is checked only by the shift bench of the
   routed netlist; capture is not simulated.
 - The merge rules are checked through data, and through the use of two-plane reads, cache reads and
-  cache ends in directed cases. Which flash commands an arbitrary stream should produce is not
-  predicted, so a missed merge shows only as lower throughput.
+  cache ends in directed cases, and ``pair_join`` checks every read of its cases. Which flash
+  commands an arbitrary stream should produce is not predicted, so a missed merge shows only as
+  lower throughput.

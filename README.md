@@ -138,8 +138,8 @@ targets below take it, as in `make LEVEL=cowbell_1g place`. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | the fifteen testbench runs and the nine directed port runs in Verilator, and below eight trackers the five runs for fewer trackers |
-| `make bench-dies` | the mix, deadlock, merge and port runs at the other end of the `DIES` range (`BENCH_DIES`, 8 while the default is 4) |
+| `make bench` | the sixteen testbench runs and the nine directed port runs in Verilator, and below eight trackers the five runs for fewer trackers |
+| `make bench-dies` | the mix, deadlock, merge, pair_join and port runs at the other end of the `DIES` range (`BENCH_DIES`, 8 while the default is 4) |
 | `make bench-sim` | the same runs in the simulator |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make place-report` | the flow, stage by stage |
