@@ -29,7 +29,9 @@ All runs are of commit 19c52f6 or of copies of it with one line of ``rtl/splitte
    * - As committed
      - Sign-off's bench check (``signoff run signoff/cowbell.toml --only
        lock,design,bench,coverage,mutants``)
-     - bench 16 of 16; ``test=merge+pair_join`` passes in 183,824 cycles
+     - all five pass: bench 16 of 16 (``test=merge+pair_join`` in 183,824 cycles), coverage 99.9%
+       of lines and 99.7% of branches, mutants 86.7% (26 of 30) and 95% in control logic, with the
+       four survivors that the README lists
    * - Place 0 reads place 1's flag
      - ``merge+pair_join`` (Verilator, 4), ``pair_join`` in the simulator at 4 and 8
      - FAIL at place 0, unpaired: ``die 1 got reads plane0 plane1``
@@ -42,6 +44,20 @@ All runs are of commit 19c52f6 or of copies of it with one line of ``rtl/splitte
    * - The flag term left out; the term set on every join
      - The simulator at 4
      - FAIL at place 0, paired (term left out) and unpaired (term on every join)
+
+The sign-off checks on commit 19c52f6 (lines of the command's output):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 2312 s
+   PASS  coverage     3 of 3 items passed, 3771 s
+           note: lines: 99.9% by the design's own bench alone, which is what binds at a release
+           note: branches: 99.7% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 5546 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+The times are those of a loaded machine, with bench builds and a clean-clone CI run beside it.
 
 The faulted copy in the sign-off form of the run stops at cycle 147,556:
 

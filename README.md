@@ -41,6 +41,15 @@ grade's floorplan and placement, since a comment in its coordinates file had cha
 same final DEF), and the make ran every own check of the three levels again. B0's and the grade's recorded figures were renewed by `--record --only` runs on the same build while the release run went on, and the clone moved forward to commit 622349e during B0's run, before B0's record check read them; the commits in between change only the run table, the message model and documents (`runs/port_faults.rst`, Release run of release 1.2). The
 grade's run was stopped unfinished, about 20 minutes in, since it could not end before this record was written, so the grade is not signed off on this RTL. Excerpts: `runs/signoff_excerpt_release_1_2.txt`.
 
+After that run the bench took one more run, `pair_join`, which sign-off runs as
+`test=merge+pair_join` in the main benches and the `DIES` = 8 benches of all three levels. It checks
+the pair decision for a unit on the other plane of a page right behind a unit that joins an open
+operation, at each place of the splitter's window, and needs no RTL change. On commit 19c52f6,
+`signoff run signoff/cowbell.toml --only lock,design,bench,coverage,mutants` passed all five checks
+(bench 16 of 16, coverage 99.9% / 99.7%, mutants 86.7% / 95% with the same survivors), and copies of
+the splitter that read the joined operation's pair flag from another place fail the run
+(`runs/pair_join.rst`). The whole sign-off runs were not repeated with it.
+
 | Target | Limit | A0 (d4-10) | B0 (ECO on d4-10) | 1.0 GHz grade (g1-6) | Source |
 |---|---|---|---|---|---|
 | Whole sign-off run | SIGNOFF PASS | release run PASS, 29 checks, record 22 of 22 | release run PASS, 30 checks, record 22 of 22 | not run on this RTL | sign-off |
@@ -179,7 +188,7 @@ the tools named in `tools/README.rst`, which also gives their versions and which
 
 ## Open items
 
-- Mutants: on the mended RTL the main bench catches 26 of 30 (86.7%) and 18 of 20 in control logic.
+- Mutants: on the mended RTL the main bench catches 26 of 30 (86.7%) and 19 of 20 (95%) in control logic.
   Of the four left, three are those of the earlier draw that change no output or only timing or a
   free order (die queue 3's SRAM enable, the front region's clock-gate enable, a bit of landing's
   bank pointer; `runs/port_faults.rst`, Mutants). The fourth writes a stamp of 0 into a tracker's
