@@ -132,7 +132,7 @@ stages after placement run outside CI. On a clean clone of commit 7a34215 with a
 `.ci/run` passed in 52 minutes (3,107 s) while a release run built all three layouts beside it; on
 a clean clone of commit 91316d0 it passed in 17 minutes (998 s) while a release run used the
 machine, and on a clean clone of commit 08043d5 in 107 minutes (6,399 s) while sign-off's bench,
-coverage and mutants checks ran beside it for its first 45 minutes.
+coverage and mutants checks ran beside it for its first 33 minutes.
 
 `make signoff` builds every stage from the checkout to GDS, the B0 ECO, the grade's layout and the
 hand-off views of all three, runs the own checks of the three layouts and netlists with their bad
